@@ -1,0 +1,289 @@
+.. ============================================================================
+.. interface.rst
+.. Pins, protocols and registers of the scanner chip
+.. ============================================================================
+
+=======================================
+Olavarria-SCN Interface Specification
+=======================================
+
+Olavarria-SCN is controlled over SPI and receives two DDR sample streams.
+This document gives every pin and register as seen from outside the chip,
+and the outcome wherever two requests can meet on one address or resource.
+The arithmetic of the lanes and the correlator is given in the Olavarria-SCN
+Specification, sections 5 and 6.
+
+1. Pins
+=======
+
+The chip has 64 pads. The signal pins are listed below. Every output is a
+16 mA pad driving 10 pF. Pad positions are given in the Olavarria-SCN
+Specification, section 8.
+
+============== ====== ============ ===============================================
+Pin            Dir    Clock        Function
+============== ====== ============ ===============================================
+clk            in     clk          core clock, 87.5 MHz
+rst_n          in     async        chip reset, active low
+gps_pps        in     async        GPS pulse per second, rising edge captured
+rx0_dclk       in     rx0_dclk     sample clock of port 0, 7.68 MHz
+rx0_data[11:0] in     rx0_dclk     I on the rising edge, Q on the falling edge
+rx0_frame      in     rx0_dclk     frame strobe, sampled on the rising edge
+rx1_dclk       in     rx1_dclk     sample clock of port 1
+rx1_data[11:0] in     rx1_dclk     as rx0_data
+rx1_frame      in     rx1_dclk     as rx0_frame
+spi_sclk       in     spi_sclk     SPI clock, up to 20 MHz, mode 0
+spi_cs_n       in     spi_sclk     SPI chip select, active low
+spi_mosi       in     spi_sclk     SPI data in, sampled on the rising edge
+spi_miso       out    spi_sclk     SPI data out, launched on the falling edge
+irq[1:0]       out    async        interrupt requests, active high levels
+frame_out      out    async        frame strobe of the selected port, stretched
+test_mode      in     static       selects the scan configuration
+scan_en        in     clk          scan shift enable
+scan_in[1:0]   in     clk          scan chain inputs
+scan_out[1:0]  out    clk          scan chain outputs
+============== ====== ============ ===============================================
+
+The board timing at the pins is listed below.
+
+==================================== ===========================================
+Interface                            Requirement at the pin
+==================================== ===========================================
+rx*_data, rx*_frame                  8 ns setup and 5 ns hold around each DCLK edge
+spi_mosi, spi_cs_n                   10 ns setup and 5 ns hold at the rising SCLK edge
+spi_miso                             valid 20 ns after the falling SCLK edge, 10 pF
+irq, frame_out                       asynchronous levels, 10 pF
+rst_n, gps_pps                       asynchronous
+==================================== ===========================================
+
+2. Sample ports
+===============
+
+Each port carries one complex sample per DCLK period. On the rising edge the
+port captures I from rx_data and the frame flag from rx_frame. On the falling
+edge it captures Q. The frame flag marks the first sample of a 10 ms frame,
+which holds 76,800 samples at 7.68 MS/s. A sample crosses into the core clock
+through an 8-deep FIFO. A sample that finds the FIFO full is dropped and sets
+the port's overflow flag in PORT_STATUS, which cannot happen at the specified
+rates.
+
+A soft reset of a port (CONTROL bit 0 or 1) clears both sides of its FIFO
+and its frame counter. The core side delivers nothing until the DCLK side has
+left reset, and PORT_STATUS shows the port in reset until then. The DCLK must
+run for the port to leave reset. Jobs whose lane takes its samples from the
+port end with ERR_RESET.
+
+3. SPI
+======
+
+3.1 Frames
+----------
+
+The SPI slave works in mode 0, most significant bit first, with one register
+access per frame. A frame starts at the falling edge of spi_cs_n and ends at
+its rising edge. The header is 16 bits.
+
+=========== ======= ==========================================================
+Bits        Field   Meaning
+=========== ======= ==========================================================
+15          write   1 for a write, 0 for a read
+14:10       --      must be 0
+9:0         address register word address
+=========== ======= ==========================================================
+
+A write frame is the header followed by 32 data bits, 48 bits in all. The
+write is committed in the core clock domain after spi_cs_n rises, and only if
+exactly 48 bits were received. A read frame is the header, 8 dummy bits and
+32 data bits on spi_miso, 56 bits in all. The register is sampled during the
+dummy byte. Reads have no side effect.
+
+3.2 Reset
+---------
+
+While spi_cs_n is high the bit counter and the shift register are held in
+reset, so a frame cut short leaves no partial state. The registers that hand
+address, data and requests to the core clock are reset by rst_n alone.
+
+After rst_n is released, the SPI slave ignores every bit and commits nothing
+until spi_cs_n has been high. A frame that was under way while rst_n was low
+therefore has no effect, and the next frame is accepted from its falling edge
+of spi_cs_n. In test_mode spi_cs_n does not act as a reset.
+
+4. Memory
+=========
+
+The twelve SRAM banks form one word-addressed memory of 24,576 words. Word
+address A lies in bank A mod 12, row A div 12. A word holds one complex
+accumulator: I in bits 31:0 and Q in bits 63:32, both two's complement. The
+host reaches every word through MEM_ADDR, MEM_WDATA, MEM_CMD and MEM_RDATA.
+A buffer is 2,400 words (NB-IoT) or 9,600 words (LTE-M) and can start at any
+word address whose buffer ends at or before word 24,575.
+
+5. Registers
+============
+
+5.1 Global registers
+--------------------
+
+Registers are 32 bits wide. Unmapped addresses read 0 and ignore writes.
+Fields not listed read 0. The global registers are listed below.
+
+======= =============== ==== =====================================================
+Address Name            Type Fields
+======= =============== ==== =====================================================
+0x000   ID              RO   31:24 0x5C, 23:16 0x4E, 11:8 lane count, 7:0 0x01
+0x001   CONTROL         RW   0 port 0 soft reset, 1 port 1 soft reset,
+                             8+i lane i soft reset
+0x002   PORT_STATUS     RO   0, 1 port in reset; 4, 5 port overflow;
+                             10:8 port 0 frame count; 14:12 port 1 frame count
+0x003   IRQ_STATUS      W1C  i lane i job done; 8+i lane i job error;
+                             16+i lane i sweep done; 24 PPS; 25 BIST done;
+                             26 memory access done
+0x004   IRQ_ENABLE0     RW   mask of IRQ_STATUS for irq[0]
+0x005   IRQ_ENABLE1     RW   mask of IRQ_STATUS for irq[1]
+0x006   PPS_TIME        RO   core cycle counter at the last rising gps_pps
+0x007   FRAME_SEL       RW   0 port whose strobe drives frame_out
+0x010   MEM_ADDR        RW   14:0 word address
+0x011   MEM_WDATA_LO    RW   write data, bits 31:0 of the word
+0x012   MEM_WDATA_HI    RW   write data, bits 63:32 of the word
+0x013   MEM_CMD         WO   0 read, 1 write; a write of either bit starts the access
+0x014   MEM_RDATA_LO    RO   read data, bits 31:0
+0x015   MEM_RDATA_HI    RO   read data, bits 63:32
+0x016   MEM_STATUS      RO   0 busy; 1 refused (address past word 24,575)
+0x018   BIST_CTRL       WO   0 start
+0x019   BIST_STATUS     RO   0 busy; 1 done; 2 refused; 27:16 fail flag of bank 0 to 11
+0x020   REF_LEN         RW   8:0 reference length L, 1 to 256
+0x021   REF_TAG         RW   9:0 candidate tag of the loaded reference
+0x022   CORR_CMD        WO   0 start a host sweep; 6:4 lane
+0x023   CORR_STATUS     RO   0 busy; 1 host sweep pending; 6:4 lane of the running sweep
+0x030   REF_TAPS        RW   16 words at 0x030 to 0x03F, word w holds taps 16w to 16w+15
+======= =============== ==== =====================================================
+
+irq[k] is the OR of IRQ_STATUS and IRQ_ENABLEk, registered. frame_out is high
+for 1,024 core cycles after each strobe of the selected port, and a new strobe
+restarts the count. Tap k of the reference takes bit 2k (I sign) and bit 2k+1
+(Q sign) of the 512-bit REF_TAPS field, where 0 means +1 and 1 means -1.
+
+5.2 Lane registers
+------------------
+
+Lane i has a block of 32 registers at 0x040 + 0x20 * i, for i up to the lane
+count given in ID. The offsets within a block are listed below.
+
+====== =============== ==== =====================================================
+Offset Name            Type Fields
+====== =============== ==== =====================================================
+0x00   LANE_CTRL       RW   0 enable; 1 mode (0 NB-IoT, 1 LTE-M); 2 source port
+0x01   NCO_FREQ        RW   NCO frequency word, 2^-32 cycles per input sample;
+                            reads return the lane's current word
+0x02   NCO_PHASE       WO   15:0 set NCO phase bits 31:16, bits 15:0 cleared
+0x03   JOB_BASE        RW   14:0 buffer base word address
+0x04   JOB_PASSES      RW   10:0 number of passes, 1 to 1,024
+0x05   JOB_OFFSET      RW   14:0 start offset in lane output samples
+0x06   JOB_FRAMESEL    RW   1:0 period (0 every frame, 1 every 2nd, 2 every 8th);
+                            6:4 phase
+0x07   JOB_MASK        RW   9:0 subframe mask of a measurement job
+0x08   JOB_CTRL        WO   0 start; 1 abort; 2 measure; 3 track
+0x09   JOB_STATUS      RO   3:0 status code; 25:16 passes completed
+0x0A   CORR_LAG        RW   13:0 first lag D of the lane's sweeps
+0x0B   CORR_SHIFT      RW   3:0 input shift XS; 11:8 correlation shift CS
+0x0C   TRACK_GAIN      RW   15:0 frequency gain FGAIN; 31:16 phase gain PGAIN,
+                            signed, 256 = 1.0
+0x0D   RES_CLEAR       WO   0 clears the valid flag and the best candidate
+0x10   RES_NRSRP       RO   23:0 peak power P of the last sweep
+0x11   RES_TIMING      RO   14:0 timing of the peak in samples
+0x12   RES_NSINR       RO   15:0 NSINR, unsigned, 8 fraction bits
+0x13   RES_ERR         RO   15:0 frequency error; 31:16 phase error, 2^-16 cycles
+0x14   RES_ENERGY      RO   buffer energy E shifted right by 8
+0x15   RES_FLAGS       RO   0 valid; 1 late; 17:4 late count; 23:20 peak lag index
+0x16   RES_BEST_TAG    RO   9:0 tag of the best sweep since RES_CLEAR
+0x17   RES_BEST_PEAK   RO   23:0 peak power of that sweep
+====== =============== ==== =====================================================
+
+The mode and source bits of LANE_CTRL must be changed only while the lane
+is disabled. After a lane is enabled, it takes input samples from 8 cycles on.
+
+5.3 Job status codes
+--------------------
+
+JOB_STATUS holds one of the codes below. A code of 8 or more is an error.
+An error at the start of a job changes nothing else.
+
+==== ============ ==============================================================
+Code Name         Meaning
+==== ============ ==============================================================
+0    IDLE         no job since reset
+1    WAIT         started, waiting for the first selected strobe
+2    RUN          folding passes
+3    DONE         all passes folded
+8    ERR_BUSY     start while the lane's job runs
+9    ERR_RANGE    buffer past word 24,575, passes 0 or over 1,024, or offset
+                  not below the frame length
+10   ERR_OVERLAP  buffer overlaps that of a running job
+11   ERR_TIMEOUT  no strobe within 11 ms of the start or of the last strobe
+12   ERR_COUNT    strobes not exactly one frame of samples apart
+13   ERR_RESET    soft reset of the lane or of its source port
+14   ERR_OVERFLOW lane sample queue overflow
+15   ERR_ABORT    aborted by the host
+==== ============ ==============================================================
+
+6. Where requests meet
+======================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource. Where the order is free, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Job start whose buffer overlaps the buffer of a running job
+     - Refused with ERR_OVERLAP. Jobs in WAIT count as running.
+   * - Job start whose buffer passes word 24,575
+     - Refused with ERR_RANGE.
+   * - Job start and abort in one JOB_CTRL write
+     - The abort acts on the running job and the start is then taken as a
+       new start.
+   * - Host write (MEM_CMD) to a word of an active buffer
+     - Allowed. If the write reaches the bank between the update's read and
+       its write, the update overwrites it and the host value is lost. Otherwise
+       later passes add to the host value. The order is free.
+   * - Host read (MEM_CMD) of a word of an active buffer
+     - Returns the word as it stands in the bank in the read's slot cycle.
+   * - Correlator read inside a word's update window
+     - Returns the old value. The update window runs from the update's read
+       in the bank to its write 7 cycles later.
+   * - Tracking sweep while the correlator is busy
+     - Queued, one per lane. It starts when the correlator is free, with the
+       late flag set and the count of words that the next pass had already
+       written when each was read.
+   * - Several sweep requests pending
+     - Served one at a time: tracking requests in ascending lane order, then
+       the host request.
+   * - Host sweep request while one is pending
+     - The new request replaces the pending one.
+   * - End of a job (done, error or abort) with its sweep queued or running
+     - The queued sweep is cancelled. A running sweep finishes and reports its
+       results, but sends no NCO correction.
+   * - Host write to NCO_FREQ in the cycle of a correlator correction
+     - The host value is written and that correction is lost. In any other
+       cycle the two apply in their order.
+   * - BIST start while any job runs
+     - Refused, BIST_STATUS bit 2.
+   * - Job start while the BIST runs
+     - Refused with ERR_BUSY.
+   * - MEM_CMD while the BIST runs
+     - The access waits until the BIST has finished, with MEM_STATUS busy.
+   * - MEM_CMD while an access is busy
+     - Ignored. A command with both bits set is a write.
+   * - BIST start while a host access is busy
+     - Accepted. The host access waits for the BIST.
+   * - rst_n during an SPI frame
+     - The frame has no effect, and the next frame is accepted.
+   * - Port soft reset during a sample transfer
+     - The sample in transfer is lost and no stale or repeated sample or
+       strobe reaches a lane.
+   * - Lane soft reset while its job runs
+     - The job ends with ERR_RESET and its buffer region is released.

@@ -1,0 +1,454 @@
+.. ============================================================================
+.. specification.rst
+.. Specification of the scanner chip
+.. ============================================================================
+
+==============================
+Olavarria-SCN Specification
+==============================
+
+1. Design
+=========
+
+Olavarria-SCN is a coverage-extension scanner for LTE-M and NB-IoT
+drive-test receivers, built in IHP SG13G2 with a 64-pad wire-bonded ring.
+Two RF transceivers deliver 12-bit complex baseband at 7.68 MS/s over DDR
+sample ports. Four carrier lanes each select a carrier with an NCO, mix it to
+zero, decimate through a CIC filter and compensate its droop, giving
+240 kS/s (NB-IoT) or 1.92 MS/s (LTE-M). An accumulate engine folds each
+lane's stream coherently into a buffer held in twelve 2048x64 SRAM banks, one
+10 ms frame or 5 ms half-frame per pass, for up to 1,024 passes. A correlator
+sweeps the buffers against a sign reference and reports cell identity,
+timing, NRSRP, NSINR and frequency error, and in tracking jobs it retunes the
+lane's NCO every frame. A host controls the chip over SPI. The pins, the
+registers and the SPI protocol are given in the Olavarria-SCN Interface
+Specification.
+
+The core runs at 87.5 MHz (11.428 ns). The lane count is the sizing
+parameter (``N_LANES`` in the RTL package). It is 4, and 3 to 6 elaborate.
+
+The design has two sign-off levels. The lane ``scn_lane`` is a hardened
+partition placed once per lane, and ``scn_chip`` is the top with the pad
+ring. The units are listed below with their planned sizes.
+
+======================= ===== ===================================================== ===========
+Unit                    Count Function                                              Cells each
+======================= ===== ===================================================== ===========
+``scn_sample_port``     2     DDR capture, 8-deep Gray-pointer FIFO into ``clk``    300
+``scn_lane``            4     NCO, mixer, CIC, compensating FIR                     4,000
+``scn_accumulator``     1     two update ports, sample queues, job control          2,500
+``scn_crossbar``        1     slot counter, request and return multiplexers         3,500
+``scn_bank``            12    SRAM with request register, read register, clock gate 170
+``scn_correlator``      1     16 lags, energy, peak, NSINR, tracking                6,000
+``scn_host``            1     SPI slave, registers, interrupts, PPS timestamp       2,000
+``scn_bist``            1     host memory access and March C- through the host slot 700
+======================= ===== ===================================================== ===========
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+All clocks are asynchronous to each other. Uncertainty is 350 ps for setup
+and 50 ps for hold on every clock in every mode, and timing uses 5% derates
+early and late. The clocks are listed below.
+
+============ =========== ============== =============================================
+Clock        Period      Source         Domain
+============ =========== ============== =============================================
+clk          11.428 ns   oscillator pad every unit except the two below
+rx0_dclk     130.2 ns    rx0_dclk pad   write side of sample port 0
+rx1_dclk     130.2 ns    rx1_dclk pad   write side of sample port 1
+spi_sclk     50 ns       spi_sclk pad   SPI shift register and bit counter
+============ =========== ============== =============================================
+
+2.2 Modes
+---------
+
+In the functional mode ``func`` every clock runs at its own period. In the
+scan shift mode ``shift`` (``test_mode`` high) clock multiplexers select
+``clk`` in place of ``rx0_dclk``, ``rx1_dclk`` and ``spi_sclk``, so that one
+clock at 25 MHz (40 ns) shifts every chain. In ``test_mode`` every
+asynchronous reset comes from ``rst_n`` alone, and the SRAM enables are held
+low so that shifting never writes a bank.
+
+2.3 Resets
+----------
+
+``rst_n`` asserts asynchronously everywhere and is released synchronously in
+``clk``, ``rx0_dclk`` and ``rx1_dclk`` by two-stage reset synchronizers. The
+resets, their minimum lengths and what each clears are listed below. A
+minimum length covers the slowest clock that the reset must clear with two
+edges to enter and two to leave.
+
+==================== ========== =========================================================
+Reset                Minimum    Effect
+==================== ========== =========================================================
+rst_n                1 us       every register; the SPI slave then ignores bits until
+                                spi_cs_n has been high
+spi_cs_n high        50 ns      SPI bit counter and shift register only
+port soft reset      1 us       both sides of the port's FIFO, its frame counter and
+                                overflow flag; ends the jobs of the lanes that use it
+lane soft reset      2 cycles   the lane's NCO, filters and output; ends its job
+==================== ========== =========================================================
+
+While a domain is in reset its port accepts no transfer. The core side of a
+sample port delivers nothing until a synchronized status shows that the DCLK
+side has left reset, so a port in soft reset with DCLK stopped stays in reset.
+A port or lane soft reset ends every job that uses it with ERR_RESET and an
+interrupt. The reset of one domain alone leaves the other domains running:
+the sample ports keep capturing while a lane is in reset, and the SPI slave
+keeps its hand-off registers through any number of frames.
+
+3. Sample ports
+===============
+
+Each port captures I and the frame flag on the rising DCLK edge and Q on the
+falling edge, and writes the completed sample into an 8-deep asynchronous
+FIFO with Gray-coded pointers. The core side pops at most one sample per
+cycle. At 7.68 MS/s a sample arrives every 11.4 core cycles, so the FIFO never
+holds more than two. The core side counts strobes modulo 8.
+
+4. Lanes
+========
+
+4.1 Data path
+-------------
+
+Each lane takes the stream of the port selected by ``LANE_CTRL``, so several
+lanes can search one carrier at offset frequencies. All arithmetic is two's
+complement, and ``>>>`` is an arithmetic shift right (rounding toward minus
+infinity).
+
+The NCO has a 32-bit phase, cleared by the lane's reset. Sample n uses phase
+``p[n]``, and ``p[n+1] = p[n] + F`` modulo 2^32, where F is the frequency word.
+The table index is ``k = p[n][31:22]``, with ``C[k] = round(2047 cos(2 pi k / 1024))``
+and ``S[k] = round(2047 sin(2 pi k / 1024))``. The mixer gives
+
+   ``yi = (xi C + xq S) >>> 11`` and ``yq = (xq C - xi S) >>> 11``.
+
+A positive frequency word therefore moves a carrier at
+``F x 7.68 MHz / 2^32`` to zero.
+
+The CIC filter has four integrators at the input rate and four combs with a
+differential delay of one at the output rate, in 34-bit registers that wrap.
+Each integrator adds the new value of the one before it. The decimation R is
+32 for NB-IoT and 4 for LTE-M. The decimation counter restarts at a sample
+that carries the frame flag, and the output is taken at the R-th sample of
+each window. The CIC output is ``c4 >>> 20`` for R = 32 and ``c4 >>> 8`` for
+R = 4, which gives unity gain.
+
+The compensating FIR runs at the output rate with the taps below (sum 512),
+and its output is ``f >>> 9`` saturated to 16 bits. Its droop correction
+holds the response within 0.5% up to 0.3 of the output rate for both
+decimations.
+
+   ``h = [-10, 62, -247, 902, -247, 62, -10]``
+
+An output carries the frame flag when its decimation window started with a
+flagged sample. The lane accepts one input sample every 4 cycles.
+
+4.2 Corrections
+---------------
+
+The correlator adjusts a lane through its ``adj_`` port. A correction adds
+``adj_freq`` to the frequency word and ``adj_phase`` x 2^16 to the phase, before
+the next sample.
+
+5. Memory system
+================
+
+5.1 Address map
+---------------
+
+Word address A (0 to 24,575) selects bank ``A mod 12`` and row ``A div 12``,
+so every buffer is spread evenly over the twelve banks and a sequential sweep
+visits them in order. A word holds one complex accumulator, 32-bit I in bits
+31:0 and 32-bit Q in bits 63:32. With 16-bit lane samples, 1,024 passes need
+26 bits, so the accumulators cannot overflow.
+
+5.2 Slot schedule
+-----------------
+
+Banks are never arbitrated. The hub keeps a slot count s that steps modulo 12
+every cycle. In the cycle in which the slot count is s, the requester with
+phase p may hold in its request register only a request for bank
+``(s + p) mod 12``, and the hub loads the request register of bank b from the
+requester with phase ``(b - s) mod 12``. The phases are listed below.
+
+======================== ===== =============
+Requester                Phase Access
+======================== ===== =============
+Update port 0, read      0     read
+Correlator               3     read
+Update port 0, write     5     write
+Update port 1, read      6     read
+Host and BIST            9     read or write
+Update port 1, write     11    write
+======================== ===== =============
+
+Every requester gets one access every cycle, with no contention and no
+stall, and a sequential stream that has caught its bank reads one word per
+cycle. The write phase of each update port is its read phase minus 7 modulo
+12, so the write-back of a word falls exactly 7 cycles after its read, on the
+same bank.
+
+5.3 Read path
+-------------
+
+The read latency is 5 cycles for every bank, from the requester's request
+register to its data register, with no contention. The stages are listed
+below.
+
+==== ======================= ======================= ==========================================
+Edge Register                Placed                  Path into it
+==== ======================= ======================= ==========================================
+0    request register        requester               none
+1    bank request register   bank channel            6-to-1 hub multiplexer, up to 3.5 mm
+2    SRAM input              bank                    under 100 um
+3    bank read register      bank channel, at DOUT   SRAM clock to DOUT
+4    hub return register     hub                     up to 3.5 mm, 12-to-1 multiplexer
+5    requester data register requester               local
+==== ======================= ======================= ==========================================
+
+The SRAM clock to DOUT path into the bank read register binds. At the slow
+corner the SRAM takes 8.99 to 9.29 ns. With the 5% derate (9.75 ns), 0.35 ns
+of uncertainty and about 0.1 ns of setup, 1.2 ns remain for the wire and the
+skew in the 11.428 ns period. The SRAM clock pins are therefore clocked about
+0.5 ns before the bank read registers. The path from the bank request
+register into the SRAM, under 100 um long, has about 9 ns of slack and pays
+for that skew. The SRAM inputs need about 1 ns of hold, more than a register's
+clock-to-output of 0.34 to 0.43 ns plus the 0.5 ns of skew, so hold repair
+adds about one delay cell on each of the 936 SRAM inputs.
+
+5.4 Update ports
+----------------
+
+Lane i uses update port ``i mod 2``. Each port keeps an 8-deep sample queue
+per lane. A queue head issues its read when its word's bank comes round to
+the port's read phase, and when two heads wait for one bank the older one
+wins. The read data is in the port's data register at edge 5, the sum is
+registered at edge 6 and the write request is loaded at edge 7. The first
+pass of a job writes the sample in place of the sum. A port sustains one
+update every two cycles over two or three lanes, for every base alignment,
+and the lanes deliver at most one sample per 45.6 cycles each.
+
+A read of a word between the update's read and its write, 7 cycles later,
+sees the old value.
+
+6. Jobs
+=======
+
+6.1 Passes
+----------
+
+A job is started per lane through the SPI job registers. It holds the buffer
+base, the number of passes (1 to 1,024), a start offset in samples, a frame
+selection (period of 1, 2 or 8 frames and a phase), a subframe mask and the
+kind bits ``measure`` and ``track``. The mode, and with it the buffer length N
+(2,400 or 9,600 words) and the frame length (2,400 or 19,200 samples), comes
+from ``LANE_CTRL``.
+
+The accumulator counts the strobes in each lane's stream modulo 8. A strobe
+with count c is selected when ``c mod period = phase mod period``. A pass
+starts with the sample that comes ``offset`` samples after a selected strobe,
+and folds the next N samples into words 0 to N-1 at addresses base to
+base + N - 1. The job starts at the first selected strobe after the start
+command. The offset places the cell's own frame start at word 0 once
+detection has found it, so that mask bit k is the cell's subframe k, and the
+frame selection keeps passes whose NSSS phase differs apart.
+
+A detection job folds every subframe. A measurement job folds only the
+subframes in the mask: NB-IoT subframe k is words 240k to 240k + 239, and an
+LTE-M half-frame has subframes 0 to 4 of 1,920 words each. The first pass of a
+measurement job writes zero into the words of unmasked subframes, so no old
+sum remains in the buffer.
+
+6.2 Checks
+----------
+
+A job start is refused, with no other effect, if the buffer runs past word
+24,575, if the passes are 0 or more than 1,024, if the offset is not below the
+frame length, or if the buffer overlaps that of a running job. From its start
+a job checks every strobe of its stream, selected or not. Each must come
+within 11 ms (962,500 cycles) of the last strobe or of the start, and
+consecutive strobes must be exactly one frame length of samples apart. A job
+that fails a check, whose lane or port is soft reset, or that is aborted,
+ends with an error status and an interrupt, and its buffer region is
+released. A job that folds all its passes ends with DONE and an interrupt.
+
+7. Correlator
+=============
+
+7.1 Sweep
+---------
+
+The correlator reads one word per cycle in its slot, in the order
+m = 0 to N-1 from the lane's buffer base. The host loads a sign reference of
+L taps (up to 256), ``r[k] = a[k] + j b[k]`` with a, b of +1 or -1, and its
+candidate tag. Each sweep uses the lane's first lag D, input shift XS and
+correlation shift CS. The input word is narrowed to
+``x[m] = sat12(I >>> XS) + j sat12(Q >>> XS)``, where sat12 saturates to
+-2048 to 2047.
+
+For lag j = 0 to 15, with ``d[j] = (D + j) mod N``, word m meets tap
+``k = (m - d[j]) mod N`` and contributes when k < L:
+
+   ``C[j] = sum of x[m] conj(r[k])``, so ``Ci += xi a + xq b`` and ``Cq += xq a - xi b``.
+
+The lags are cyclic, so a window that runs past word N-1 continues at word 0.
+The sweep also forms the split halves of lag 8 (``CA`` over k < L div 2 and
+``CB`` over the rest), the buffer energy ``E = sum of xi^2 + xq^2`` over all N
+words, and the window energy W over the words of lag 8's window.
+
+7.2 Results
+-----------
+
+The results of a sweep are defined below.
+
+================ ===================================================================
+Result           Definition
+================ ===================================================================
+P[j]             ``sat12(Ci[j] >>> CS)^2 + sat12(Cq[j] >>> CS)^2``
+peak lag j*      lowest j with the largest P[j]
+NRSRP            ``P[j*]``
+TIMING           ``(d[j*] + offset) mod frame length``
+NSINR            ``floor(256 num / den)`` with ``num = P[j*] x 2^(2 CS)`` and
+                 ``den = 2 L W - num``, 65,535 when den is 0 or less, saturated
+ENERGY           ``E >>> 8``
+BEST             tag and P[j*] of the sweep with the largest P[j*] since RES_CLEAR
+================ ===================================================================
+
+A 2,400-word sweep takes at most 2,500 cycles from its start to its last
+word read, while updates continue.
+
+7.3 Tracking
+------------
+
+A tracking job requests a sweep of its lane after every pass. The sweep
+starts in the cycle after the last write of the pass, when the correlator is
+free. Its read of word n reaches the bank by cycle n + 19, and the next pass
+cannot write word n sooner than about 45n + 20 cycles after the pass end, so
+the sweep reads exactly one complete pass. When the correlator is busy, the
+sweep starts late and its result carries the late flag and the count of words
+that the next pass had already written. Lanes that share a frame strobe are
+therefore given start offsets at least one sweep apart (7 NB-IoT or 213 LTE-M
+samples).
+
+Because the correlation is linear in the buffer, the newest pass alone gives
+``dA = CA - CA'`` and ``dB = CB - CB'``, where the primes mark the previous
+sweep of the same job (zero at its first sweep). The correlator computes
+
+   ``FREQ_ERR = ang(dB) - ang(dA)`` and ``PHASE_ERR = ang(dA + dB) - ang(CA' + CB')``
+
+modulo 2^16 in units of 2^-16 cycles, with PHASE_ERR zero at the first sweep.
+``ang`` is a 14-step CORDIC given in the reference model. It then corrects
+the lane's NCO by ``adj_freq = (FREQ_ERR x FGAIN) >>> 8`` and
+``adj_phase = (PHASE_ERR x PGAIN) >>> 8``. Steering the phase as well as the
+frequency keeps the fold coherent after a frequency step, which a
+frequency-only loop turns into a permanent phase offset. The correction is
+sent only if the job that the sweep belongs to is still running, so a sweep
+that outlives its job never retunes the next one.
+
+8. Pads and floorplan
+=====================
+
+8.1 Pads
+--------
+
+The ring holds 64 pads: 32 on the south side, 13 on the west, 15 on the east
+and 4 on the north. The south edge carries both sample ports and two I/O
+supply pairs and nothing else. The pad order of the scanner chip that this
+part replaces is not among the project's documents, so the south order below
+is this specification's and must be compared with that pinout before the
+board is reused. The pads of each side are listed west to east (south,
+north) or south to north (west, east).
+
+====== ==========================================================================
+Side   Pads in order
+====== ==========================================================================
+South  IOVDD, IOVSS, rx0_data[0:5], rx0_dclk, rx0_frame, rx0_data[6:11],
+       rx1_data[0:5], rx1_dclk, rx1_frame, rx1_data[6:11], IOVSS, IOVDD
+West   VDD, VSS, IOVDD, clk, rst_n, gps_pps, spi_sclk, spi_cs_n, spi_mosi,
+       spi_miso, IOVSS, VDD, VSS
+East   VDD, VSS, IOVDD, irq[0], irq[1], frame_out, test_mode, scan_en,
+       scan_in[0], scan_in[1], scan_out[0], scan_out[1], IOVSS, VDD, VSS
+North  VDD, VSS, IOVDD, IOVSS
+====== ==========================================================================
+
+Every output is a 16 mA pad, which takes 4.6 ns into 10 pF.
+
+8.2 Port budgets
+----------------
+
+Port timing is taken at the pins. Sample data and strobes need 8 ns of setup
+and 5 ns of hold around both DCLK edges. Against each edge of the 130.2 ns
+clock, a half period of 65.1 ns less the 8 ns setup gives an input delay of
+57.1 ns (max), and the hold gives 5 ns (min). ``spi_mosi`` and ``spi_cs_n``
+are sampled on the rising SCLK edge with 10 ns setup and 5 ns hold, which
+gives 40 ns (max) and 5 ns (min) in the 50 ns period. ``spi_miso`` is launched
+on the falling edge and must be valid 20 ns later, which leaves an output
+delay of 5 ns against the next rising edge. The asynchronous pins are bounded
+by one core period. In ``shift`` mode every input has 2 ns (min) and 10 ns
+(max), and every output 10 ns.
+
+8.3 Floorplan
+-------------
+
+The core is about 3.7 mm square, and the die with the pad ring and seal ring
+about 4.4 mm. The core is fixed at RTL freeze so that cells and macros fill
+52% of it. Each SRAM is 784.48 um wide and 626.7 um tall. The banks are
+placed in three columns and four rows, and every bank faces its pins to a
+horizontal channel. The bands are listed below from south to north, and add
+up to 3,607 um.
+
+========================== ======= =================================================
+Band, south to north       Height  Contents
+========================== ======= =================================================
+Lane band                  450 um  lanes in a row under the sample pads, ports at pads
+Bank row D, pins up (MX)   627 um  banks 9 to 11
+Channel C                  150 um  request and read registers of rows C and D
+Bank row C, pins down (R0) 627 um  banks 6 to 8
+Hub band                   350 um  hub, accumulator, correlator, host, BIST
+Bank row B, pins up (MX)   627 um  banks 3 to 5
+Channel A                  150 um  request and read registers of rows A and B
+Bank row A, pins down (R0) 627 um  banks 0 to 2
+========================== ======= =================================================
+
+Vertical channels of about 200 um between and beside the bank columns carry
+the 1,704 hub-to-bank nets (936 request and 768 return) and the lane streams.
+The banks block Metal1 to Metal4 over their whole area, and Metal5 runs
+horizontally, so nets cross a bank row only in the vertical channels. The hub
+is centred on the hub band and spans both inner vertical channels, so that
+its nets leave north and south. The farthest bank is a corner bank of row A
+or D, at about 2.5 mm of route.
+
+8.4 Power
+---------
+
+Signals use Metal1 to Metal5. TopMetal1 and TopMetal2 carry a power mesh fed
+from the core supply pads on the west, east and north sides. Metal5 straps
+over each bank join its Metal4 supply pins to the mesh. The lane carries its
+own grid to TopMetal1, routes signals on Metal1 to Metal4, and is joined from
+TopMetal2. The static IR drop limit of 3% per rail is shared out as 2.5% at
+the top and 0.5% inside a lane, because the drops of the two levels add.
+
+8.5 Clock structure
+-------------------
+
+The ``clk`` tree starts at the west clock pad and is trunked to the hub band
+before it branches to the channels and the lane band. The SRAM clock pins are
+clocked about 0.5 ns before the bank read registers. Each lane's clock pin
+latency comes from its timing view, and the top balances to it. The DCLK and
+SPI clock trees are local to their pads.
+
+9. Test
+=======
+
+Two scan chains run from ``scan_in[1:0]`` to ``scan_out[1:0]`` through every
+register, lanes included. They are stitched by location after placement, and
+lockup latches join segments from different branches of the tree. No chain
+ends on the first stage of a synchronizer. The clock gates are the kit's
+scan-enabled gates, tested through ``test_mode``. The BIST runs March C- over
+all 24,576 words through the host slot and reports a fail flag per bank.
