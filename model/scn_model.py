@@ -447,6 +447,15 @@ def track_errors(half_a, half_b, previous=None):
 
 
 def track_adjust(freq_err, phase_err, freq_gain, phase_gain):
-    adj_freq = wrap((freq_err * freq_gain) >> 8, 32) & 0xFFFFFFFF
+    return track_correction(freq_err, phase_err, freq_gain, phase_gain, 0)
+
+
+def track_correction(freq_err, phase_err, freq_gain, phase_gain, phase_freq_gain):
+    # Both products are 32-bit signed and their sum needs 33 bits, since two
+    # products of -32768 x -32768 give 2^31. The shifted sum fits 25 bits.
+    freq_product = wrap(wrap(freq_err, 16) * wrap(freq_gain, 16), 32)
+    phase_product = wrap(wrap(phase_err, 16) * wrap(phase_freq_gain, 16), 32)
+    total = wrap(freq_product + phase_product, 33)
+    adj_freq = wrap(total >> 8, 32) & 0xFFFFFFFF
     adj_phase = ((phase_err * phase_gain) >> 8) & 0xFFFF
     return adj_freq, adj_phase

@@ -150,10 +150,120 @@ The bit-exact buffer scheme follows the review's figures for four frames (50, 1.
 6. Open points
 ==============
 
-The scheme of the design decisions works with phase steering and fails without it, so PGAIN must be set in every tracking job. Three points remain for the lead to decide.
+The scheme of the design decisions works with phase steering and fails without it, so PGAIN must be set in every tracking job. Three points remain open.
 
-- The split-half estimate is noisy (22 Hz rms per pass at 0 dB), so a single fixed FGAIN is a compromise between pull-in and noise. The host can schedule the gain (section 3), or the correlator could add a frequency term from PHASE_ERR, whose baseline of 10 ms is 19 times longer than L/2 samples. That second option was not run.
+- The split-half estimate is noisy (22 Hz rms per pass at 0 dB), so a single fixed FGAIN is a compromise between pull-in and noise. The host can schedule the gain (section 3), or the correlator can add a frequency term from PHASE_ERR, whose baseline of 10 ms is 19 times longer than L/2 samples. That second option is run in section 7.
 - XS is fixed for the whole job and must hold the buffer of the last pass, so one pass contributes only about 2,047 / P LSBs per sample to x'. Below about 0 dB the noise dithers this, but at 30 dB and above the undithered quantization leaves a per-pass frequency error of about 5 Hz rms (seen with the loop open at 30 dB).
 - ``ang()`` has no input normalization. At the small per-pass differences of early passes (a magnitude of a few hundred) its error is up to 250 units (1.4 degrees), against 4 units above 10^4.
 
-Not run: the real lane (CIC, FIR and table mixer) inside the loop, the adjustment applied at an input sample inside a decimation window, LTE-M, and a reference that falls within the first 7 samples of a pass, which would see the correction partly.
+Not run: the real lane (CIC, FIR and table mixer) inside the loop, the adjustment applied at an input sample inside a decimation window, and a reference that falls within the first 7 samples of a pass, which would see the correction partly.
+
+7. Pass period and second-order loop
+====================================
+
+7.1 Cause
+---------
+
+The design review ran the loop of section 3 with passes 2 or 8 frames apart and found that the chosen gains (FGAIN = 256, PGAIN = 256) do not hold the fold. The runs below repeat that, with the NCO running through the frames that are not selected and the correction landing 7 samples after the end of the pass. After 256 passes at 0 dB the fold is 0.976, 0.924 and 0.244 at periods 1, 2 and 8 (seed 1, the review's figures). Each correction passes FGAIN/4096 of the split-half noise (20 Hz rms per pass at 0 dB in the locked loop) to the NCO, where it acts for the whole pass interval, and PHASE_ERR covers only plus or minus half a cycle of the resulting walk (6.25 Hz of residual at 80 ms). Lowering FGAIN cuts the noise but slows the loop, so a 12.5 Hz step is followed too slowly. At period 8, FGAIN = 16 holds 0.956 on a steady cell and falls to 0.168 after the step. No single FGAIN serves both cases. LTE-M shows the same fault at period 1. Its halves are 8 (L = 256) or 16 (L = 128) times closer than those of NB-IoT, so one pass measures the frequency with 170 or 500 Hz rms.
+
+7.2 Fix
+-------
+
+The correlator adds a frequency term taken from PHASE_ERR, which measures the residual over the whole pass interval T = period x 10 ms, and the loop becomes second order. The arithmetic is given below. KGAIN is a signed 16-bit gain per lane (TRACK_GAIN2[15:0], lane offset 0x0E).
+
+=============  ==================================================================================
+Value          Definition
+=============  ==================================================================================
+sum            ``FREQ_ERR x FGAIN + PHASE_ERR x KGAIN``, each product 32-bit signed, the sum 33-bit
+adj_freq       ``sum >>> 8``, sign-extended from 25 to 32 bits
+adj_phase      ``(PHASE_ERR x PGAIN) >>> 8``, bits 15:0, as before
+=============  ==================================================================================
+
+The sum needs the 33rd bit only when both products are 2^30 (all four values -32,768), and KGAIN = 0 gives the first-order loop of section 3 bit for bit. ``track_correction()`` in the model implements this, and ``track_adjust()`` calls it with KGAIN = 0. ``python3 model/run_tracking.py --check`` compares the model against the register fields built up bit by bit, at every combination of nine corner values and at 20,000 random sets. It failed when the sum was wrapped at 32 bits and when KGAIN was dropped.
+
+::
+
+    79049 corrections, 0 mismatches
+
+A PHASE_ERR unit over the pass interval is 2^-16 / T Hz, and an NCO LSB is 7.68e6 / 2^32 Hz, so the full correction is KGAIN = 2^24 / (7.68e6 T) = 218.45 / period. This gives 218, 109 and 27 at periods 1, 2 and 8, in both modes and for every L, since the NCO runs at 7.68 MS/s and a frame is 10 ms in both modes. A quarter of that is 54.6, 27.3 and 6.8, which the review rounded to 55, 27 and 7. KGAIN is positive, like FGAIN and PGAIN. With the full phase kick (PGAIN = 256) the next PHASE_ERR is the residual times T, so a quarter removes a quarter of the residual per pass. The phase noise of a pass (3.3 degrees rms at 0 dB) then moves the NCO by 0.03 Hz rms at period 8, against 1.3 Hz for FGAIN = 256.
+
+7.3 Results
+-----------
+
+The runs use the set-up of section 1 with 256 passes and seeds 1 to 3. The steady cell has no offset, and the step adds 12.5 Hz at the start of pass 65. LTE-M folds the first 9,600-sample half-frame of each 19,200-sample frame at 1.92 MS/s, and its correction lands 213 samples into the second half-frame. The tables were made with ``--periods`` and ``--ltem`` (about 40 s each on two threads) and kept in ``build/model/tracking_periods.txt`` and ``build/model/tracking_ltem.txt``, which also hold FGAIN of 64 and KGAIN of half and twice the quarter.
+
+The table below compares the folded amplitude at pass 256 (mean of the seeds) and the rms residual of the last 64 passes for NB-IoT with L = 256. The first-order loop is given with the chosen FGAIN = 256 and with FGAIN = 16, the second-order loop (K) with FGAIN = 0 and the quarter KGAIN, together with its lowest seed. The ``step 5`` case adds 5 Hz instead of 12.5 Hz.
+
+======  ======  ======  =======  ======  ======  ======  ======  ======  ========
+period  SNR dB  case    F 256    F 256   F 16    F 16    K       K       K lowest
+                        amp      Hz      amp     Hz      amp     Hz      amp
+======  ======  ======  =======  ======  ======  ======  ======  ======  ========
+     1       0  steady    0.977    3.14   0.997    0.33   0.998    0.14     0.997
+     1       0  step      0.969    3.34   0.876    6.91   0.995    0.16     0.994
+     1     -10  steady    0.828    9.58   0.987    0.82   0.989    0.44     0.985
+     1     -10  step      0.787   11.11   0.836    7.67   0.986    0.44     0.982
+     2       0  steady    0.925    2.98   0.996    0.32   0.998    0.08     0.996
+     2       0  step      0.877    3.49   0.531    7.41   0.988    0.08     0.987
+     2     -10  steady    0.454    9.42   0.976    0.90   0.988    0.22     0.984
+     2     -10  step      0.406   11.33   0.375    9.16   0.979    0.22     0.975
+     8       0  steady    0.169    3.41   0.956    0.43   0.997    0.02     0.996
+     8       0  step      0.212    3.59   0.168    7.07   0.997   12.50     0.996
+     8       0  step 5    0.093    4.72   0.118    2.98   0.978    0.02     0.977
+     8     -10  steady    0.076   14.64   0.385    3.19   0.987    0.06     0.983
+     8     -10  step      0.084   12.58   0.344    8.13   0.987   12.50     0.983
+     8     -10  step 5    0.073   11.89   0.142    3.92   0.969    0.06     0.965
+======  ======  ======  =======  ======  ======  ======  ======  ======  ========
+
+The next table gives the same figures for LTE-M at period 1 and 0 dB. The first-order figures are close to those of the design review, which used a set-up that is not recorded in full.
+
+===  ======  =======  ======  ======  ======  ======  ======  ========
+  L  case    F 256    F 256   F 16    F 16    K       K       K lowest
+             amp      Hz      amp     Hz      amp     Hz      amp
+===  ======  =======  ======  ======  ======  ======  ======  ========
+128  steady    0.829   11.44   1.000    1.24   1.001    0.21     1.001
+128  step      0.557   24.24   0.813   11.41   0.998    0.21     0.998
+256  steady    0.859    9.57   1.000    1.16   1.001    0.15     0.998
+256  step      0.797   10.16   0.790   12.13   0.998    0.15     0.996
+===  ======  =======  ======  ======  ======  ======  ======  ========
+
+The second-order loop holds 0.965 or more in every case run, and 0.987 or more at 0 dB apart from the 5 Hz step at period 8 (0.977), whose first pass after the step lands 0.4 cycles off. Adding FGAIN = 16 changes the fold by 0.001 or less at periods 1 and 2, but costs up to 0.005 at period 8 and 0 dB and up to 0.016 at -10 dB. FGAIN = 64 costs 0.02 to 0.24 at period 8. KGAIN of half or twice the quarter changes the fold by less than 0.01 at periods 1 and 2. LTE-M at periods 2 and 8 with the quarter KGAIN holds 0.988 or more for both L (``--ltem``).
+
+7.4 Settling on the ambiguity
+-----------------------------
+
+PHASE_ERR sees the residual only modulo 1 / T (100, 50 and 12.5 Hz at periods 1, 2 and 8), so the loop pulls in from plus or minus 50, 25 or 6.25 Hz and settles on the nearest multiple of 1 / T beyond that. At a multiple every pass arrives a whole number of cycles later, so the fold stays coherent. The 12.5 Hz step at period 8 is such a case. The loop then reports the following over the last 64 passes (FGAIN = 0, KGAIN = 7, seeds 1 to 3).
+
+==================================  ==================================
+Value                               On the step at period 8
+==================================  ==================================
+NCO word against the cell           12.50 Hz low
+PHASE_ERR                           0.1 degree mean
+FREQ_ERR, NB-IoT L = 256, 0 dB      12.9 Hz mean (about 450 units)
+FREQ_ERR, NB-IoT L = 256, -10 dB    14.0 Hz mean
+FREQ_ERR, LTE-M                     within its noise of 170 to 500 Hz
+==================================  ==================================
+
+On the cell itself the NB-IoT mean FREQ_ERR of the same passes stays within 0.8 Hz at 0 dB and 2.2 Hz at -10 dB. The mean of 64 passes of one job has an rms error of about 2.5 Hz at 0 dB and 8 Hz at -10 dB (20 and 61 Hz per pass). In NB-IoT the host can therefore tell the alias from the mean FREQ_ERR (34.95 units per Hz at L = 256) within 64 passes at 0 dB and about 256 at -10 dB, and correct the NCO by the multiple of 12.5 Hz between jobs. A nonzero FGAIN does not pull the loop off the alias, because the phase term holds it there (12.32 Hz at FGAIN = 16, 11.82 Hz at 64). In LTE-M the mean of 64 passes has an rms error of 20 to 60 Hz, so the alias cannot be seen, and only the fold is valid.
+
+7.5 Gains
+---------
+
+The gains below replace those of section 3. PGAIN = 256 and FGAIN = 0 in every case, so FREQ_ERR is reported but not applied. The last column is the lowest fold at pass 256 of the runs in section 7.3, in which LTE-M was run at 0 dB only.
+
+========  ========  ======  =====  =====  =====  =========  ===========
+Mode      L         Period  PGAIN  FGAIN  KGAIN  Pull-in    Lowest fold
+========  ========  ======  =====  =====  =====  =========  ===========
+NB-IoT    256            1    256      0     55  ±50 Hz     0.982
+NB-IoT    256            2    256      0     27  ±25 Hz     0.975
+NB-IoT    256            8    256      0      7  ±6.25 Hz   0.965
+LTE-M     128, 256       1    256      0     55  ±50 Hz     0.996
+LTE-M     128, 256       2    256      0     27  ±25 Hz     0.988
+LTE-M     128, 256       8    256      0      7  ±6.25 Hz   0.998
+========  ========  ======  =====  =====  =====  =========  ===========
+
+No case run fails, so no combination needs to be refused for the fold. A job at period 8 must start with the NCO within 6.25 Hz of the cell (from a period-1 job, for example) if its NCO word is to be read as the cell frequency, and in LTE-M at period 8 that cannot be checked from FREQ_ERR.
+
+7.6 Not run
+-----------
+
+The runs keep the ideal mixer of section 1. Seeds 1 to 3 were run at 256 passes only, and LTE-M at 0 dB only. NB-IoT references shorter than 256 taps were not run. KGAIN does not depend on L, but the phase noise per pass grows as L falls. A frequency ramp, an initial error beyond the pull-in range and a host NCO write during the job were not run with the second-order loop. The RTL of the correlator has not been changed, and the correlator vectors do not yet exercise KGAIN.
