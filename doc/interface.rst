@@ -105,9 +105,11 @@ reset, so a frame cut short leaves no partial state. The registers that hand
 address, data and requests to the core clock are reset by rst_n alone.
 
 After rst_n is released, the SPI slave ignores every bit and commits nothing
-until spi_cs_n has been high. A frame that was under way while rst_n was low
-therefore has no effect, and the next frame is accepted from its falling edge
-of spi_cs_n. In test_mode spi_cs_n does not act as a reset.
+until the core clock domain has seen spi_cs_n high. A frame that was under
+way while rst_n was low therefore has no effect, and the next frame is
+accepted from its falling edge of spi_cs_n. spi_cs_n must stay high for at
+least 50 ns after rst_n rises, and a frame that starts earlier is ignored.
+In test_mode spi_cs_n does not act as a reset.
 
 4. Memory
 =========
@@ -190,6 +192,7 @@ Offset Name            Type Fields
 0x0C   TRACK_GAIN      RW   15:0 frequency gain FGAIN; 31:16 phase gain PGAIN,
                             signed, 256 = 1.0
 0x0D   RES_CLEAR       WO   0 clears the valid flag and the best candidate
+0x0E   TRACK_GAIN2     RW   15:0 frequency gain from the phase error KGAIN, signed
 0x10   RES_NRSRP       RO   23:0 peak power P of the last sweep
 0x11   RES_TIMING      RO   14:0 timing of the peak in samples
 0x12   RES_NSINR       RO   15:0 NSINR, unsigned, 8 fraction bits
@@ -264,12 +267,22 @@ address or resource. Where the order is free, the table says so.
        the host request.
    * - Host sweep request while one is pending
      - The new request replaces the pending one.
-   * - End of a job (done, error or abort) with its sweep queued or running
+   * - End of a job by error or abort with its sweep queued or running
      - The queued sweep is cancelled. A running sweep finishes and reports its
        results, but sends no NCO correction.
+   * - End of a tracking job with DONE
+     - The sweep of its last pass runs, queued if need be, and reports its
+       results. It sends no NCO correction, because the job has ended.
+   * - CORR_SHIFT written while a tracking job runs
+     - The job's sweeps keep the shifts that stood at its start, so that the
+       halves of consecutive passes remain comparable.
    * - Host write to NCO_FREQ in the cycle of a correlator correction
-     - The host value is written and that correction is lost. In any other
-       cycle the two apply in their order.
+     - The host frequency word is written and the correction's frequency part
+       is lost. Its phase part is applied.
+   * - Host write to NCO_PHASE in the cycle of a correlator correction
+     - The host phase is written and the correction's phase part is lost. Its
+       frequency part is applied. In any other cycle host writes and
+       corrections apply in their order.
    * - BIST start while any job runs
      - Refused, BIST_STATUS bit 2.
    * - Job start while the BIST runs

@@ -86,7 +86,7 @@ edges to enter and two to leave.
 Reset                Minimum    Effect
 ==================== ========== =========================================================
 rst_n                1 us       every register; the SPI slave then ignores bits until
-                                spi_cs_n has been high
+                                spi_cs_n has been high, which must last 50 ns
 spi_cs_n high        50 ns      SPI bit counter and shift register only
 port soft reset      1 us       both sides of the port's FIFO, its frame counter and
                                 overflow flag; ends the jobs of the lanes that use it
@@ -343,13 +343,37 @@ sweep of the same job (zero at its first sweep). The correlator computes
    ``FREQ_ERR = ang(dB) - ang(dA)`` and ``PHASE_ERR = ang(dA + dB) - ang(CA' + CB')``
 
 modulo 2^16 in units of 2^-16 cycles, with PHASE_ERR zero at the first sweep.
-``ang`` is a 14-step CORDIC given in the reference model. It then corrects
-the lane's NCO by ``adj_freq = (FREQ_ERR x FGAIN) >>> 8`` and
-``adj_phase = (PHASE_ERR x PGAIN) >>> 8``. Steering the phase as well as the
-frequency keeps the fold coherent after a frequency step, which a
-frequency-only loop turns into a permanent phase offset. The correction is
-sent only if the job that the sweep belongs to is still running, so a sweep
-that outlives its job never retunes the next one.
+``ang`` is a 14-step CORDIC given in the reference model. It then corrects the lane's NCO by
+
+   ``adj_freq = (FREQ_ERR x FGAIN + PHASE_ERR x KGAIN) >>> 8`` and
+   ``adj_phase = (PHASE_ERR x PGAIN) >>> 8``,
+
+where each product is 32 bits, the sum 33 bits, and adj_freq is sign-extended
+to 32 bits. Steering the phase as well as the frequency keeps the fold
+coherent after a frequency step, which a frequency-only loop turns into a
+permanent phase offset. The split halves lie only 0.53 ms apart, so
+FREQ_ERR carries about 22 Hz rms of noise per NB-IoT pass at 0 dB. The term
+in KGAIN measures the frequency over the whole pass interval T of 10, 20 or
+80 ms, and makes the loop second order. Its full correction is
+``KGAIN = 2^24 / (7.68e6 T)``, or 218 / period. The recommended gains are
+listed below. They held the folded amplitude at 0.965 or more of the coherent
+value in the reference model, at 0 and -10 dB, with a 12.5 Hz step.
+
+====== ============ ====== ===== ===== ============== ===============
+Mode   L            Period PGAIN FGAIN KGAIN          Pull-in range
+====== ============ ====== ===== ===== ============== ===============
+NB-IoT 256          1      256   0     55             +-50 Hz
+NB-IoT 256          2      256   0     27             +-25 Hz
+NB-IoT 256          8      256   0     7              +-6.25 Hz
+LTE-M  128 and 256  1      256   0     55             +-50 Hz
+====== ============ ====== ===== ===== ============== ===============
+
+The phase term sees the frequency only modulo 1/T, so at period 8 the loop
+can settle 12.5 Hz from the cell with a coherent fold. The host detects that
+from the mean FREQ_ERR in NB-IoT. The correction is sent only if the job that
+the sweep belongs to is still running, so a sweep that outlives its job never
+retunes the next one. A tracking job that ends with DONE still gets the sweep
+of its last pass, which reports its results and sends no correction.
 
 8. Pads and floorplan
 =====================
