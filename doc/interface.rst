@@ -210,7 +210,10 @@ is disabled. After a lane is enabled, it takes input samples from 8 cycles on.
 --------------------
 
 JOB_STATUS holds one of the codes below. A code of 8 or more is an error.
-An error at the start of a job changes nothing else.
+A refused start changes nothing but the status code, and it raises no
+interrupt. A start refused with ERR_BUSY overwrites the code of the running
+job, which carries on and sets DONE or its error code when it ends. The job
+registers must be held for 8 cycles after a start.
 
 ==== ============ ==============================================================
 Code Name         Meaning
