@@ -1,0 +1,199 @@
+# ============================================================================
+# chip_macros.tcl
+# Banks in four rows and lanes in their band
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_stage chip_2_pads
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_width  [expr {double([$core dx]) / $dbu}]
+
+set site_width 0.48
+set row_height 3.78
+
+# ----------------------------------------------------------------------------
+# Instances by master
+# ----------------------------------------------------------------------------
+
+# The index in the instance name gives the bank or lane number
+proc numbered {master word} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {![regexp "${word}\[^0-9\]*(\[0-9\]+)" [$inst getName] -> digits]} {
+      error "[$inst getName] carries no $word number"
+    }
+    scan $digits %d index
+    if {[dict exists $found $index]} { error "two ${word}s numbered $index" }
+    dict set found $index $inst
+  }
+  return $found
+}
+
+proc snap {value pitch} { expr {round($value / $pitch) * $pitch} }
+
+proc place_at {inst x y orient} {
+  set x [snap [expr {$::core_left + $x}] $::site_width]
+  set y [expr {$::core_bottom + [snap $y $::row_height]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "%-32s %-3s %9.2f %9.2f" [$inst getName] $orient \
+    [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Bands, south to north
+# ----------------------------------------------------------------------------
+
+set bank_width 784.48
+
+# Band        height (um)
+set bands {
+  lane        450.0
+  D           627.0
+  channel_C   150.0
+  C           627.0
+  hub         350.0
+  B           627.0
+  channel_A   150.0
+  A           627.0
+}
+
+set base 0.0
+foreach {name height} $bands {
+  set band($name) $base
+  set base [expr {$base + $height}]
+}
+
+# Rows A and C face their pins down, rows B and D up, each toward its channel
+set row_of_bank {A A A B B B C C C D D D}
+array set row_orient {A R0 B MX C R0 D MX}
+
+# ----------------------------------------------------------------------------
+# Columns
+# ----------------------------------------------------------------------------
+
+# Inner vertical channels of 200 um, the rest of the width shared by the two
+# outer channels
+set inner_channel 200.0
+set outer_channel [expr {($core_width - 3 * $bank_width - 2 * $inner_channel) / 2}]
+for {set column 0} {$column < 3} {incr column} {
+  set column_x($column) [expr {$outer_channel + $column * ($bank_width + $inner_channel)}]
+}
+
+set channel_centre(0) [expr {$outer_channel / 2}]
+set channel_centre(1) [expr {$column_x(1) - $inner_channel / 2}]
+set channel_centre(2) [expr {$column_x(2) - $inner_channel / 2}]
+set channel_centre(3) [expr {$core_width - $outer_channel / 2}]
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+set banks [numbered RM_IHPSG13_1P_2048x64_c2_bm_bist bank]
+if {[dict size $banks] != 12} { error "found [dict size $banks] banks, not 12" }
+
+dict for {index inst} $banks {
+  set row [lindex $row_of_bank $index]
+  place_at $inst $column_x([expr {$index % 3}]) $band($row) $row_orient($row)
+}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+# Each lane is centred under a vertical channel, which carries its stream to
+# the hub, but kept 20 um inside the core. Its top edge stays 40 um under row
+# D, and the sample ports take the room between the lanes.
+set lanes [numbered scn_lane lane]
+set lane_master [[ord::get_db] findMaster scn_lane]
+set lane_width  [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+set lane_y [expr {$band(D) - 40.0 - $lane_height}]
+set lane_edge 20.0
+
+dict for {index inst} $lanes {
+  set x [expr {$channel_centre($index) - $lane_width / 2}]
+  set x [expr {min(max($x, $lane_edge), $core_width - $lane_edge - $lane_width)}]
+  place_at $inst $x $lane_y R0
+}
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+
+# Regions are inclusive: the named registers must stay inside, and other
+# cells may use the room too. Logic that synthesis flattened carries no
+# module name and follows its registers by wire length.
+proc hold_in_region {name pattern x0 y0 x1 y1} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts [format "%-18s %5d cells in (%.1f %.1f) (%.1f %.1f)" $name $count $x0 $y0 $x1 $y1]
+}
+
+proc pad_span {ports} {
+  set low  1e9
+  set high -1e9
+  foreach port $ports {
+    foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set low  [expr {min($low,  double([$box xMin]) / $::dbu)}]
+      set high [expr {max($high, double([$box xMax]) / $::dbu)}]
+    }
+  }
+  return [list $low $high]
+}
+
+# Each sample port stays in the lane band under its own pads, so that its
+# DCLK-domain capture is next to them
+set lane_band_top [expr {$core_bottom + $band(D) - 10.0}]
+foreach port {0 1} {
+  set pins [list rx${port}_dclk rx${port}_frame]
+  for {set bit 0} {$bit < 12} {incr bit} { lappend pins "rx${port}_data\[$bit\]" }
+  lassign [pad_span $pins] low high
+  hold_in_region u_port${port}_region "u_port${port}.*" $low $core_bottom $high $lane_band_top
+}
+
+# A bank's request and read registers take its half of the channel that its
+# pins face, 10 um clear of the bank
+set half_channel 75.0
+dict for {index inst} $banks {
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  if {[$inst getOrient] eq "R0"} {
+    set y1 [expr {double([$box yMin]) / $dbu - 10.0}]
+    set y0 [expr {$y1 - $half_channel + 10.0}]
+  } else {
+    set y0 [expr {double([$box yMax]) / $dbu + 10.0}]
+    set y1 [expr {$y0 + $half_channel - 10.0}]
+  }
+  set wrapper [format u_bank_%02d $index]
+  hold_in_region ${wrapper}_region "${wrapper}.*" $x0 $y0 $x1 $y1
+}
+
+# The crossbar is centred in the hub band and spans both inner channels, so
+# that its nets leave north and south through them
+set hub_x0 [expr {$core_left + $column_x(1) - $inner_channel}]
+set hub_x1 [expr {$core_left + $column_x(2)}]
+set hub_y0 [expr {$core_bottom + $band(hub) + 10.0}]
+set hub_y1 [expr {$core_bottom + $band(B) - 10.0}]
+hold_in_region u_crossbar_region "u_crossbar.*" $hub_x0 $hub_y0 $hub_x1 $hub_y1
+
+save_stage chip_3_macros

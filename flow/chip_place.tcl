@@ -1,0 +1,144 @@
+# ============================================================================
+# chip_place.tcl
+# Global and detailed placement of the chip
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_stage chip_5_grid
+set_wire_values
+
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Early SRAM clock
+# ----------------------------------------------------------------------------
+
+# The banks' clock pins are planned 0.5 ns ahead of the read registers. Until
+# the tree is built, that skew stands here as a pin latency; the clock tree
+# stage builds it in the tree, and this line goes away with the ideal clock.
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist"]
+set_clock_latency -0.5 [get_pins -of_objects $srams -filter "name == A_CLK"]
+
+# ----------------------------------------------------------------------------
+# Bank read registers
+# ----------------------------------------------------------------------------
+
+# Each read register is set at its DOUT pin, in the first rows past the
+# bank's keep-out, and kept there (FIRM). The placer would otherwise pull it
+# toward the hub, and the clock-to-DOUT path has no time for the wire.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set keep_out [expr {round(10.0 * $dbu)}]
+
+proc row_at {x y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} { return $row }
+  }
+  return ""
+}
+
+proc read_register {iterm} {
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+set pinned 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_2048x64_c2_bm_bist"} continue
+  set box [$sram getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_y [[$block getCoreArea] yMin]
+  if {[$sram getOrient] eq "R0"} {
+    set first [expr {$core_y + (([$box yMin] - $keep_out - $core_y) / $row_height - 1) * $row_height}]
+    set step  [expr {-$row_height}]
+  } else {
+    set first [expr {$core_y + (([$box yMax] + $keep_out - $core_y + $row_height - 1) / $row_height) * $row_height}]
+    set step  $row_height
+  }
+
+  set wanted {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+    set register [read_register $iterm]
+    if {$register eq ""} continue
+    set pin [$iterm getBBox]
+    lappend wanted [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $register]
+  }
+
+  # Two rows take the registers in turn, since the pins are closer than a flop is wide
+  array unset row_end
+  foreach item [lsort -integer -index 0 $wanted] {
+    lassign $item x register
+    set width [[$register getMaster] getWidth]
+    foreach level {0 1 2} {
+      set y [expr {$first + $level * $step}]
+      set row [row_at $x $y]
+      if {$row eq ""} continue
+      set site [[$row getSite] getWidth]
+      set origin [[$row getBBox] xMin]
+      set left [expr {$origin + (($x - $width / 2 - $origin) / $site) * $site}]
+      if {[info exists row_end($level)] && $left < $row_end($level)} continue
+      $register setOrient [$row getOrient]
+      $register setLocation $left $y
+      $register setPlacementStatus FIRM
+      set row_end($level) [expr {$left + $width}]
+      incr pinned
+      break
+    }
+  }
+}
+puts "read registers set at their DOUT pins: $pinned"
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The lanes have no timing view yet, so paths into and out of them are not
+# timed here and their pins pull the placement by wire length alone.
+
+global_placement -timing_driven -density 0.60 -random_seed 1
+
+# ----------------------------------------------------------------------------
+# Repair and legalisation
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup only, since hold waits for the clock tree. Logic and pin order stay
+# as synthesized, which keeps the equivalence check of this netlist short.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+# Buffers from repair join the supply rules saved with the grid
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -digits 3 > $build/chip_place.setup.rpt
+report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $build/chip_place.setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $build/chip_place.hold.rpt
+report_checks -path_delay max -through [get_pins -of_objects $srams -filter "name =~ A_DOUT*"] \
+  -group_path_count 3 -format full_clock_expanded -digits 3 > $build/chip_place.sram_read.rpt
+report_worst_slack -max -digits 3 >  $build/chip_place.summary.rpt
+report_worst_slack -min -digits 3 >> $build/chip_place.summary.rpt
+report_tns -digits 3              >> $build/chip_place.summary.rpt
+report_design_area                >> $build/chip_place.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/chip_place.summary.rpt
+
+save_stage chip_6_place
