@@ -333,7 +333,7 @@ cannot write word n sooner than about 45n + 20 cycles after the pass end, so
 the sweep reads exactly one complete pass. When the correlator is busy, the
 sweep starts late and its result carries the late flag and the count of words
 that the next pass had already written. Lanes that share a frame strobe are
-therefore given start offsets at least one sweep apart (7 NB-IoT or 213 LTE-M
+therefore given start offsets at least one sweep apart (7 NB-IoT or 214 LTE-M
 samples).
 
 Because the correlation is linear in the buffer, the newest pass alone gives

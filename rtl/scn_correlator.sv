@@ -26,6 +26,7 @@ module scn_correlator
   input  logic [LANES-1:0][13:0]        corr_lag,
   input  logic [LANES-1:0][11:0]        corr_shift,
   input  logic [LANES-1:0][31:0]        track_gain,
+  input  logic [LANES-1:0][15:0]        track_gain2,
   input  logic [LANES-1:0]              res_clear,
   input  logic                          host_sweep_start,
   input  logic [2:0]                    host_sweep_lane,
@@ -112,27 +113,28 @@ module scn_correlator
   logic                      sweep_track;
   logic                      sweep_late;
   logic [7:0]                sweep_job;
+  logic [ADDR_BITS-1:0]      base_held;
+  logic [14:0]               offset_held;
+  logic                      long_frame;
   logic [3:0]                input_shift;
   logic [3:0]                power_shift;
   logic [8:0]                taps_held;
   logic [9:0]                tag_held;
-  logic [14:0]               offset_held;
-  logic                      long_frame;
 
   logic                      grant_waited;
   logic [7:0]                grant_job;
+  logic [ADDR_BITS-1:0]      grant_base;
+  logic                      grant_mode;
+  logic [14:0]               grant_offset;
   logic                      launch;
-  logic [ADDR_BITS-1:0]      launch_base;
-  logic                      launch_mode;
-  logic [13:0]               launch_length;
   logic                      lane_active;
   logic [7:0]                lane_job;
   logic [3:0]                lane_input_shift;
   logic [3:0]                lane_power_shift;
   logic [13:0]               lane_lag;
-  logic [14:0]               lane_offset;
   logic [13:0]               lane_progress;
   logic [31:0]               lane_gain;
+  logic [15:0]               lane_phase_freq_gain;
 
   // A request of a job that ended with DONE still runs, one of a job that failed or was replaced does not
   always_comb begin
@@ -155,51 +157,53 @@ module scn_correlator
     grant = state == IDLE && (grant_track || host_pending);
   end
 
-  // Lane of the running sweep. A tracking sweep takes its job's buffer and shifts, also after a DONE,
-  // and a host sweep takes the job's buffer while the job runs or else the job registers.
+  // Lane of the running sweep. A tracking sweep takes its job's shifts, also after a DONE.
   always_comb begin
-    lane_active      = 1'b0;
-    lane_job         = '0;
-    lane_input_shift = '0;
-    lane_power_shift = '0;
-    lane_lag         = '0;
-    lane_offset      = '0;
-    lane_progress    = '0;
-    lane_gain        = '0;
-    launch_base      = '0;
-    launch_mode      = 1'b0;
+    lane_active          = 1'b0;
+    lane_job             = '0;
+    lane_input_shift     = '0;
+    lane_power_shift     = '0;
+    lane_lag             = '0;
+    lane_progress        = '0;
+    lane_gain            = '0;
+    lane_phase_freq_gain = '0;
     for (int i = 0; i < LANES; i++) begin
       if (sweep_lane == LANE_BITS'(i)) begin
-        lane_active      = job_active[i];
-        lane_job         = job_id[i];
-        lane_input_shift = corr_shift[i][3:0];
-        lane_power_shift = corr_shift[i][11:8];
+        lane_active          = job_active[i];
+        lane_job             = job_id[i];
+        lane_input_shift     = corr_shift[i][3:0];
+        lane_power_shift     = corr_shift[i][11:8];
         if (sweep_track) begin
           lane_input_shift = job_shift[i][3:0];
           lane_power_shift = job_shift[i][7:4];
         end
-        lane_lag         = corr_lag[i];
-        lane_progress    = write_progress[i];
-        lane_gain        = track_gain[i];
-        launch_base      = job_base_reg[i];
-        launch_mode      = lane_mode[i];
-        if (job_active[i] || sweep_track) begin
-          lane_offset = job_offset[i];
-          launch_base = job_base[i];
-          launch_mode = job_length[i];
-        end
+        lane_lag             = corr_lag[i];
+        lane_progress        = write_progress[i];
+        lane_gain            = track_gain[i];
+        lane_phase_freq_gain = track_gain2[i];
       end
     end
-    launch_length = launch_mode ? 14'(LEN_LTEM) : 14'(LEN_NBIOT);
   end
 
+  // Buffer of the granted lane. A tracking sweep takes its job's buffer, also after a DONE, and a host
+  // sweep takes the job's buffer while the job runs or else the job registers.
   always_comb begin
     grant_waited = 1'b0;
     grant_job    = '0;
+    grant_base   = '0;
+    grant_mode   = 1'b0;
+    grant_offset = '0;
     for (int i = 0; i < LANES; i++) begin
       if (grant_lane == LANE_BITS'(i)) begin
         grant_waited = track_waited[i];
         grant_job    = job_id[i];
+        grant_base   = job_base_reg[i];
+        grant_mode   = lane_mode[i];
+        if (job_active[i] || grant_track) begin
+          grant_base   = job_base[i];
+          grant_mode   = job_length[i];
+          grant_offset = job_offset[i];
+        end
       end
     end
   end
@@ -260,18 +264,25 @@ module scn_correlator
     end
   end
 
-  // Sweep identity at the grant
+  // Sweep identity and buffer at the grant. A start that replaces the job can land in the launch
+  // cycle, so the buffer is taken here with the job id to keep the sweep on the job it was granted for.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_lane  <= '0;
       sweep_track <= 1'b0;
       sweep_late  <= 1'b0;
       sweep_job   <= '0;
+      base_held   <= '0;
+      offset_held <= '0;
+      long_frame  <= 1'b0;
     end else if (grant) begin
       sweep_lane  <= grant_lane;
       sweep_track <= grant_track;
       sweep_late  <= grant_track & grant_waited;
       sweep_job   <= grant_job;
+      base_held   <= grant_base;
+      offset_held <= grant_offset;
+      long_frame  <= grant_mode;
     end
   end
 
@@ -284,15 +295,11 @@ module scn_correlator
       power_shift <= '0;
       taps_held   <= '0;
       tag_held    <= '0;
-      offset_held <= '0;
-      long_frame  <= 1'b0;
     end else if (launch) begin
       input_shift <= lane_input_shift;
       power_shift <= lane_power_shift;
       taps_held   <= ref_len;
       tag_held    <= ref_tag;
-      offset_held <= lane_offset;
-      long_frame  <= launch_mode;
     end
   end
 
@@ -317,8 +324,8 @@ module scn_correlator
     .rst_n      (rst_n),
     .slot       (slot),
     .start      (launch),
-    .base       (launch_base),
-    .length     (launch_length),
+    .base       (base_held),
+    .length     (sweep_length),
     .lag        (lane_lag),
     .taps       (ref_len),
     .ref_taps   (ref_taps),
@@ -676,13 +683,15 @@ module scn_correlator
   logic [15:0]                      phase_err;
   logic                             freq_start;
   logic                             phase_start;
+  logic                             phase_freq_start;
   logic [15:0]                      freq_difference;
   logic [15:0]                      phase_difference;
-  logic                             multiply_phase;
+  logic [1:0]                       multiply_stage;
   logic                             multiply_done;
   logic signed [31:0]               multiply_product;
   logic signed [15:0]               multiply_value;
   logic signed [15:0]               multiply_gain;
+  logic signed [32:0]               freq_sum;
   logic [31:0]                      adj_freq_word;
   logic [15:0]                      adj_phase_word;
   logic                             tracking_finished;
@@ -818,47 +827,66 @@ module scn_correlator
     end
   end
 
-  // Gain products, frequency first, each started as its angle difference is formed
+  // Gain products FREQ_ERR x FGAIN, PHASE_ERR x PGAIN and PHASE_ERR x KGAIN in turn
   assign freq_difference  = angle - angle_first;
   assign phase_difference = older_zero ? '0 : angle_first - angle;
   assign freq_start       = angle_done && angle_index == 2'd1;
   assign phase_start      = angle_done && angle_index == 2'd3;
-  assign multiply_value   = phase_start ? phase_difference : freq_difference;
-  assign multiply_gain    = phase_start ? lane_gain[31:16] : lane_gain[15:0];
+  assign phase_freq_start = multiply_done && multiply_stage == 2'd1;
+
+  always_comb begin
+    multiply_value = freq_difference;
+    multiply_gain  = lane_gain[15:0];
+    if (phase_start) begin
+      multiply_value = phase_difference;
+      multiply_gain  = lane_gain[31:16];
+    end
+    if (phase_freq_start) begin
+      multiply_value = phase_err;
+      multiply_gain  = lane_phase_freq_gain;
+    end
+  end
 
   scn_gain_multiplier u_multiplier (
     .clk     (clk),
     .rst_n   (rst_n),
-    .start   (freq_start | phase_start),
+    .start   (freq_start | phase_start | phase_freq_start),
     .value   (multiply_value),
     .gain    (multiply_gain),
     .done    (multiply_done),
     .product (multiply_product)
   );
 
+  // The adj_freq register holds FREQ_ERR x FGAIN until the sum, which needs 33 bits because two
+  // products of -32768 x -32768 give 2^31. The lanes take adj_freq only with adj_valid.
+  assign freq_sum = {adj_freq_word[31], adj_freq_word} + {multiply_product[31], multiply_product};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiply_phase    <= 1'b0;
+      multiply_stage    <= '0;
       adj_freq_word     <= '0;
       adj_phase_word    <= '0;
       tracking_finished <= 1'b0;
       divider_finished  <= 1'b0;
     end else begin
-      if (phase_start) begin
-        multiply_phase <= 1'b1;
+      if (phase_start || phase_freq_start) begin
+        multiply_stage <= multiply_stage + 2'd1;
       end
-      if (multiply_done && !multiply_phase) begin
-        adj_freq_word <= 32'(multiply_product >>> 8);
+      if (multiply_done && multiply_stage == 2'd0) begin
+        adj_freq_word <= multiply_product;
       end
-      if (multiply_done && multiply_phase) begin
-        adj_phase_word    <= multiply_product[23:8];
+      if (multiply_done && multiply_stage == 2'd1) begin
+        adj_phase_word <= multiply_product[23:8];
+      end
+      if (multiply_done && multiply_stage == 2'd2) begin
+        adj_freq_word     <= 32'($signed(freq_sum[32:8]));
         tracking_finished <= 1'b1;
       end
       if (divider_done) begin
         divider_finished <= 1'b1;
       end
       if (launch) begin
-        multiply_phase    <= 1'b0;
+        multiply_stage    <= '0;
         tracking_finished <= 1'b0;
         divider_finished  <= 1'b0;
       end
@@ -942,7 +970,7 @@ module scn_correlator
         end
 
         NSINR_WAIT: begin
-          if (divider_finished && (tracking_finished || multiply_done && multiply_phase)) begin
+          if (divider_finished && (tracking_finished || multiply_done && multiply_stage == 2'd2)) begin
             state <= FINISH;
           end
         end

@@ -20,7 +20,7 @@ import scn_model as model
 # ----------------------------------------------------------------------------
 #   W address data                        memory word (hex)
 #   T taps taps_used tag                  reference (taps in hex, 512 bits)
-#   S lane kind active job track base mode offset lag shift written gain end progress
+#   S lane kind active job track base mode offset lag shift written gain gain2 end progress
 #     nrsrp timing nsinr err energy flags best_tag best_peak adj_valid adj_freq adj_phase
 #   C lane                                clear the lane's results
 #   A x y angle                           ang(x, y) of the angle unit alone
@@ -30,11 +30,14 @@ import scn_model as model
 #   E                                     end of the steps
 # kind 0 is a host sweep, 1 a tracking sweep. end 1 ends the job while the sweep
 # is queued, end 2 while it runs, end 3 marks a host request that the next one
-# replaces while it is pending, end 4 ends the job with DONE after its pass.
+# replaces while it is pending, end 4 ends the job with DONE after its pass, and
+# end 5, 6 or 7 starts a new job with an abort that is accepted 1, 2 or 3 cycles
+# after the pass end, which leaves the sweep valid but without a correction.
 # shift is what the sweep uses and written the CORR_SHIFT register, which a
 # tracking sweep ignores after its job's start. progress 1 makes the testbench
-# advance the lane's write_progress during the group.
-# Fields in hex: shift written gain err flags adj_freq adj_phase.
+# advance the lane's write_progress during the group. gain is TRACK_GAIN and
+# gain2 is KGAIN (TRACK_GAIN2).
+# Fields in hex: shift written gain gain2 err flags adj_freq adj_phase.
 
 
 class Writer:
@@ -69,7 +72,7 @@ class Writer:
         return buffer_i, buffer_q
 
     def sweep(self, lane, kind, base, mode, lag, xs, cs, active=0, job=0, track=0,
-              offset=0, gain=0, end=0, progress=0, late=0, written=None):
+              offset=0, gain=0, gain2=0, end=0, progress=0, late=0, written=None):
         length = model.BUFFER_LENGTH[mode]
         buffer_i, buffer_q = self.read_buffer(base, length)
         tracking = kind == 1
@@ -86,13 +89,13 @@ class Writer:
             if end == 0:
                 freq_gain = model.wrap(gain & 0xFFFF, 16)
                 phase_gain = model.wrap(gain >> 16, 16)
-                adj_freq, adj_phase = model.track_adjust(result.freq_err, result.phase_err,
-                                                         freq_gain, phase_gain)
+                adj_freq, adj_phase = model.track_correction(result.freq_err, result.phase_err,
+                                                             freq_gain, phase_gain, model.wrap(gain2, 16))
                 adj = (1, adj_freq, adj_phase)
                 self.previous[lane] = (job, (result.half_a, result.half_b))
 
         # best since the last clear, and the register fields
-        if end in (0, 2, 4):
+        if end in (0, 2, 4, 5, 6, 7):
             best_tag, best_peak = self.best.get(lane, (None, 0))
             if best_tag is None or result.nrsrp > best_peak:
                 best_tag, best_peak = self.tag, result.nrsrp
@@ -104,8 +107,9 @@ class Writer:
         written = shift if written is None else written
 
         self.lines.append(
-            'S %d %d %d %d %d %d %d %d %d %x %x %x %d %d  %d %d %d %x %d %x %d %d %d %x %x'
-            % (lane, kind, active, job, track, base, mode, offset, lag, shift, written, gain, end, progress,
+            'S %d %d %d %d %d %d %d %d %d %x %x %x %x %d %d  %d %d %d %x %d %x %d %d %d %x %x'
+            % (lane, kind, active, job, track, base, mode, offset, lag, shift, written, gain, gain2 & 0xFFFF,
+               end, progress,
                result.nrsrp, result.timing, result.nsinr, err, result.energy, flags,
                best_tag, best_peak, adj[0], adj[1], adj[2]))
         return result
@@ -134,6 +138,22 @@ def signal_buffer(generator, length, tap_i, tap_q, delay, amplitude, noise, phas
     wave = np.where(inside, amplitude * symbol, 0)
     wave = wave + noise * (generator.standard_normal(length) + 1j * generator.standard_normal(length))
     return np.round(wave.real).astype(np.int64), np.round(wave.imag).astype(np.int64)
+
+
+def halves_buffer(tap_i, tap_q, delay, lower, upper, count=4):
+    # Window at word delay whose halves CA and CB are exactly 2 x lower and 2 x upper, spread over
+    # the first count taps of each half.
+    buffer_i = np.zeros(2400, dtype=np.int64)
+    buffer_q = np.zeros(2400, dtype=np.int64)
+    for first, (value_i, value_q) in ((0, lower), (model.MAX_TAPS // 2, upper)):
+        for number in range(count):
+            share_i = value_i // count + (value_i % count if number == 0 else 0)
+            share_q = value_q // count + (value_q % count if number == 0 else 0)
+            k = first + number
+            a, b = int(tap_i[k]), int(tap_q[k])
+            buffer_i[(delay + k) % 2400] = a * share_i - b * share_q
+            buffer_q[(delay + k) % 2400] = b * share_i + a * share_q
+    return buffer_i, buffer_q
 
 
 def build(seed):
@@ -205,17 +225,18 @@ def build(seed):
     # four tracking lanes on one pass end, and a host request behind them
     writer.reference(tap_i, tap_q, 256, 0x155)
     gains = {0: 0x0100_1000, 1: 0x0080_0C00, 2: 0x0100_1000, 3: 0xFF00_F000}
+    loop_gains = {0: 55, 1: -32768, 2: 27, 3: 0}
     lags = {lane: track_delay[lane] - 8 for lane in track_bases}
     writer.sweep(0, 1, track_bases[0], nbiot, lags[0], 4, 6, active=1, job=21, track=1, offset=120,
-                 gain=gains[0])
+                 gain=gains[0], gain2=loop_gains[0])
     writer.sweep(1, 1, track_bases[1], nbiot, lags[1], 4, 6, active=1, job=33, track=1, offset=0,
-                 gain=gains[1], progress=1, late=1)
+                 gain=gains[1], gain2=loop_gains[1], progress=1, late=1)
     writer.sweep(2, 1, track_bases[2], nbiot, lags[2], 4, 6, active=1, job=40, track=1,
-                 gain=gains[2], end=1, late=1)
+                 gain=gains[2], gain2=loop_gains[2], end=1, late=1)
     writer.sweep(3, 1, track_bases[3], nbiot, lags[3], 4, 6, active=1, job=50, track=1, offset=7,
-                 gain=gains[3], end=2, late=1)
+                 gain=gains[3], gain2=loop_gains[3], end=2, late=1)
     writer.sweep(0, 0, track_bases[0], nbiot, lags[0], 4, 6, active=1, job=21, track=1, offset=120,
-                 gain=gains[0])
+                 gain=gains[0], gain2=loop_gains[0])
     writer.fire()
 
     # second pass of the same jobs, lane 3 with a new job
@@ -225,13 +246,14 @@ def build(seed):
         writer.write_buffer(base, track_buffers[lane][0] + pass_i, track_buffers[lane][1] + pass_q)
     # CORR_SHIFT of lanes 0 and 1 rewritten while their jobs run
     writer.sweep(0, 1, track_bases[0], nbiot, lags[0], 4, 6, active=1, job=21, track=1, offset=120,
-                 gain=gains[0], written=0x705)
+                 gain=gains[0], gain2=loop_gains[0], written=0x705)
     writer.sweep(1, 1, track_bases[1], nbiot, lags[1], 4, 6, active=1, job=33, track=1, offset=0,
-                 gain=gains[1], late=1, written=0x705)
+                 gain=gains[1], gain2=loop_gains[1], late=1, written=0x705)
     writer.sweep(3, 1, track_bases[3], nbiot, lags[3], 4, 6, active=1, job=51, track=1, offset=7,
-                 gain=gains[3], late=1)
+                 gain=gains[3], gain2=loop_gains[3], late=1)
     writer.sweep(2, 0, 0, nbiot, 100, 4, 6, end=3)
-    writer.sweep(1, 0, track_bases[1], nbiot, lags[1], 5, 7, active=1, job=33, track=1, gain=gains[1])
+    writer.sweep(1, 0, track_bases[1], nbiot, lags[1], 5, 7, active=1, job=33, track=1, gain=gains[1],
+                 gain2=loop_gains[1])
     writer.fire()
 
     # last passes of lanes 0 and 1, both jobs end with DONE, lane 1 with no new data
@@ -240,10 +262,39 @@ def build(seed):
     old_i, old_q = writer.read_buffer(track_bases[0], 2400)
     writer.write_buffer(track_bases[0], old_i + pass_i, old_q + pass_q)
     writer.sweep(0, 1, track_bases[0], nbiot, lags[0], 4, 6, active=1, job=21, track=1, offset=120,
-                 gain=gains[0], end=4, written=0x705)
+                 gain=gains[0], gain2=loop_gains[0], end=4, written=0x705)
     writer.sweep(1, 1, track_bases[1], nbiot, lags[1], 4, 6, active=1, job=33, track=1, offset=0,
-                 gain=gains[1], end=4, late=1, written=0x705)
+                 gain=gains[1], gain2=loop_gains[1], end=4, late=1, written=0x705)
     writer.fire()
+
+    # FREQ_ERR = PHASE_ERR = FGAIN = KGAIN = -32768, whose sum of 2^31 needs the 33rd bit
+    crafted_base = 4900
+    crafted_lag = 500 - 8
+    first_i, first_q = halves_buffer(tap_i, tap_q, 500, (2000, -5), (1000, -4))
+    writer.write_buffer(crafted_base, first_i, first_q)
+    writer.sweep(2, 1, crafted_base, nbiot, crafted_lag, 0, 2, active=1, job=60, track=1, offset=11,
+                 gain=0x7FFF_8000, gain2=-32768)
+    writer.fire()
+    delta_i, delta_q = halves_buffer(tap_i, tap_q, 500, (1000, -4), (-4000, 13))
+    writer.write_buffer(crafted_base, first_i + delta_i, first_q + delta_q)
+    extreme = writer.sweep(2, 1, crafted_base, nbiot, crafted_lag, 0, 2, active=1, job=60, track=1, offset=11,
+                           gain=0x7FFF_8000, gain2=-32768)
+    assert model.wrap(extreme.freq_err, 16) == -32768 and model.wrap(extreme.phase_err, 16) == -32768
+
+    # KGAIN = 32767 on the second sweep of lane 3's job
+    pass_i, pass_q = signal_buffer(generator, 2400, tap_i, tap_q, track_delay[3], 2000, 1500, phase=0.95,
+                                   drift=0.008)
+    old_i, old_q = writer.read_buffer(track_bases[3], 2400)
+    writer.write_buffer(track_bases[3], old_i + pass_i, old_q + pass_q)
+    writer.sweep(3, 1, track_bases[3], nbiot, lags[3], 4, 6, active=1, job=51, track=1, offset=7,
+                 gain=gains[3], gain2=32767, late=1)
+    writer.fire()
+
+    # start with abort accepted 1, 2 and 3 cycles after the pass end, the sweep stays on the old buffer
+    for number, end in enumerate((5, 6, 7)):
+        writer.sweep(1, 1, track_bases[1], nbiot, lags[1], 4, 6, active=1, job=70 + 2 * number, track=1,
+                     offset=40, gain=gains[1], gain2=55, end=end)
+        writer.fire()
 
     # angle unit and gain multiplier alone, edges first
     limit = 1 << 21

@@ -52,6 +52,7 @@ module correlator_tb;
   logic [LANES-1:0][13:0]        corr_lag = '0;
   logic [LANES-1:0][11:0]        corr_shift = '0;
   logic [LANES-1:0][31:0]        track_gain = '0;
+  logic [LANES-1:0][15:0]        track_gain2 = '0;
   logic [LANES-1:0]              res_clear = '0;
   logic                          host_sweep_start = 1'b0;
   logic [2:0]                    host_sweep_lane = '0;
@@ -132,6 +133,7 @@ module correlator_tb;
     logic [11:0] shift;
     logic [11:0] written;
     logic [31:0] gain;
+    logic [15:0] gain2;
     int          finish;
     int          progress;
     logic [31:0] nrsrp;
@@ -313,17 +315,27 @@ module correlator_tb;
   // Step runner
   // ==========================================================================
 
-  // A job that ends with DONE drops job_active with the done pulse in the cycle after its last pass end
-  task automatic done_events(int fire, ref int ended [MAX_STEPS]);
+  // A job that ends with DONE drops job_active with the done pulse in the cycle after its last pass end.
+  // A start with abort accepted k cycles after the pass end shows its new job from cycle k + 1 on.
+  task automatic job_events(int fire, ref int ended [MAX_STEPS]);
+    step_t s;
     for (int n = 0; n < group_size; n++) begin
-      if (group[n].finish == 4) begin
+      s = group[n];
+      if (s.finish == 4) begin
         if (cycle == fire + 1) begin
-          job_active[group[n].lane] = 1'b0;
-          job_done[group[n].lane]   = 1'b1;
+          job_active[s.lane] = 1'b0;
+          job_done[s.lane]   = 1'b1;
           ended[n] = 1;
         end else begin
-          job_done[group[n].lane] = 1'b0;
+          job_done[s.lane] = 1'b0;
         end
+      end
+      if (s.finish >= 5 && s.finish <= 7 && cycle == fire + s.finish - 3) begin
+        job_id[s.lane]     = 8'(s.job + 1);
+        job_base[s.lane]   = 15'((s.base + 7000) % WORDS);
+        job_length[s.lane] = s.mode == 0;
+        job_offset[s.lane] = 15'(s.offset + 333);
+        ended[n] = 1;
       end
     end
   endtask
@@ -350,6 +362,7 @@ module correlator_tb;
       corr_lag[s.lane]     = 14'(s.lag);
       corr_shift[s.lane]   = s.written;
       track_gain[s.lane]   = s.gain;
+      track_gain2[s.lane]  = s.gain2;
       job_active[s.lane]   = s.active != 0;
       job_id[s.lane]       = 8'(s.job);
       job_track[s.lane]    = s.track != 0;
@@ -365,7 +378,7 @@ module correlator_tb;
         lane_mode[s.lane]    = s.mode == 0;
       end
       write_progress[s.lane] = '0;
-      if (s.finish == 0 || s.finish == 2 || s.finish == 4) begin
+      if (s.finish == 0 || s.finish == 2 || s.finish >= 4) begin
         order[order_size] = n;
         order_size++;
       end
@@ -393,7 +406,7 @@ module correlator_tb;
         if (host >= 0) begin
           @(negedge clk);
           pass_done = '0;
-          done_events(fire, ended);
+          job_events(fire, ended);
         end
         host = n;
         host_sweep_start = 1'b1;
@@ -403,13 +416,13 @@ module correlator_tb;
     @(negedge clk);
     pass_done = '0;
     host_sweep_start = 1'b0;
-    done_events(fire, ended);
+    job_events(fire, ended);
 
     // job ends and next-pass progress
     quiet = 0;
     while (quiet < 300) begin
       @(negedge clk);
-      done_events(fire, ended);
+      job_events(fire, ended);
       for (int n = 0; n < group_size; n++) begin
         s = group[n];
         if (s.finish == 1 && cycle == fire + 100) begin
@@ -442,7 +455,7 @@ module correlator_tb;
                      adj_seen, group[order[current]].adj));
     end
     for (int n = 0; n < group_size; n++) begin
-      if ((group[n].finish == 1 || group[n].finish == 2 || group[n].finish == 4) && ended[n] == 0) begin
+      if (group[n].finish != 0 && group[n].finish != 3 && ended[n] == 0) begin
         fail($sformatf("job of lane %0d was not ended as the case asks", group[n].lane));
       end
     end
@@ -498,9 +511,9 @@ module correlator_tb;
         ref_len = 9'(taps_used);
         ref_tag = 10'(tag);
       end else if (kind == "S") begin
-        code = $fscanf(fd, " %d %d %d %d %d %d %d %d %d %h %h %h %d %d",
+        code = $fscanf(fd, " %d %d %d %d %d %d %d %d %d %h %h %h %h %d %d",
                        s.lane, s.kind, s.active, s.job, s.track, s.base, s.mode, s.offset, s.lag,
-                       s.shift, s.written, s.gain, s.finish, s.progress);
+                       s.shift, s.written, s.gain, s.gain2, s.finish, s.progress);
         code = $fscanf(fd, " %d %d %d %h %d %h %d %d %d %h %h",
                        s.nrsrp, s.timing, s.nsinr, s.err, s.energy, s.flags, s.best_tag, s.best_peak,
                        s.adj, s.adj_freq, s.adj_phase);
