@@ -104,12 +104,12 @@ While spi_cs_n is high the bit counter and the shift register are held in
 reset, so a frame cut short leaves no partial state. The registers that hand
 address, data and requests to the core clock are reset by rst_n alone.
 
-After rst_n is released, the SPI slave ignores every bit and commits nothing
-until the core clock domain has seen spi_cs_n high. A frame that was under
-way while rst_n was low therefore has no effect, and the next frame is
-accepted from its falling edge of spi_cs_n. spi_cs_n must stay high for at
-least 50 ns after rst_n rises, and a frame that starts earlier is ignored.
-In test_mode spi_cs_n does not act as a reset.
+A frame during which rst_n was low at a core clock edge has no effect. The
+SPI slave ignores its remaining bits and commits nothing until spi_cs_n has
+been high, and the next frame is accepted from its falling edge of spi_cs_n.
+A frame that starts after rst_n has risen is accepted. spi_cs_n must stay
+high for at least 50 ns between frames, so that the core clock domain sees
+it. In test_mode spi_cs_n does not act as a reset.
 
 4. Memory
 =========
@@ -163,7 +163,7 @@ Address Name            Type Fields
 
 irq[k] is the OR of IRQ_STATUS and IRQ_ENABLEk, registered. frame_out is high
 for 1,024 core cycles after each strobe of the selected port, and a new strobe
-restarts the count. Tap k of the reference takes bit 2k (I sign) and bit 2k+1
+restarts the count. A soft reset of the selected port ends it at once. Tap k of the reference takes bit 2k (I sign) and bit 2k+1
 (Q sign) of the 512-bit REF_TAPS field, where 0 means +1 and 1 means -1.
 
 5.2 Lane registers

@@ -85,8 +85,8 @@ edges to enter and two to leave.
 ==================== ========== =========================================================
 Reset                Minimum    Effect
 ==================== ========== =========================================================
-rst_n                1 us       every register; the SPI slave then ignores bits until
-                                spi_cs_n has been high, which must last 50 ns
+rst_n                1 us       every register; a SPI frame under way is ignored
+                                until spi_cs_n has been high
 spi_cs_n high        50 ns      SPI bit counter and shift register only
 port soft reset      1 us       both sides of the port's FIFO, its frame counter and
                                 overflow flag; ends the jobs of the lanes that use it

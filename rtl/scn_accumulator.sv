@@ -18,6 +18,7 @@ module scn_accumulator
   input  logic [LANES-1:0][15:0]   lane_q,
   input  logic [LANES-1:0]         lane_frame,
   input  logic [LANES-1:0]         lane_mode,
+  input  logic                     bist_busy,
   input  logic [LANES-1:0]         lane_soft_reset,
   input  logic [LANES-1:0]         port_soft_reset,
 
@@ -100,6 +101,7 @@ module scn_accumulator
     .job_base       (job_base),
     .job_passes     (job_passes),
     .job_offset     (job_offset),
+    .bist_busy      (bist_busy),
     .job_active     (job_active),
     .job_base_q     (job_base_q),
     .job_end_q      (job_end_q),

@@ -95,6 +95,7 @@ package scn_pkg;
   localparam logic [4:0] LREG_CORR_SHIFT  = 5'h0B;
   localparam logic [4:0] LREG_TRACK_GAIN  = 5'h0C;
   localparam logic [4:0] LREG_RES_CLEAR   = 5'h0D;
+  localparam logic [4:0] LREG_TRACK_GAIN2 = 5'h0E;
   localparam logic [4:0] LREG_RES_NRSRP   = 5'h10;
   localparam logic [4:0] LREG_RES_TIMING  = 5'h11;
   localparam logic [4:0] LREG_RES_NSINR   = 5'h12;

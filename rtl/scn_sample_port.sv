@@ -27,6 +27,7 @@ module scn_sample_port (
   logic             soft_active;
   logic             dclk_reset_in;
   logic             dclk_rst_n;
+  logic             dclk_rst_sync_n;
   logic [11:0]      capture_i;
   logic             capture_frame;
   logic             have_i;
@@ -77,8 +78,11 @@ module scn_sample_port (
   scn_reset_sync u_dclk_reset (
     .clk       (dclk),
     .rst_n_in  (dclk_reset_in),
-    .rst_n_out (dclk_rst_n)
+    .rst_n_out (dclk_rst_sync_n)
   );
+
+  // Scan needs every reset straight from the pin
+  assign dclk_rst_n = test_mode ? rst_n : dclk_rst_sync_n;
 
   // ==========================================================================
   // DCLK side

@@ -20,7 +20,8 @@ module scn_start_check
   input  logic [LANES-1:0][10:0] job_passes,
   input  logic [LANES-1:0][14:0] job_offset,
 
-  // Running jobs
+  // Running jobs and the BIST
+  input  logic                   bist_busy,
   input  logic [LANES-1:0]       job_active,
   input  logic [LANES-1:0][14:0] job_base_q,
   input  logic [LANES-1:0][14:0] job_end_q,
@@ -153,7 +154,7 @@ module scn_start_check
         end
 
         LIMITS: begin
-          busy         <= job_active[lane];
+          busy         <= job_active[lane] | bist_busy;
           out_of_range <= limits_bad;
           base         <= job_base[lane];
           region_end   <= job_base[lane] + length[14:0];

@@ -102,6 +102,7 @@ module accumulator_tb
     .lane_q          (lane_q),
     .lane_frame      (lane_frame),
     .lane_mode       (lane_mode),
+    .bist_busy       (1'b0),
     .lane_soft_reset (lane_soft_reset),
     .port_soft_reset (port_soft_reset),
     .job_base        (job_base),
