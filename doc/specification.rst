@@ -285,7 +285,9 @@ released. A job that folds all its passes ends with DONE and an interrupt.
 ---------
 
 The correlator reads one word per cycle in its slot, in the order
-m = 0 to N-1 from the lane's buffer base. The host loads a sign reference of
+m = 0 to N-1 from the lane's buffer base. A tracking sweep uses the buffer
+and offset of its job. A host sweep uses those of the lane's running job, or
+JOB_BASE, JOB_OFFSET and the mode of LANE_CTRL when no job runs. The host loads a sign reference of
 L taps (up to 256), ``r[k] = a[k] + j b[k]`` with a, b of +1 or -1, and its
 candidate tag. Each sweep uses the lane's first lag D, input shift XS and
 correlation shift CS. The input word is narrowed to

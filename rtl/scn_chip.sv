@@ -587,6 +587,7 @@ module scn_chip
     .host_sweep_start (corr_start),
     .host_sweep_lane  (corr_lane),
     .job_base_reg     (job_base),
+    .job_offset_reg   (job_offset),
     .lane_mode        (lane_mode),
     .pass_done        (pass_done),
     .job_active       (job_active),

@@ -31,6 +31,7 @@ module scn_correlator
   input  logic                          host_sweep_start,
   input  logic [2:0]                    host_sweep_lane,
   input  logic [LANES-1:0][14:0]        job_base_reg,
+  input  logic [LANES-1:0][14:0]        job_offset_reg,
   input  logic [LANES-1:0]              lane_mode,
 
   // accumulator jobs
@@ -199,6 +200,7 @@ module scn_correlator
         grant_job    = job_id[i];
         grant_base   = job_base_reg[i];
         grant_mode   = lane_mode[i];
+        grant_offset = job_offset_reg[i];
         if (job_active[i] || grant_track) begin
           grant_base   = job_base[i];
           grant_mode   = job_length[i];

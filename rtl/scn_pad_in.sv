@@ -17,10 +17,6 @@ module scn_pad_in (
   // Supply pins are joined by the flow's global connections. The cell is kept
   // because scan_in has no reader until the chains are stitched.
   (* keep *) sg13g2_IOPadIn u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad_net),
     .p2c   (core)
   );

@@ -10,10 +10,6 @@ module scn_pad_out (
 
   // Supply pins are joined by the flow's global connections
   sg13g2_IOPadOut16mA u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .c2p   (core)
   );

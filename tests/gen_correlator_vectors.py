@@ -80,7 +80,7 @@ class Writer:
         if tracking and self.previous.get(lane, (None,))[0] == job:
             previous = self.previous[lane][1]
         result = model.sweep(buffer_i, buffer_q, self.tap_i, self.tap_q, self.taps, lag, xs, cs,
-                             offset=offset if active else 0, mode=mode, previous=previous)
+                             offset=offset, mode=mode, previous=previous)
 
         # a host sweep reports the angles with zero previous halves
         err = ((result.phase_err & 0xFFFF) << 16) | (result.freq_err & 0xFFFF)
@@ -196,7 +196,7 @@ def build(seed):
     writer.fire()
     writer.sweep(1, 0, 2403, nbiot, 2392, 3, 6, active=1, job=5, offset=1000)
     writer.fire()
-    writer.sweep(3, 0, 4900, nbiot, 1195, 2, 10)
+    writer.sweep(3, 0, 4900, nbiot, 1195, 2, 10, offset=333)
     writer.fire()
     writer.sweep(1, 0, 4900, nbiot, 1195, 8, 7)
     writer.fire()
@@ -209,7 +209,7 @@ def build(seed):
         writer.fire(0)
 
     # lag start past N, reduced mod N before the preload
-    writer.sweep(1, 0, 0, nbiot, 7207, 4, 6)
+    writer.sweep(1, 0, 0, nbiot, 7207, 4, 6, offset=2399)
     writer.fire()
     writer.sweep(3, 0, 0, nbiot, 16383, 4, 6)
     writer.fire()

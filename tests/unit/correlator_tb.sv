@@ -57,6 +57,7 @@ module correlator_tb;
   logic                          host_sweep_start = 1'b0;
   logic [2:0]                    host_sweep_lane = '0;
   logic [LANES-1:0][14:0]        job_base_reg = '0;
+  logic [LANES-1:0][14:0]        job_offset_reg = '0;
   logic [LANES-1:0]              lane_mode = '0;
   logic [LANES-1:0]              pass_done = '0;
   logic [LANES-1:0]              job_active = '0;
@@ -370,11 +371,13 @@ module correlator_tb;
       job_length[s.lane]   = s.mode != 0;
       job_offset[s.lane]   = 15'(s.offset);
       job_base_reg[s.lane] = 15'(s.base);
+      job_offset_reg[s.lane] = 15'(s.offset);
       lane_mode[s.lane]    = s.mode != 0;
 
       // job registers unlike the job, so a sweep that reads them after its job ends goes wrong
       if (s.active != 0) begin
         job_base_reg[s.lane] = 15'((s.base + 5000) % WORDS);
+        job_offset_reg[s.lane] = 15'((s.offset + 777) % 2400);
         lane_mode[s.lane]    = s.mode == 0;
       end
       write_progress[s.lane] = '0;
