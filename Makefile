@@ -26,9 +26,30 @@ CHIP_ENV     = LEVEL=scn_chip BUILD_DIR=$(CHIP_DIR) THREADS=$(THREADS) SDC_FILE=
                NETLIST=$(CHIP_DIR)/synth.v LANE_LEF=$(LANE_DIR)/scn_lane.lef
 
 .PHONY: all synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
-        picture picture-lane picture-chip check versions clean
+        route-lane route-chip route picture picture-lane picture-chip picture-congestion check versions clean FORCE
 
 all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes, not their dates.
+# Its stamp holds their sha256 sums and is rewritten only when a sum changes.
+digest = @mkdir -p $(@D); sha256sum $(1) > $@.new; \
+         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FLOW_COMMON = flow/setup.tcl tools/tools.mk
+
+# stage DIR,NAME,PREVIOUS,SCRIPT,ENV,EXTRA_INPUTS
+# The previous stage is taken by its DEF, whose content repeats from run to run.
+define stage
+$(1)/$(2).sha: $(1)/$(3).odb FORCE
+	$$(call digest,$(1)/$(3).def $(4) $(6) $(FLOW_COMMON))
+
+$(1)/$(2).odb: $(1)/$(2).sha
+	$$($(5)) $$(call run_pnr,$(4),$(1)/$(2).log)
+endef
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -37,12 +58,16 @@ all: place
 synth-lane: $(LANE_DIR)/synth.v
 synth-chip: $(CHIP_DIR)/synth.v
 
-$(LANE_DIR)/synth.v: $(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT)
-	@mkdir -p $(@D)
+$(LANE_DIR)/synth.sha: FORCE
+	$(call digest,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.sha
 	$(call run_synth,scn_lane,$(LANE_RTL),$(LANE_SDC),$@,) > $(@D)/synth.log 2>&1
 
-$(CHIP_DIR)/synth.v: $(CHIP_RTL) $(CHIP_SDC) $(SYNTH_SCRIPT)
-	@mkdir -p $(@D)
+$(CHIP_DIR)/synth.sha: FORCE
+	$(call digest,$(RTL_DIR)/scn_chip.f $(CHIP_RTL) $(CHIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+
+$(CHIP_DIR)/synth.v: $(CHIP_DIR)/synth.sha
 	$(call run_synth,scn_chip,$(CHIP_RTL),$(CHIP_SDC),$@,scn_lane) > $(@D)/synth.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -51,49 +76,50 @@ $(CHIP_DIR)/synth.v: $(CHIP_RTL) $(CHIP_SDC) $(SYNTH_SCRIPT)
 
 floorplan-lane: $(LANE_DIR)/lane_1_floorplan.odb
 place-lane: $(LANE_DIR)/scn_lane.lef
+route-lane: $(LANE_DIR)/lane_6_route.odb
 
-$(LANE_DIR)/lane_1_floorplan.odb: $(LANE_DIR)/synth.v flow/lane_floorplan.tcl flow/setup.tcl
+$(LANE_DIR)/lane_1_floorplan.sha: $(LANE_DIR)/synth.v FORCE
+	$(call digest,$(LANE_DIR)/synth.v $(LANE_SDC) flow/lane_floorplan.tcl $(FLOW_COMMON))
+
+$(LANE_DIR)/lane_1_floorplan.odb: $(LANE_DIR)/lane_1_floorplan.sha
 	$(LANE_ENV) $(call run_pnr,flow/lane_floorplan.tcl,$(LANE_DIR)/lane_1_floorplan.log)
 
-$(LANE_DIR)/lane_2_pins.odb: $(LANE_DIR)/lane_1_floorplan.odb flow/lane_pins.tcl
-	$(LANE_ENV) $(call run_pnr,flow/lane_pins.tcl,$(LANE_DIR)/lane_2_pins.log)
+$(eval $(call stage,$(LANE_DIR),lane_2_pins,lane_1_floorplan,flow/lane_pins.tcl,LANE_ENV,$(LANE_SDC)))
+$(eval $(call stage,$(LANE_DIR),lane_3_scan,lane_2_pins,flow/lane_scan.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl))
+$(eval $(call stage,$(LANE_DIR),lane_4_grid,lane_3_scan,flow/lane_grid.tcl,LANE_ENV,$(LANE_SDC)))
+$(eval $(call stage,$(LANE_DIR),lane_5_place,lane_4_grid,flow/lane_place.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl flow/buffer_tree.tcl))
+$(eval $(call stage,$(LANE_DIR),lane_6_route,lane_5_place,flow/lane_route.tcl,LANE_ENV,$(LANE_SDC)))
 
-$(LANE_DIR)/lane_3_grid.odb: $(LANE_DIR)/lane_2_pins.odb flow/lane_grid.tcl
-	$(LANE_ENV) $(call run_pnr,flow/lane_grid.tcl,$(LANE_DIR)/lane_3_grid.log)
+$(LANE_DIR)/lane_abstract.sha: $(LANE_DIR)/lane_5_place.odb FORCE
+	$(call digest,$(LANE_DIR)/lane_5_place.def flow/lane_abstract.tcl $(FLOW_COMMON))
 
-$(LANE_DIR)/lane_4_place.odb: $(LANE_DIR)/lane_3_grid.odb flow/lane_place.tcl
-	$(LANE_ENV) $(call run_pnr,flow/lane_place.tcl,$(LANE_DIR)/lane_4_place.log)
-
-$(LANE_DIR)/scn_lane.lef: $(LANE_DIR)/lane_4_place.odb flow/lane_abstract.tcl
-	$(LANE_ENV) $(call run_pnr,flow/lane_abstract.tcl,$(LANE_DIR)/lane_5_abstract.log)
+$(LANE_DIR)/scn_lane.lef: $(LANE_DIR)/lane_abstract.sha
+	$(LANE_ENV) $(call run_pnr,flow/lane_abstract.tcl,$(LANE_DIR)/lane_abstract.log)
 
 # ----------------------------------------------------------------------------
 # Chip layout
 # ----------------------------------------------------------------------------
 
 floorplan-chip: $(CHIP_DIR)/chip_1_floorplan.odb
-place-chip: $(CHIP_DIR)/chip_6_place.odb
+place-chip: $(CHIP_DIR)/chip_7_place.odb
+route-chip: $(CHIP_DIR)/chip_8_route.odb
 
-$(CHIP_DIR)/chip_1_floorplan.odb: $(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef flow/chip_floorplan.tcl flow/setup.tcl
-	@mkdir -p $(@D)
+$(CHIP_DIR)/chip_1_floorplan.sha: $(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef FORCE
+	$(call digest,$(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(CHIP_SDC) flow/chip_floorplan.tcl $(FLOW_COMMON))
+
+$(CHIP_DIR)/chip_1_floorplan.odb: $(CHIP_DIR)/chip_1_floorplan.sha
 	$(CHIP_ENV) $(call run_pnr,flow/chip_floorplan.tcl,$(CHIP_DIR)/chip_1_floorplan.log)
 
-$(CHIP_DIR)/chip_2_pads.odb: $(CHIP_DIR)/chip_1_floorplan.odb flow/chip_pads.tcl
-	$(CHIP_ENV) $(call run_pnr,flow/chip_pads.tcl,$(CHIP_DIR)/chip_2_pads.log)
-
-$(CHIP_DIR)/chip_3_macros.odb: $(CHIP_DIR)/chip_2_pads.odb flow/chip_macros.tcl
-	$(CHIP_ENV) $(call run_pnr,flow/chip_macros.tcl,$(CHIP_DIR)/chip_3_macros.log)
-
-$(CHIP_DIR)/chip_4_tapcell.odb: $(CHIP_DIR)/chip_3_macros.odb flow/chip_tapcell.tcl
-	$(CHIP_ENV) $(call run_pnr,flow/chip_tapcell.tcl,$(CHIP_DIR)/chip_4_tapcell.log)
-
-$(CHIP_DIR)/chip_5_grid.odb: $(CHIP_DIR)/chip_4_tapcell.odb flow/chip_grid.tcl
-	$(CHIP_ENV) $(call run_pnr,flow/chip_grid.tcl,$(CHIP_DIR)/chip_5_grid.log)
-
-$(CHIP_DIR)/chip_6_place.odb: $(CHIP_DIR)/chip_5_grid.odb flow/chip_place.tcl
-	$(CHIP_ENV) $(call run_pnr,flow/chip_place.tcl,$(CHIP_DIR)/chip_6_place.log)
+$(eval $(call stage,$(CHIP_DIR),chip_2_pads,chip_1_floorplan,flow/chip_pads.tcl,CHIP_ENV,$(CHIP_SDC)))
+$(eval $(call stage,$(CHIP_DIR),chip_3_macros,chip_2_pads,flow/chip_macros.tcl,CHIP_ENV,$(CHIP_SDC)))
+$(eval $(call stage,$(CHIP_DIR),chip_4_tapcell,chip_3_macros,flow/chip_tapcell.tcl,CHIP_ENV,$(CHIP_SDC)))
+$(eval $(call stage,$(CHIP_DIR),chip_5_scan,chip_4_tapcell,flow/chip_scan.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl))
+$(eval $(call stage,$(CHIP_DIR),chip_6_grid,chip_5_scan,flow/chip_grid.tcl,CHIP_ENV,$(CHIP_SDC)))
+$(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl $(LANE_DIR)/scan_chains.rpt))
+$(eval $(call stage,$(CHIP_DIR),chip_8_route,chip_7_place,flow/chip_route.tcl,CHIP_ENV,$(CHIP_SDC)))
 
 place: place-lane place-chip
+route: route-lane route-chip
 
 # ----------------------------------------------------------------------------
 # Pictures and checks
@@ -103,23 +129,33 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHIP_LEFS    = $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
                $(PLATFORM_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef $(LANE_DIR)/scn_lane.lef
 
-picture: picture-lane picture-chip
+picture: picture-lane picture-chip picture-congestion
 
-picture-lane: $(LANE_DIR)/lane_4_place.odb
+# picture DEF,LEFS,UM_PER_PIXEL,PNG: drawn large, since cells under a pixel
+# are left out, then scaled down to 600 pixels
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_RESOLUTION=$(3) \
+            PICTURE_PNG=$(basename $(1)).png $(OPENROAD) scripts/layout_picture.tcl > $(basename $(1)).picture.log 2>&1 && \
+          QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(basename $(1)).png -rd target=$(4) -rd size=600 \
+            -r scripts/shrink_picture.py
+
+picture-lane: $(LANE_DIR)/lane_5_place.odb
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE_DIR)/lane_4_place.def PICTURE_LEFS= PICTURE_RESOLUTION=0.5 \
-	  PICTURE_PNG=doc/images/scn_lane_placed.png $(OPENROAD) scripts/layout_picture.tcl > $(LANE_DIR)/picture.log 2>&1
+	$(call picture,$(LANE_DIR)/lane_5_place.def,,0.4,doc/images/scn_lane_placed.png)
 
-picture-chip: $(CHIP_DIR)/chip_6_place.odb
+picture-chip: $(CHIP_DIR)/chip_7_place.odb
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHIP_DIR)/chip_6_place.def PICTURE_LEFS="$(CHIP_LEFS)" PICTURE_RESOLUTION=3 \
-	  PICTURE_PNG=doc/images/scn_chip_placed.png $(OPENROAD) scripts/layout_picture.tcl > $(CHIP_DIR)/picture.log 2>&1
+	$(call picture,$(CHIP_DIR)/chip_7_place.def,$(CHIP_LEFS),3,doc/images/scn_chip_placed.png)
 
-check: $(LANE_DIR)/lane_4_place.odb $(CHIP_DIR)/chip_6_place.odb
-	CHECK_LEVEL=scn_lane CHECK_DEF=$(LANE_DIR)/lane_4_place.def CHECK_LEFS= \
+picture-congestion: $(CHIP_DIR)/chip_8_route.odb
+	@mkdir -p doc/images
+	python3 scripts/congestion_map.py --def $(CHIP_DIR)/chip_8_route.def --guides $(CHIP_DIR)/chip_8_route.guide \
+	  --report $(CHIP_DIR)/chip_route.congestion.rpt --lef $(CHIP_LEFS) --png doc/images/scn_chip_congestion.png
+
+check: $(LANE_DIR)/lane_5_place.odb $(CHIP_DIR)/chip_7_place.odb
+	CHECK_LEVEL=scn_lane CHECK_DEF=$(LANE_DIR)/lane_5_place.def CHECK_LEFS= \
 	  CHECK_FLOORPLAN_SCRIPT=flow/lane_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
 	lane=$$?; \
-	CHECK_LEVEL=scn_chip CHECK_DEF=$(CHIP_DIR)/chip_6_place.def CHECK_LEFS="$(CHIP_LEFS)" \
+	CHECK_LEVEL=scn_chip CHECK_DEF=$(CHIP_DIR)/chip_7_place.def CHECK_LEFS="$(CHIP_LEFS)" \
 	  CHECK_FLOORPLAN_SCRIPT=flow/chip_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
 	chip=$$?; \
 	test $$lane -eq 0 -a $$chip -eq 0
@@ -129,3 +165,5 @@ versions:
 
 clean:
 	rm -rf $(LANE_DIR) $(CHIP_DIR)
+
+FORCE:

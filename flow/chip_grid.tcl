@@ -4,7 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-load_stage chip_4_tapcell
+load_stage chip_5_scan
 
 # ----------------------------------------------------------------------------
 # Supply nets
@@ -70,4 +70,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-save_stage chip_5_grid
+save_stage chip_6_grid

@@ -79,9 +79,11 @@ array set row_orient {A R0 B MX C R0 D MX}
 # Columns
 # ----------------------------------------------------------------------------
 
-# Inner vertical channels of 200 um, the rest of the width shared by the two
-# outer channels
-set inner_channel 200.0
+# The inner vertical channels carry nearly all hub-to-bank nets, and at
+# 200 um they overflowed on Metal2 and Metal4 beside rows A to C. They are
+# 400 um wide, and the rest of the width is shared by the outer channels
+# (273 um each), so that the array stays centred.
+set inner_channel 400.0
 set outer_channel [expr {($core_width - 3 * $bank_width - 2 * $inner_channel) / 2}]
 for {set column 0} {$column < 3} {incr column} {
   set column_x($column) [expr {$outer_channel + $column * ($bank_width + $inner_channel)}]
@@ -195,5 +197,24 @@ set hub_x1 [expr {$core_left + $column_x(2)}]
 set hub_y0 [expr {$core_bottom + $band(hub) + 10.0}]
 set hub_y1 [expr {$core_bottom + $band(B) - 10.0}]
 hold_in_region u_crossbar_region "u_crossbar.*" $hub_x0 $hub_y0 $hub_x1 $hub_y1
+
+# ----------------------------------------------------------------------------
+# Placement blockages
+# ----------------------------------------------------------------------------
+
+# The outer channels beside the bank rows carry wires only. The data flow
+# runs from the lane band and the hub through the inner channels to the
+# horizontal channels, so cells that spread there would only lengthen its
+# nets. The hub band, both horizontal channels and the lane band stay open
+# over the whole width.
+set core_right [expr {$core_left + $core_width}]
+set array_left  [expr {$core_left + $column_x(0) - 10.0}]
+set array_right [expr {$core_left + $column_x(2) + $bank_width + 10.0}]
+foreach row {A B C D} {
+  set y0 [expr {$core_bottom + $band($row)}]
+  set y1 [expr {$y0 + [dict get $bands $row]}]
+  create_blockage -region [list $core_left $y0 $array_left $y1]
+  create_blockage -region [list $array_right $y0 $core_right $y1]
+}
 
 save_stage chip_3_macros

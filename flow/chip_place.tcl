@@ -4,7 +4,9 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-load_stage chip_5_grid
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/buffer_tree.tcl
+load_stage chip_6_grid
 set_wire_values
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -106,6 +108,54 @@ puts "read registers set at their DOUT pins: $pinned"
 global_placement -timing_driven -density 0.60 -random_seed 1
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Two chains from scan_in[1:0] to scan_out[1:0] through every flop and every
+# lane's own chain, stitched in strips of 40 um across the first placement.
+# A lane counts by its chain's length, so that both chains are near equal.
+# Lockup latches between branches of the clock tree come with the tree.
+proc pad_pin {port pin} {
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    set found [[$iterm getInst] findITerm $pin]
+    if {$found ne "NULL"} { return $found }
+  }
+  error "port $port reaches no pad with a pin $pin"
+}
+
+set lane_report [open [file dirname $::env(LANE_LEF)]/scan_chains.rpt]
+regexp {flops ([0-9]+)} [read $lane_report] -> lane_flops
+close $lane_report
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "scn_lane"} { lappend blocks $inst $lane_flops }
+}
+
+set items [serpentine [chain_items $blocks] [expr {round(40.0 * $dbu)}]]
+set ends {}
+foreach chain {0 1} {
+  lappend ends [[pad_pin "scan_in\[$chain\]" p2c] getNet] [pad_pin "scan_out\[$chain\]" c2p]
+}
+set lengths [stitch_chains scan_chain_ $items $ends]
+remove_idle_ties
+set report [open $build/scan_chains.rpt w]
+puts $report "chains [llength $lengths] flops [tcl::mathop::+ {*}$lengths] lengths $lengths"
+close $report
+
+# ----------------------------------------------------------------------------
+# Reset and scan enable trees
+# ----------------------------------------------------------------------------
+
+# Both nets reach every flop, and the reset has one core period from the pad
+# to every flop. Placed trees keep them short, where repair alone strings its
+# buffers into long chains.
+set index 0
+foreach root [reset_roots 64] {
+  build_buffer_tree $root reset_tree_[incr index]
+}
+build_buffer_tree [[pad_pin scan_en p2c] getNet] scan_enable_tree
+
+# ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 
@@ -141,4 +191,4 @@ report_tns -digits 3              >> $build/chip_place.summary.rpt
 report_design_area                >> $build/chip_place.summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/chip_place.summary.rpt
 
-save_stage chip_6_place
+save_stage chip_7_place

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-load_stage lane_4_place
+load_stage lane_5_place
 
 # The top routes Metal1 to Metal5 around the lane and lands its grid on
 # TopMetal1, so every layer in use is closed over the whole block.

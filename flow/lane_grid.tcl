@@ -4,7 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-load_stage lane_2_pins
+load_stage lane_3_scan
 
 # ----------------------------------------------------------------------------
 # Supply nets
@@ -35,4 +35,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-save_stage lane_3_grid
+save_stage lane_4_grid

@@ -4,7 +4,9 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-load_stage lane_3_grid
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/buffer_tree.tcl
+load_stage lane_4_grid
 set_wire_values
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -14,6 +16,36 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density 0.70 -random_seed 1
+
+# ----------------------------------------------------------------------------
+# Scan chain
+# ----------------------------------------------------------------------------
+
+# One chain from scan_in to scan_out, stitched in strips of 20 um across the
+# first placement
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set scan_in [$block findBTerm scan_in]
+if {[$scan_in getNet] eq "NULL"} { $scan_in connect [odb::dbNet_create $block scan_in] }
+
+set items [serpentine [chain_items {}] [expr {round(20.0 * $dbu)}]]
+set lengths [stitch_chains scan_chain_ $items [list [$scan_in getNet] [$block findBTerm scan_out]]]
+remove_idle_ties
+set report [open $build/scan_chains.rpt w]
+puts $report "chains [llength $lengths] flops [tcl::mathop::+ {*}$lengths] lengths $lengths"
+close $report
+
+# ----------------------------------------------------------------------------
+# Reset and scan enable trees
+# ----------------------------------------------------------------------------
+
+# Both nets reach every flop. Placed trees keep them short, where repair
+# alone strings its buffers into long chains.
+set index 0
+foreach root [reset_roots 64] {
+  build_buffer_tree $root reset_tree_[incr index]
+}
+build_buffer_tree [[$block findBTerm scan_en] getNet] scan_enable_tree
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation
@@ -49,5 +81,5 @@ report_tns -digits 3              >> $build/lane_place.summary.rpt
 report_design_area                >> $build/lane_place.summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/lane_place.summary.rpt
 
-save_stage lane_4_place
-write_verilog $build/lane_4_place.v
+save_stage lane_5_place
+write_verilog $build/lane_5_place.v

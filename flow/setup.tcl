@@ -44,3 +44,8 @@ proc save_stage {name} {
 proc set_wire_values {} {
   source $::platform/setRC.tcl
 }
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}

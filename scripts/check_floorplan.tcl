@@ -97,7 +97,9 @@ proc side_of {box} {
   return [lindex [lsort -real -index 1 $gaps] 0 0]
 }
 
-proc scan_flops {} {
+proc is_scan_flop {inst} { string match sg13g2_sdf* [[$inst getMaster] getName] }
+
+proc flop_counts {} {
   set flops 0
   set scan 0
   foreach inst $::cells {
@@ -108,37 +110,122 @@ proc scan_flops {} {
   return [list $flops $scan]
 }
 
-# A chain end is good when the port's net, past its pad, meets a scan flop
-proc chain_end {port pin} {
-  set net [[$::block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isPad]} {
-      set inner [[$inst findITerm [expr {$pin eq "SI" ? "p2c" : "c2p"}]] getNet]
-      if {$inner ne "NULL"} { set net $inner }
+# Pins that a net reaches through buffers and inverter pairs
+proc reached_loads {net} {
+  set found {}
+  set pending [list $net 0]
+  while {[llength $pending]} {
+    set parity [lindex $pending end]
+    set net [lindex $pending end-1]
+    set pending [lrange $pending 0 end-2]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend pending [$other getNet] [expr {[string match sg13g2_inv_* $master] ? 1 - $parity : $parity}]
+          }
+        }
+      } else {
+        lappend found [list $iterm $parity]
+      }
     }
+    foreach bterm [$net getBTerms] { lappend found [list $bterm $parity] }
   }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_sdf* [$master getName]] && [[$iterm getMTerm] getName] eq [expr {$pin eq "SI" ? "SI" : "Q"}]} {
-      return 1
-    }
-  }
-  return 0
+  return $found
 }
 
-proc check_chains {ports} {
-  lassign [scan_flops] flops scan
-  set ends 0
-  foreach {in out} $ports {
-    incr ends [chain_end $in SI]
-    incr ends [chain_end $out Q]
+# Follows a chain from its head net through scan flops (scan data pin to Q)
+# and blocks (scan_in to scan_out) to the first port or pad it reaches.
+# Returns {flops blocks last_flop end}, where end names the port, or tells
+# why the chain broke off.
+proc trace_chain {net} {
+  set flops 0
+  set blocks 0
+  set last ""
+  set seen {}
+  while {1} {
+    set next {}
+    set end ""
+    foreach item [reached_loads $net] {
+      lassign $item term parity
+      if {[string match *dbBTerm* $term]} {
+        if {[$term getIoType] eq "OUTPUT" && !$parity} { set end [$term getName] }
+        continue
+      }
+      set inst [$term getInst]
+      set pin [[$term getMTerm] getName]
+      if {$parity} continue
+      if {[is_scan_flop $inst] && $pin eq "SCD"} { lappend next $term }
+      if {[[$inst getMaster] isBlock] && $pin eq "scan_in"} { lappend next $term }
+      if {[[$inst getMaster] isPad] && $pin eq "c2p"} {
+        foreach bterm [[[$inst findITerm pad] getNet] getBTerms] { set end [$bterm getName] }
+      }
+    }
+    if {$end ne "" && ![llength $next]} { return [list $flops $blocks $last $end] }
+    if {[llength $next] != 1} {
+      return [list $flops $blocks $last "broken after [expr {$last eq "" ? "the head" : [$last getName]}] ([llength $next] scan loads)"]
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[dict exists $seen $inst]} { return [list $flops $blocks $last "loop at [$inst getName]"] }
+    dict set seen $inst 1
+    if {[[$inst getMaster] isBlock]} {
+      incr blocks
+      set net [[$inst findITerm scan_out] getNet]
+    } else {
+      incr flops
+      set last $inst
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {$net eq "NULL"} { return [list $flops $blocks $last "broken at [$inst getName], output unconnected"] }
   }
-  set wanted [llength $ports]
-  set ok [expr {$flops > 0 && $scan == $flops && $ends == $wanted}]
-  set text "$scan of $flops flops are scan flops, $ends of $wanted chain ends meet one"
-  if {$scan == 0} { set text "scan chains are not stitched yet: $text" }
-  verdict scan_chains $ok $text
+}
+
+proc core_net {port pin} {
+  set net [[$::block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} { return [[[$iterm getInst] findITerm $pin] getNet] }
+  }
+  return $net
+}
+
+# Every flop is a scan flop on one of the chains, which run from their scan
+# inputs to the matching outputs and take every block once. No chain ends on
+# a first synchronizer stage. Every scan enable pin is driven from scan_en.
+proc check_chains {chains} {
+  lassign [flop_counts] flops scan
+  set block_count 0
+  foreach macro $::macros {
+    if {[[$macro getMaster] findMTerm scan_in] ne "NULL"} { incr block_count }
+  }
+  set on_chains 0
+  set blocks 0
+  set problems {}
+  foreach {in out} $chains {
+    lassign [trace_chain [core_net $in p2c]] length passed last end
+    puts "       chain $in: $length flops, $passed blocks, ends at $end"
+    incr on_chains $length
+    incr blocks $passed
+    if {$end ne $out} { lappend problems "$in does not reach $out" }
+    if {$last ne "" && [regexp {\.(meta(\[[0-9]+\])?|stage)\$} [$last getName]]} {
+      lappend problems "$in ends on the first stage [$last getName]"
+    }
+  }
+  set enabled 0
+  foreach item [reached_loads [core_net scan_en p2c]] {
+    lassign $item term parity
+    if {[string match *dbBTerm* $term] || $parity || [[$term getMTerm] getName] ne "SCE"} continue
+    if {[is_scan_flop [$term getInst]]} { incr enabled }
+  }
+  if {$scan != $flops} { lappend problems "[expr {$flops - $scan}] flops are not scan flops" }
+  if {$on_chains != $scan} { lappend problems "[expr {$scan - $on_chains}] scan flops are on no chain" }
+  if {$blocks != $block_count} { lappend problems "$blocks of $block_count blocks on the chains" }
+  if {$enabled != $scan} { lappend problems "[expr {$scan - $enabled}] scan enable pins not driven from scan_en" }
+  set text "[expr {[llength $chains] / 2}] chains hold $on_chains of $flops flops and $blocks blocks"
+  if {[llength $problems]} { append text ", [join $problems {, }]" }
+  verdict scan_chains [expr {$flops > 0 && ![llength $problems]}] $text
 }
 
 if {$level eq "scn_lane"} {
@@ -240,6 +327,19 @@ if {$level eq "scn_lane"} {
     }
   }
   verdict macro_orientation [expr {$bad == 0 && $seen == 12}] "$bad of [llength $macros] macros misplaced or turned, $seen banks found"
+
+  # The bank array is centred in the core, with a channel of at least 200 um
+  # beside each outer column
+  set west 1e9
+  set east 1e9
+  foreach macro $macros {
+    if {![regexp {bank} [$macro getName]]} continue
+    set box [$macro getBBox]
+    set west [expr {min($west, [um [$box xMin]] - [um [$core xMin]])}]
+    set east [expr {min($east, [um [$core xMax]] - [um [$box xMax]])}]
+  }
+  verdict array_centred [expr {abs($west - $east) <= 1.0 && min($west, $east) >= 200.0}] \
+    [format "outer channels %.1f um (west) and %.1f um (east), wanted equal and 200 um or more" $west $east]
 
   check_chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 }
