@@ -2,6 +2,7 @@ rtl/scn_pkg.sv
 rtl/scn_sync.sv
 rtl/scn_reset_sync.sv
 rtl/scn_clock_mux.sv
+rtl/scn_reset_mux.sv
 rtl/scn_clock_gate.sv
 rtl/scn_sram.sv
 rtl/scn_pad_in.sv

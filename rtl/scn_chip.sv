@@ -151,7 +151,12 @@ module scn_chip
     .rst_n_out (clk_rst_sync_n)
   );
 
-  assign clk_rst_n = test_mode_core ? rst_n_core : clk_rst_sync_n;
+  scn_reset_mux u_clk_reset_mux (
+    .rst_n_functional (clk_rst_sync_n),
+    .rst_n_test       (rst_n_core),
+    .select           (test_mode_core),
+    .rst_n_out        (clk_rst_n)
+  );
 
   // ==========================================================================
   // Sample ports
@@ -261,7 +266,12 @@ module scn_chip
       .rst_n_out (reset_sync_n)
     );
 
-    assign lane_rst_n = test_mode_core ? rst_n_core : reset_sync_n;
+    scn_reset_mux u_reset_mux (
+      .rst_n_functional (reset_sync_n),
+      .rst_n_test       (rst_n_core),
+      .select           (test_mode_core),
+      .rst_n_out        (lane_rst_n)
+    );
 
     scn_lane u_lane (
       .clk         (clk_core),

@@ -82,7 +82,12 @@ module scn_sample_port (
   );
 
   // Scan needs every reset straight from the pin
-  assign dclk_rst_n = test_mode ? rst_n : dclk_rst_sync_n;
+  scn_reset_mux u_dclk_reset_mux (
+    .rst_n_functional (dclk_rst_sync_n),
+    .rst_n_test       (rst_n),
+    .select           (test_mode),
+    .rst_n_out        (dclk_rst_n)
+  );
 
   // ==========================================================================
   // DCLK side
