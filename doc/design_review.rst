@@ -1,0 +1,243 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan and their tests
+.. ============================================================================
+
+==============================
+Olavarria-SCN Design Review
+==============================
+
+1. Plan
+=======
+
+The plan was reviewed before design work by reviewers who had only the
+statement of work and the plan. Each finding below gives the failing case,
+its severity, the fix that the specification now holds, and the test or run
+that covers it. Unit testbenches are named by their file under tests/unit,
+runs of the chip testbench by their ``+test`` name, and model runs by their
+record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A port soft reset clears only the write side of the FIFO, so the core
+       side reads stale entries and a stale strobe starts a false pass.
+     - serious
+     - Both sides are cleared, the core side stays empty until the DCLK side
+       reports its release, and PORT_STATUS shows the port in reset.
+     - sample_port_tb (reset at write pointer values 0 to 15, DCLK running
+       and stopped); chip run ``fifo_reset``
+   * - R2
+     - Raising spi_cs_n clears the hand-off data before the core clock takes
+       it, losing the last write or making a phantom one. Reads have no time
+       to cross.
+     - serious
+     - spi_cs_n resets only the bit counter and shift register, the hand-off
+       registers use rst_n, the commit follows the synchronized rising edge of
+       spi_cs_n, and reads have a dummy byte.
+     - spi_tb and chip run ``spi_timing`` (chip select 5 and 25 ns after the
+       last edge at 23 clock phases)
+   * - R3
+     - Tracking sweeps of lanes on one strobe start thousands of cycles late
+       and read a mix of two passes.
+     - serious
+     - A tracking sweep starts in the cycle after its lane's last write, a
+       late sweep carries a flag and the count of words already updated, and
+       lanes on one strobe are spaced one sweep apart.
+     - correlator_tb (four lanes on one pass end, late count); chip run
+       ``workload`` (late sweep with its count, spaced lane not late)
+   * - R4
+     - A measurement job after detection on the same buffer keeps the old
+       sums in unmasked words.
+     - serious
+     - The first pass of a measurement job writes zero into unmasked words.
+     - accumulator_tb (detection then measurement with mask {0, 9}); chip
+       run ``measure``
+   * - R5
+     - A gap in the stream folds a shifted pass silently, and a stopped DCLK
+       hangs the job and holds its region.
+     - serious
+     - Every pass needs exactly one frame of samples between strobes and a
+       strobe within 11 ms, else the job ends with an error and an interrupt
+       and releases its region. Soft resets end the jobs that use them.
+     - accumulator_tb (gap, long frame, stopped stream, soft resets); chip
+       run ``stream_errors``
+   * - R6
+     - The subframe mask counts from the receiver's strobe, not the cell's
+       frame, so mask {9} folds part of subframe 8.
+     - serious
+     - A start offset in samples puts the cell's frame start at word 0.
+     - accumulator_tb (offset 120 with mask {0, 9}); chip run ``measure``
+   * - R7
+     - Folding subframe 9 of every frame cancels most of the NSSS, whose
+       phase term steps through four values over 80 ms.
+     - serious
+     - A frame selection per job (period 1, 2 or 8 and a phase).
+     - runs/model_nsss.rst (period 8 keeps the peak, periods 1 and 2 lose
+       12.2 to 12.7 dB); accumulator_tb and chip run ``measure`` (period 2
+       and 8 fold only the selected frames)
+   * - R8
+     - A correction from the whole accumulated buffer lags the drift and
+       rings.
+     - serious
+     - The frequency error comes from the newest pass alone, with a
+       programmable gain.
+     - runs/model_tracking.rst, section 5 (the buffer scheme runs away past
+       900 Hz, the newest-pass scheme settles in one frame); correlator_tb
+       (corrections bit-exact with the model)
+   * - R9
+     - The south edge had 34 pads where 32 are allowed.
+     - serious
+     - The south edge holds the 28 sample pads and two I/O supply pairs.
+     - scripts/check_floorplan.tcl (pads per side and south order), run in
+       CI; IR run of the lane band not yet made
+   * - R10
+     - With the lower lane winning a tie, an update port with three lanes
+       at one update every two cycles overflows its 8-deep queues.
+     - serious
+     - The older queue head wins a tie.
+     - accumulator_tb (288 two-lane and 6,912 three-lane alignments, no
+       write into a full queue, rate 0.500)
+   * - R11
+     - In test mode spi_cs_n and soft reset bits act on scan chains.
+     - minor
+     - In test_mode every asynchronous reset comes from rst_n alone.
+     - spi_tb and sample_port_tb (test-mode cases); the scan shift
+       simulation is not built yet
+   * - R12
+     - The correlator was estimated at under half its size.
+     - minor
+     - The correlator is synthesized alone before the lane count is set.
+     - Done: 21,066 cells at four lanes against 6,000 planned, see
+       runs/trial_synthesis.rst
+   * - R13
+     - SRAM input hold of about 1 ns exceeds a register's clock-to-output
+       plus the planned skew.
+     - minor
+     - Channel room for one delay cell per SRAM input.
+     - Per-bank hold at extraction, not yet run (hold at placement with
+       ideal clocks in runs/)
+   * - R14
+     - Asynchronous outputs on 4 mA pads use 9.2 ns of the 11.428 ns bound.
+     - minor
+     - Every output uses the 16 mA pad.
+     - rtl/scn_pad_out.sv; sign-off timing of the output bounds not yet run
+   * - R15
+     - A hub under a bank column sends its nets east and west only.
+     - minor
+     - The hub spans both inner vertical channels.
+     - Global-route congestion map of the first placement,
+       doc/images/scn_chip_congestion.png
+
+2. Second reading
+=================
+
+A second reading of the plan found the cases below. Each held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - A tracking loop that corrects frequency but not phase leaves a
+       permanent phase slip after a frequency step, so later passes fold in
+       antiphase.
+     - serious
+     - The correlator also measures the newest pass's phase against the
+       accumulated correlation and steers it to zero through the NCO.
+     - runs/model_tracking.rst, sections 3 and 4 (late step at 30 dB: fold
+       0.69 with frequency steering alone, 0.98 with phase steering);
+       correlator_tb
+   * - C2
+     - A sweep that outlives its job adds the old carrier's correction to
+       the next job's NCO.
+     - serious
+     - A correction is sent only while the job that the sweep belongs to
+       runs, and an error or abort cancels its queued sweep.
+     - correlator_tb (jobs ending while queued, while running and with DONE)
+   * - C3
+     - The 11 ms timeout ends every period-2 or period-8 job, and never
+       starts for a stream that never strobes.
+     - serious
+     - The limit applies to every strobe of the stream and starts with the
+       job.
+     - accumulator_tb (period 2 and 8, stream that never starts); chip run
+       ``stream_errors``
+   * - C4
+     - rst_n pulsed during a write's data bits commits the data to
+       register 0.
+     - serious
+     - A frame cut by rst_n has no effect, and frames are accepted again
+       after spi_cs_n has been high.
+     - spi_tb (rst_n pulse at each data bit); chip run ``resets``
+
+3. Changes
+==========
+
+The changes of section 2 were reviewed in the same way before their RTL was
+written or changed. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - A tracking job never gets the sweep of its last pass, because its end
+       cancels the queued request.
+     - serious
+     - Only an error or abort cancels a queued sweep. The last sweep of a
+       DONE job reports and sends no correction.
+     - correlator_tb (DONE on time and queued)
+   * - D2
+     - With passes 20 or 80 ms apart, phase steering fails, because each
+       correction carries the split-half noise for the whole interval.
+     - serious
+     - A second-order term ``PHASE_ERR x KGAIN`` in the frequency correction,
+       with gains per period.
+     - runs/model_tracking.rst, section 7 (fold 0.17 before, 0.997 after at
+       period 8); correlator_tb (KGAIN bit-exact, 33-bit corner)
+   * - D3
+     - The gains were chosen for NB-IoT only, and fail in LTE-M.
+     - minor
+     - Gains per mode and reference length.
+     - runs/model_tracking.rst, section 7 (LTE-M at L = 128 and 256)
+   * - D4
+     - A CORR_SHIFT write during a tracking job makes the next sweep subtract
+       halves taken at another shift.
+     - minor
+     - Tracking sweeps keep the shifts of the job's start.
+     - correlator_tb (CORR_SHIFT rewritten during a job)
+   * - D5
+     - An NCO register write in the cycle of a correction loses only one
+       part of the correction, which the interface did not say.
+     - minor
+     - The outcome is stated per field in the interface specification.
+     - Not tested at the chip level
+   * - D6
+     - A start with abort right after a pass end lets the old job's sweep
+       read the new job's region.
+     - minor
+     - The sweep takes its region at its grant.
+     - correlator_tb (start with abort 1, 2 and 3 cycles after the pass end)
+   * - D7
+     - A frame that starts just after rst_n rises is dropped.
+     - minor
+     - Only a frame during which rst_n was low is ignored.
+     - spi_tb (frame right after the release accepted)
