@@ -9,6 +9,8 @@ module scn_angle (
   input  logic                start,
   input  logic signed [25:0]  x_in,
   input  logic signed [25:0]  y_in,
+  output logic                last,
+  output logic [15:0]         last_angle,
   output logic                done,
   output logic [15:0]         angle
 );
@@ -19,8 +21,18 @@ module scn_angle (
   logic [3:0]           step;
   logic signed [25:0]   x;
   logic signed [25:0]   y;
+  logic [15:0]          sum;
   logic signed [25:0]   x_shifted;
   logic signed [25:0]   y_shifted;
+  logic signed [25:0]   x_next;
+  logic signed [25:0]   y_next;
+  logic [15:0]          sum_next;
+  logic signed [25:0]   x_rotated;
+  logic signed [25:0]   y_rotated;
+  logic [15:0]          sum_rotated;
+  logic signed [25:0]   x_first;
+  logic signed [25:0]   y_first;
+  logic [15:0]          sum_first;
   logic [15:0]          arc;
 
   // round(65536 atan(2^-i) / 2 pi)
@@ -44,8 +56,51 @@ module scn_angle (
     endcase
   end
 
+  // Rotation toward y = 0
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
+
+  always_comb begin
+    if (!y[25]) begin
+      x_next   = x + y_shifted;
+      y_next   = y - x_shifted;
+      sum_next = sum + arc;
+    end else begin
+      x_next   = x - y_shifted;
+      y_next   = y + x_shifted;
+      sum_next = sum - arc;
+    end
+  end
+
+  // Pre-rotation to the right half plane and step 0, both taken at the start
+  always_comb begin
+    if (x_in[25] && !y_in[25]) begin
+      x_rotated   = y_in;
+      y_rotated   = -x_in;
+      sum_rotated = 16'd16384;
+    end else if (x_in[25]) begin
+      x_rotated   = -y_in;
+      y_rotated   = x_in;
+      sum_rotated = 16'd49152;
+    end else begin
+      x_rotated   = x_in;
+      y_rotated   = y_in;
+      sum_rotated = '0;
+    end
+    if (!y_rotated[25]) begin
+      x_first   = x_rotated + y_rotated;
+      y_first   = y_rotated - x_rotated;
+      sum_first = sum_rotated + 16'd8192;
+    end else begin
+      x_first   = x_rotated - y_rotated;
+      y_first   = y_rotated + x_rotated;
+      sum_first = sum_rotated - 16'd8192;
+    end
+  end
+
+  // A start in the last step cycle begins the next angle while this one is taken to the output
+  assign last       = running && step == 4'(STEPS - 1);
+  assign last_angle = sum_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,45 +108,26 @@ module scn_angle (
       step    <= '0;
       x       <= '0;
       y       <= '0;
+      sum     <= '0;
       angle   <= '0;
       done    <= 1'b0;
     end else begin
-      done <= 1'b0;
+      done <= last;
+      if (last) begin
+        running <= 1'b0;
+        angle   <= sum_next;
+      end
       if (start) begin
         running <= 1'b1;
-        step    <= '0;
-
-        // pre-rotation to the right half plane
-        if (x_in[25] && !y_in[25]) begin
-          x     <= y_in;
-          y     <= -x_in;
-          angle <= 16'd16384;
-        end else if (x_in[25]) begin
-          x     <= -y_in;
-          y     <= x_in;
-          angle <= 16'd49152;
-        end else begin
-          x     <= x_in;
-          y     <= y_in;
-          angle <= '0;
-        end
+        step    <= 4'd1;
+        x       <= x_first;
+        y       <= y_first;
+        sum     <= sum_first;
       end else if (running) begin
-
-        // rotate toward y = 0
-        if (!y[25]) begin
-          x     <= x + y_shifted;
-          y     <= y - x_shifted;
-          angle <= angle + arc;
-        end else begin
-          x     <= x - y_shifted;
-          y     <= y + x_shifted;
-          angle <= angle - arc;
-        end
+        x    <= x_next;
+        y    <= y_next;
+        sum  <= sum_next;
         step <= step + 4'd1;
-        if (step == 4'(STEPS - 1)) begin
-          running <= 1'b0;
-          done    <= 1'b1;
-        end
       end
     end
   end

@@ -371,6 +371,9 @@ module scn_correlator
   logic signed [11:0]              x_i;
   logic signed [11:0]              x_q;
   logic                            x_valid;
+  logic                            stream_idle;
+
+  assign stream_idle = !control_busy && !x_valid;
 
   always_comb begin
     if (state == POWER) begin
@@ -491,7 +494,9 @@ module scn_correlator
   logic [23:0]   best_power;
   logic [3:0]    best_lag;
 
-  assign power_issue = state == POWER && !power_issued;
+  // The lag sums are final once the last word has left the narrowing stage, so the first power is
+  // selected while the squarers still carry that word.
+  assign power_issue = (state == POWER || state == SWEEP && stream_idle) && !power_issued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -547,6 +552,7 @@ module scn_correlator
   logic [42:0]   denominator;
   logic [40:0]   divisor;
   logic          divisor_saturate;
+  logic          divider_last;
   logic          divider_done;
   logic [15:0]   quotient;
   logic [13:0]   lag_sum;
@@ -565,7 +571,7 @@ module scn_correlator
     end else if (launch) begin
       product_step <= 4'd9;
       product      <= '0;
-    end else if (state == POWER && product_step != 4'd0) begin
+    end else if (state == POWER && !term_valid && product_step != 4'd0) begin
       product_step <= product_step - 4'd1;
       if (taps_padded[product_step - 4'd1]) begin
         product <= {product[39:0], 1'b0} + 41'(window_energy);
@@ -594,15 +600,15 @@ module scn_correlator
   end
 
   scn_divider u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (state == NSINR_START),
-    .power    (best_power),
-    .shift    (power_shift),
-    .divisor  (divisor),
-    .saturate (divisor_saturate),
-    .done     (divider_done),
-    .quotient (quotient)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (state == NSINR_START),
+    .numerator (numerator_low),
+    .divisor   (divisor),
+    .saturate  (divisor_saturate),
+    .last      (divider_last),
+    .done      (divider_done),
+    .quotient  (quotient)
   );
 
   assign lag_sum      = lag_first + 14'(best_lag);
@@ -632,10 +638,8 @@ module scn_correlator
   // ==========================================================================
 
   logic [13:0]   late_count;
-  logic          stream_idle;
   logic          finish;
 
-  assign stream_idle = !control_busy && !x_valid && !square_valid && !term_valid;
   assign finish      = state == FINISH;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -672,14 +676,20 @@ module scn_correlator
   logic signed [25:0]               operand_i;
   logic signed [25:0]               operand_q;
   logic                             older_zero;
+  logic                             older_setup;
+  logic                             older_entry;
   logic                             angle_entry;
   logic                             angle_requested;
   logic [1:0]                       angle_index;
   logic                             angle_started;
   logic [1:0]                       operand_index;
   logic                             angle_start;
+  logic                             angle_last;
+  logic [15:0]                      angle_final;
+  logic [15:0]                      freq_early;
   logic                             angle_done;
   logic [15:0]                      angle;
+  logic [15:0]                      angle_older;
   logic [15:0]                      angle_first;
   logic [15:0]                      freq_err;
   logic [15:0]                      phase_err;
@@ -689,6 +699,7 @@ module scn_correlator
   logic [15:0]                      freq_difference;
   logic [15:0]                      phase_difference;
   logic [1:0]                       multiply_stage;
+  logic                             multiply_last;
   logic                             multiply_done;
   logic signed [31:0]               multiply_product;
   logic signed [15:0]               multiply_value;
@@ -698,6 +709,8 @@ module scn_correlator
   logic [15:0]                      adj_phase_word;
   logic                             tracking_finished;
   logic                             divider_finished;
+  logic                             divider_ready;
+  logic                             tracking_ready;
   logic                             correction;
 
   // Halves of the job's previous sweep, zero at its first sweep and for host sweeps
@@ -722,36 +735,38 @@ module scn_correlator
     older_q = older_a_q + older_b_q;
   end
 
-  // Operands dA, dB, dA + dB and CA' + CB' in turn, one angle ahead of the unit
-  assign operand_index = angle_started ? angle_index + 2'd1 : 2'd0;
+  // Operand CA' + CB' right after the launch, then dA + dB, dA and dB in turn, one angle ahead of
+  // the unit. The angle of CA' + CB' is taken during the sweep to keep it off the tail, and dA + dB
+  // is skipped when CA' + CB' is zero because PHASE_ERR is then zero.
+  assign operand_index = angle_started ? angle_index + 2'd1 : {1'b0, older_zero};
 
   always_comb begin
     case (operand_index)
       2'd0: begin
-        minuend_i    = 24'($signed(half_a_i));
-        minuend_q    = 24'($signed(half_a_q));
-        subtrahend_i = older_a_i;
-        subtrahend_q = older_a_q;
-      end
-      2'd1: begin
-        minuend_i    = 24'($signed(half_b_i));
-        minuend_q    = 24'($signed(half_b_q));
-        subtrahend_i = older_b_i;
-        subtrahend_q = older_b_q;
-      end
-      2'd2: begin
         minuend_i    = 24'($signed(corr_i[SPLIT]));
         minuend_q    = 24'($signed(corr_q[SPLIT]));
         subtrahend_i = older_i;
         subtrahend_q = older_q;
       end
+      2'd1: begin
+        minuend_i    = 24'($signed(half_a_i));
+        minuend_q    = 24'($signed(half_a_q));
+        subtrahend_i = older_a_i;
+        subtrahend_q = older_a_q;
+      end
       default: begin
-        minuend_i    = older_i;
-        minuend_q    = older_q;
-        subtrahend_i = '0;
-        subtrahend_q = '0;
+        minuend_i    = 24'($signed(half_b_i));
+        minuend_q    = 24'($signed(half_b_q));
+        subtrahend_i = older_b_i;
+        subtrahend_q = older_b_q;
       end
     endcase
+    if (older_setup) begin
+      minuend_i    = older_i;
+      minuend_q    = older_q;
+      subtrahend_i = '0;
+      subtrahend_q = '0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -769,29 +784,35 @@ module scn_correlator
   // The halves are final once the last word has been added, ahead of the energy pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      older_setup     <= 1'b0;
+      older_entry     <= 1'b0;
       angle_entry     <= 1'b0;
       angle_requested <= 1'b0;
     end else begin
+      older_setup <= launch;
+      older_entry <= older_setup;
       angle_entry <= 1'b0;
       if (launch) begin
         angle_requested <= 1'b0;
-      end else if (state == SWEEP && !control_busy && !x_valid && !angle_requested) begin
+      end else if (state == SWEEP && stream_idle && !angle_requested) begin
         angle_entry     <= 1'b1;
         angle_requested <= 1'b1;
       end
     end
   end
 
-  assign angle_start = angle_entry || (angle_done && angle_index != 2'd3);
+  assign angle_start = older_entry || angle_entry || (angle_last && angle_started && angle_index != 2'd2);
 
   scn_angle u_angle (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (angle_start),
-    .x_in  (operand_i),
-    .y_in  (operand_q),
-    .done  (angle_done),
-    .angle (angle)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (angle_start),
+    .x_in       (operand_i),
+    .y_in       (operand_q),
+    .last       (angle_last),
+    .last_angle (angle_final),
+    .done       (angle_done),
+    .angle      (angle)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -799,9 +820,10 @@ module scn_correlator
       use_previous  <= 1'b0;
       angle_started <= 1'b0;
       angle_index   <= '0;
+      angle_older   <= '0;
       angle_first   <= '0;
-      freq_err     <= '0;
-      phase_err    <= '0;
+      freq_err      <= '0;
+      phase_err     <= '0;
     end else begin
       if (launch) begin
         use_previous  <= sweep_track && previous_known;
@@ -809,35 +831,40 @@ module scn_correlator
         angle_index   <= '0;
       end else if (angle_entry) begin
         angle_started <= 1'b1;
+        angle_index   <= {1'b0, older_zero};
+        if (older_zero) begin
+          phase_err <= '0;
+        end
+      end else if (angle_done && !angle_started) begin
+        angle_older <= angle;
       end else if (angle_done) begin
         angle_index <= angle_index + 2'd1;
         case (angle_index)
           2'd0: begin
-            angle_first <= angle;
+            phase_err <= phase_difference;
           end
           2'd1: begin
-            freq_err <= freq_difference;
-          end
-          2'd2: begin
             angle_first <= angle;
           end
           default: begin
-            phase_err <= phase_difference;
+            freq_err <= freq_difference;
           end
         endcase
       end
     end
   end
 
-  // Gain products FREQ_ERR x FGAIN, PHASE_ERR x PGAIN and PHASE_ERR x KGAIN in turn
+  // Gain products PHASE_ERR x PGAIN, PHASE_ERR x KGAIN and FREQ_ERR x FGAIN in turn
   assign freq_difference  = angle - angle_first;
-  assign phase_difference = older_zero ? '0 : angle_first - angle;
-  assign freq_start       = angle_done && angle_index == 2'd1;
-  assign phase_start      = angle_done && angle_index == 2'd3;
-  assign phase_freq_start = multiply_done && multiply_stage == 2'd1;
+  assign phase_difference = older_zero ? '0 : angle - angle_older;
+  assign phase_start      = angle_done && angle_started && angle_index == 2'd0;
+  assign freq_early       = angle_final - angle_first;
+  assign freq_start       = angle_last && angle_started && angle_index == 2'd2;
+  assign phase_freq_start = multiply_done && multiply_stage == 2'd0;
 
+  // FREQ_ERR x FGAIN starts in the last step of the angle of dB, from the angle that step gives
   always_comb begin
-    multiply_value = freq_difference;
+    multiply_value = freq_early;
     multiply_gain  = lane_gain[15:0];
     if (phase_start) begin
       multiply_value = phase_difference;
@@ -855,11 +882,12 @@ module scn_correlator
     .start   (freq_start | phase_start | phase_freq_start),
     .value   (multiply_value),
     .gain    (multiply_gain),
+    .last    (multiply_last),
     .done    (multiply_done),
     .product (multiply_product)
   );
 
-  // The adj_freq register holds FREQ_ERR x FGAIN until the sum, which needs 33 bits because two
+  // The adj_freq register holds PHASE_ERR x KGAIN until the sum, which needs 33 bits because two
   // products of -32768 x -32768 give 2^31. The lanes take adj_freq only with adj_valid.
   assign freq_sum = {adj_freq_word[31], adj_freq_word} + {multiply_product[31], multiply_product};
 
@@ -871,18 +899,23 @@ module scn_correlator
       tracking_finished <= 1'b0;
       divider_finished  <= 1'b0;
     end else begin
-      if (phase_start || phase_freq_start) begin
+      if (phase_freq_start || freq_start) begin
         multiply_stage <= multiply_stage + 2'd1;
       end
       if (multiply_done && multiply_stage == 2'd0) begin
-        adj_freq_word <= multiply_product;
+        adj_phase_word <= multiply_product[23:8];
       end
       if (multiply_done && multiply_stage == 2'd1) begin
-        adj_phase_word <= multiply_product[23:8];
+        adj_freq_word <= multiply_product;
       end
       if (multiply_done && multiply_stage == 2'd2) begin
         adj_freq_word     <= 32'($signed(freq_sum[32:8]));
         tracking_finished <= 1'b1;
+      end
+      if (angle_entry && older_zero) begin
+        multiply_stage <= 2'd1;
+        adj_freq_word  <= '0;
+        adj_phase_word <= '0;
       end
       if (divider_done) begin
         divider_finished <= 1'b1;
@@ -894,6 +927,10 @@ module scn_correlator
       end
     end
   end
+
+  // Both results are taken in the cycle after their last step, so FINISH may follow that step
+  assign divider_ready  = divider_finished || divider_done || divider_last;
+  assign tracking_ready = tracking_finished || (multiply_done || multiply_last) && multiply_stage == 2'd2;
 
   // Only the job that the sweep was started for gets a correction
   assign correction = finish && sweep_track && lane_active && lane_job == sweep_job;
@@ -972,7 +1009,7 @@ module scn_correlator
         end
 
         NSINR_WAIT: begin
-          if (divider_finished && (tracking_finished || multiply_done && multiply_stage == 2'd2)) begin
+          if (divider_ready && tracking_ready) begin
             state <= FINISH;
           end
         end

@@ -148,7 +148,7 @@ module scn_sweep_control
     end
   end
 
-  // Tap sequence, lag mod N by subtraction, then 15 preload steps
+  // Tap sequence, lag mod N by subtracting 4N, 2N or N, then 15 preload steps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_state     <= TAPS_IDLE;
@@ -166,7 +166,11 @@ module scn_sweep_control
         end
 
         REDUCE: begin
-          if (lag_reduced >= words_held) begin
+          if (16'(lag_reduced) >= {words_held, 2'b00}) begin
+            lag_reduced <= lag_reduced - (words_held << 2);
+          end else if (15'(lag_reduced) >= {words_held, 1'b0}) begin
+            lag_reduced <= lag_reduced - (words_held << 1);
+          end else if (lag_reduced >= words_held) begin
             lag_reduced <= lag_reduced - words_held;
           end else begin
             preload_count <= 4'(PRELOAD - 1);

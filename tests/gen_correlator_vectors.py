@@ -208,6 +208,11 @@ def build(seed):
         writer.sweep(number % 4, 0, 1000 + 17 * number, nbiot, 40 * number, 4, 6)
         writer.fire(0)
 
+    # every bank alignment again with the longest lag reduction and divider
+    for number in range(12):
+        writer.sweep(number % 3, 0, 1000 + 17 * number, nbiot, 16383 - 40 * number, 4, 15)
+        writer.fire(0)
+
     # lag start past N, reduced mod N before the preload
     writer.sweep(1, 0, 0, nbiot, 7207, 4, 6, offset=2399)
     writer.fire()
@@ -294,6 +299,18 @@ def build(seed):
     for number, end in enumerate((5, 6, 7)):
         writer.sweep(1, 1, track_bases[1], nbiot, lags[1], 4, 6, active=1, job=70 + 2 * number, track=1,
                      offset=40, gain=gains[1], gain2=55, end=end)
+        writer.fire()
+
+    # second sweeps of tracking jobs at every bank alignment, which take the longest tail
+    for number in range(12):
+        for _ in range(2):
+            writer.sweep(number % 3, 1, 1000 + 17 * number, nbiot, 16383 - 40 * number, 4, 15, active=1,
+                         job=100 + number, track=1, gain=gains[1], gain2=55)
+            writer.fire(0)
+
+    # second sweep of an LTE-M tracking job
+    for _ in range(2):
+        writer.sweep(2, 1, 7400, ltem, 16000, 3, 15, active=1, job=120, track=1, gain=gains[1], gain2=55)
         writer.fire()
 
     # angle unit and gain multiplier alone, edges first

@@ -3,12 +3,17 @@
 // Correlator unit testbench with slot-rule memory
 // ============================================================================
 
-module correlator_tb;
+module correlator_tb
   import scn_pkg::*;
+#(
+  parameter int LANES = N_LANES
+);
 
-  localparam int LANES     = N_LANES;
-  localparam int MAX_STEPS = 64;
-  localparam int WATCHDOG  = 400000;
+  localparam int MAX_STEPS  = 64;
+  localparam int WATCHDOG   = 600000;
+  // A sweep's results must be ready within the specified 2,500 cycles of its
+  // start, less the SPI commit and the interrupt register seen at the pins
+  localparam int DONE_BOUND = 2490;
 
   // ==========================================================================
   // Clock, reset, slot
@@ -84,7 +89,7 @@ module correlator_tb;
   logic                          host_pending;
   logic [2:0]                    running_lane;
 
-  scn_correlator u_dut (.*);
+  scn_correlator #(.LANES(LANES)) u_dut (.*);
 
   // Angle unit and gain multiplier alone
   logic                unit_start = 1'b0;
@@ -98,13 +103,15 @@ module correlator_tb;
   logic signed [31:0]  unit_product;
 
   scn_angle u_angle (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (unit_start),
-    .x_in  (unit_x),
-    .y_in  (unit_y),
-    .done  (unit_angle_done),
-    .angle (unit_angle)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (unit_start),
+    .x_in       (unit_x),
+    .y_in       (unit_y),
+    .last       (),
+    .last_angle (),
+    .done       (unit_angle_done),
+    .angle      (unit_angle)
   );
 
   scn_gain_multiplier u_multiplier (
@@ -113,6 +120,7 @@ module correlator_tb;
     .start   (unit_start),
     .value   (unit_value),
     .gain    (unit_gain),
+    .last    (),
     .done    (unit_product_done),
     .product (unit_product)
   );
@@ -158,6 +166,8 @@ module correlator_tb;
   int                   errors = 0;
   int                   checked = 0;
   int                   longest_read = 0;
+  int                   longest_done = 0;
+  int                   longest_long_done = 0;
   int                   unit_checked = 0;
 
   // Monitor state, shared with the step runner
@@ -196,6 +206,7 @@ module correlator_tb;
     step_t s;
     logic [31:0] flags_expected;
     int cycles;
+    int done_cycles;
     if (current < 0 || current >= order_size) begin
       fail($sformatf("sweep done on lane %0d with no sweep expected", lane));
       return;
@@ -219,16 +230,26 @@ module correlator_tb;
     check_word("BEST_PEAK", res_best_peak[lane], s.best_peak, lane);
     // From the grant cycle to the edge that loads the last word into the data register
     cycles = last_request_edge - busy_edge + 6;
-    $display("sweep lane %0d kind %0d base %0d words %0d late %0d late_count %0d read_cycles %0d busy_cycles %0d peak %0d",
-             lane, s.kind, s.base, request_count, s.flags[1], late_expected, cycles, cycle - busy_edge + 2,
-             s.flags[23:20]);
+
+    // From the grant cycle to the cycle of sweep_done, both counted
+    done_cycles = cycle - busy_edge + 2;
+    $display("sweep lane %0d kind %0d base %0d words %0d late %0d late_count %0d read_cycles %0d done_cycles %0d peak %0d",
+             lane, s.kind, s.base, request_count, s.flags[1], late_expected, cycles, done_cycles, s.flags[23:20]);
     if (sweep_length(s.mode) == LEN_NBIOT) begin
       if (cycles > longest_read) begin
         longest_read = cycles;
       end
+      if (done_cycles > longest_done) begin
+        longest_done = done_cycles;
+      end
       if (cycles > 2500) begin
         fail($sformatf("2,400-word sweep took %0d cycles", cycles));
       end
+      if (done_cycles > DONE_BOUND) begin
+        fail($sformatf("2,400-word sweep done after %0d cycles, bound %0d", done_cycles, DONE_BOUND));
+      end
+    end else if (done_cycles > longest_long_done) begin
+      longest_long_done = done_cycles;
     end
     checked++;
     done_count++;
@@ -586,6 +607,8 @@ module correlator_tb;
     end
     $display("%0d sweeps and %0d angles and products checked, %0d errors", checked, unit_checked, errors);
     $display("FIGURE sweep_cycles %0d", longest_read);
+    $display("FIGURE sweep_done_cycles %0d", longest_done);
+    $display("FIGURE ltem_sweep_done_cycles %0d", longest_long_done);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
