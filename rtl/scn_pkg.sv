@@ -6,7 +6,7 @@
 package scn_pkg;
 
   // Sizing
-  localparam int N_LANES      = 4;
+  localparam int N_LANES      = 3;
   localparam int N_BANKS      = 12;
   localparam int N_PORTS      = 2;
   localparam int WORDS        = 24576;
