@@ -23,9 +23,12 @@ CHIP_SDC     = constraints/scn_chip.func.sdc
 LANE_ENV     = LEVEL=scn_lane BUILD_DIR=$(LANE_DIR) THREADS=$(THREADS) SDC_FILE=$(LANE_SDC) \
                NETLIST=$(LANE_DIR)/synth.v
 CHIP_ENV     = LEVEL=scn_chip BUILD_DIR=$(CHIP_DIR) THREADS=$(THREADS) SDC_FILE=$(CHIP_SDC) \
-               NETLIST=$(CHIP_DIR)/synth.v LANE_LEF=$(LANE_DIR)/scn_lane.lef
+               NETLIST=$(CHIP_DIR)/synth.v LANE_LEF=$(LANE_DIR)/scn_lane.lef \
+               LANE_LIB=$(LANE_DIR)/scn_lane_slow.lib
 
-.PHONY: all synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
+include tools/equiv.mk
+
+.PHONY: gate unit ci equiv all synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
         route-lane route-chip route picture picture-lane picture-chip picture-congestion check versions clean FORCE
 
 all: place
@@ -105,7 +108,7 @@ place-chip: $(CHIP_DIR)/chip_7_place.odb
 route-chip: $(CHIP_DIR)/chip_8_route.odb
 
 $(CHIP_DIR)/chip_1_floorplan.sha: $(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef FORCE
-	$(call digest,$(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(CHIP_SDC) flow/chip_floorplan.tcl $(FLOW_COMMON))
+	$(call digest,$(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(LANE_DIR)/scn_lane_slow.lib $(CHIP_SDC) flow/chip_floorplan.tcl $(FLOW_COMMON))
 
 $(CHIP_DIR)/chip_1_floorplan.odb: $(CHIP_DIR)/chip_1_floorplan.sha
 	$(CHIP_ENV) $(call run_pnr,flow/chip_floorplan.tcl,$(CHIP_DIR)/chip_1_floorplan.log)
@@ -159,6 +162,77 @@ check: $(LANE_DIR)/lane_5_place.odb $(CHIP_DIR)/chip_7_place.odb
 	  CHECK_FLOORPLAN_SCRIPT=flow/chip_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
 	chip=$$?; \
 	test $$lane -eq 0 -a $$chip -eq 0
+
+# ----------------------------------------------------------------------------
+# Constraint gate on the placed levels
+# ----------------------------------------------------------------------------
+
+gate: $(LANE_DIR)/lane_5_place.odb $(CHIP_DIR)/chip_7_place.odb
+	$(LANE_ENV) CHECK_STAGE=lane_5_place $(call run_pnr,flow/check_constraints.tcl,$(LANE_DIR)/lane_5_place.gate.log)
+	$(CHIP_ENV) CHECK_STAGE=chip_7_place $(call run_pnr,flow/check_constraints.tcl,$(CHIP_DIR)/chip_7_place.gate.log)
+
+# ----------------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------------
+
+UNIT_DIR   = build/unit
+VERILATOR  = verilator --binary --timing -j 2 -Wno-fatal
+
+# unit_bench NAME,TOP,FILE_LIST,EXTRA_OPTIONS
+define unit_bench
+$(UNIT_DIR)/$(1)/$(2): $(3) $$(shell sed -n 's/^\(rtl\|tests\)\/.*/&/p' $(3))
+	@mkdir -p $(UNIT_DIR)/$(1)
+	$(VERILATOR) $(4) --top-module $(2) -Mdir $(UNIT_DIR)/$(1) -f $(3) -o $(2) > $(UNIT_DIR)/$(1)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/$(1)/build.log; exit 1; }
+endef
+
+$(eval $(call unit_bench,memory,memory_tb,tests/unit/memory.f,--timescale 1ns/1ps -Wno-SPECIFYIGN))
+$(eval $(call unit_bench,port,sample_port_tb,tests/unit/sample_port.f,))
+$(eval $(call unit_bench,lane,lane_tb,tests/unit/lane.f,))
+$(eval $(call unit_bench,spi,spi_tb,tests/unit/spi.f,))
+$(eval $(call unit_bench,correlator,correlator_tb,tests/unit/correlator.f,--timescale 1ns/1ps))
+$(eval $(call unit_bench,accumulator,accumulator_tb,tests/unit/accumulator.f,-O2 -Wno-WIDTH -Wno-TIMESCALEMOD))
+
+UNIT_BENCHES = memory/memory_tb port/sample_port_tb lane/lane_tb spi/spi_tb correlator/correlator_tb \
+               accumulator/accumulator_tb
+
+# Every run must end with BENCH PASS, since the simulator exits 0 on a failure
+unit: $(addprefix $(UNIT_DIR)/,$(UNIT_BENCHES))
+	@rm -f $(UNIT_DIR)/verdicts.txt
+	@run() { name=$$1; shift; "$$@" +verilator+quiet > $(UNIT_DIR)/$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(UNIT_DIR)/$$name.log | tail -1); \
+	  echo "$$name $${verdict:-BENCH FAIL (no verdict)}" >> $(UNIT_DIR)/verdicts.txt; }; \
+	run memory        $(UNIT_DIR)/memory/memory_tb; \
+	run port_slow     $(UNIT_DIR)/port/sample_port_tb +dclk_ps=130200; \
+	run port_fast     $(UNIT_DIR)/port/sample_port_tb +dclk_ps=17300; \
+	run port_overflow $(UNIT_DIR)/port/sample_port_tb +dclk_ps=9100 +overflow; \
+	run lane_tones    $(UNIT_DIR)/lane/lane_tb +case=tests/cases/lane_tones; \
+	run lane_random   $(UNIT_DIR)/lane/lane_tb +case=tests/cases/lane_random; \
+	run lane_full     $(UNIT_DIR)/lane/lane_tb +case=tests/cases/lane_full_scale; \
+	run spi           $(UNIT_DIR)/spi/spi_tb; \
+	run correlator    $(UNIT_DIR)/correlator/correlator_tb; \
+	run acc_jobs      $(UNIT_DIR)/accumulator/accumulator_tb +only_jobs; \
+	run acc_timeout   $(UNIT_DIR)/accumulator/accumulator_tb +only_timeout; \
+	run acc_rate_0    $(UNIT_DIR)/accumulator/accumulator_tb +only_rate +rate_first=0 +rate_step=2 & \
+	run acc_rate_1    $(UNIT_DIR)/accumulator/accumulator_tb +only_rate +rate_first=1 +rate_step=2 & \
+	wait
+	@cat $(UNIT_DIR)/verdicts.txt
+	@! grep -v 'BENCH PASS' $(UNIT_DIR)/verdicts.txt > /dev/null
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF = signoff run
+
+ci:
+	$(SIGNOFF) signoff/scn_chip.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(MAKE) unit
+	$(MAKE) place
+	$(MAKE) gate
+	$(MAKE) check
+	$(MAKE) equiv
+	$(SIGNOFF) signoff/scn_lane.toml --early $(LANE_DIR)/lane_5_place.def --out build/signoff/ci_early_lane
+	$(SIGNOFF) signoff/scn_chip.toml --early $(CHIP_DIR)/chip_7_place.def --out build/signoff/ci_early_chip
 
 versions:
 	@$(TOOL_VERSIONS)

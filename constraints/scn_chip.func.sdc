@@ -91,7 +91,10 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 set async_inputs  [get_ports {rst_n gps_pps}]
 set async_outputs [get_ports {irq* frame_out}]
 
-# Reset and PPS are synchronized inside, so they get one core period and no hold check
+# Reset and PPS are synchronized inside, so they get one core period and no
+# hold check. The zero delay against clk only gives their paths a launch
+# point, and the bound replaces the setup check.
+set_input_delay -clock clk 0.0 $async_inputs
 set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
@@ -99,7 +102,9 @@ set_false_path -hold -from $async_inputs
 set_max_delay $core_period -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
-# Scan pins are quiet in functional mode, so they are bounded like asynchronous pins
+# Scan pins are quiet in functional mode, so they are bounded like
+# asynchronous pins, with a zero delay against clk as their launch point
+set_input_delay -clock clk 0.0 [get_ports scan_in*]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 # Scan outputs are quiet in functional mode

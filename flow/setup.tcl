@@ -23,6 +23,7 @@ if {$level eq "scn_chip"} {
   read_lef $platform/lef/bondpad_70x70.lef
   read_lef $platform/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
   read_lef $::env(LANE_LEF)
+  read_liberty $::env(LANE_LIB)
   read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
   read_liberty $platform/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 }
