@@ -73,17 +73,36 @@ module scn_start_check
     end
   end
 
+  // Inputs padded to a power of two, so that no lane index reads past the end
+  localparam int SLOTS = 1 << LANE_BITS;
+
+  logic [SLOTS-1:0]       mode_padded;
+  logic [SLOTS-1:0][14:0] base_padded;
+  logic [SLOTS-1:0][10:0] passes_padded;
+  logic [SLOTS-1:0][14:0] offset_padded;
+  logic [SLOTS-1:0]       active_padded;
+  logic [SLOTS-1:0]       measure_padded;
+  logic [SLOTS-1:0]       track_padded;
+
+  assign mode_padded    = $bits(mode_padded)'(lane_mode);
+  assign base_padded    = $bits(base_padded)'(job_base);
+  assign passes_padded  = $bits(passes_padded)'(job_passes);
+  assign offset_padded  = $bits(offset_padded)'(job_offset);
+  assign active_padded  = $bits(active_padded)'(job_active);
+  assign measure_padded = $bits(measure_padded)'(pending_measure);
+  assign track_padded   = $bits(track_padded)'(pending_track);
+
   // Limits of the selected lane
   logic [15:0] length;
   logic [14:0] frame_length;
   logic        limits_bad;
 
-  assign length       = lane_mode[lane] ? 16'(LEN_LTEM) : 16'(LEN_NBIOT);
-  assign frame_length = lane_mode[lane] ? 15'(FRAME_LTEM) : 15'(FRAME_NBIOT);
-  assign limits_bad   = ({1'b0, job_base[lane]} + length > 16'(WORDS))
-                      | (job_passes[lane] == 11'd0)
-                      | (job_passes[lane] > 11'd1024)
-                      | (job_offset[lane] >= frame_length);
+  assign length       = mode_padded[lane] ? 16'(LEN_LTEM) : 16'(LEN_NBIOT);
+  assign frame_length = mode_padded[lane] ? 15'(FRAME_LTEM) : 15'(FRAME_NBIOT);
+  assign limits_bad   = ({1'b0, base_padded[lane]} + length > 16'(WORDS))
+                      | (passes_padded[lane] == 11'd0)
+                      | (passes_padded[lane] > 11'd1024)
+                      | (offset_padded[lane] >= frame_length);
 
   // Pending starts
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,11 +173,11 @@ module scn_start_check
         end
 
         LIMITS: begin
-          busy         <= job_active[lane] | bist_busy;
+          busy         <= active_padded[lane] | bist_busy;
           out_of_range <= limits_bad;
-          base         <= job_base[lane];
-          region_end   <= job_base[lane] + length[14:0];
-          remainder    <= job_base[lane];
+          base         <= base_padded[lane];
+          region_end   <= base_padded[lane] + length[14:0];
+          remainder    <= base_padded[lane];
           trial        <= 15'(12 << 10);
           quotient     <= '0;
           steps        <= 4'd11;
@@ -193,8 +212,8 @@ module scn_start_check
           end
           else begin
             accept[lane]   <= 1'b1;
-            accept_measure <= pending_measure[lane];
-            accept_track   <= pending_track[lane];
+            accept_measure <= measure_padded[lane];
+            accept_track   <= track_padded[lane];
             state          <= DIVIDE;
           end
         end

@@ -50,6 +50,22 @@ module scn_update_port #(
 
   localparam int LANE_BITS   = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int SLOT_AHEAD  = (1 + READ_PHASE) % 12;
+  localparam int SLOTS       = 1 << LANE_BITS;
+
+  // Inputs padded to a power of two, so that no lane index reads past the end
+  logic [SLOTS-1:0]       kill_padded;
+  logic [SLOTS-1:0][1:0]  kind_padded;
+  logic [SLOTS-1:0]       last_padded;
+  logic [SLOTS-1:0][10:0] row_padded;
+  logic [SLOTS-1:0][15:0] i_padded;
+  logic [SLOTS-1:0][15:0] q_padded;
+
+  assign kill_padded = $bits(kill_padded)'(kill);
+  assign kind_padded = $bits(kind_padded)'(head_kind);
+  assign last_padded = $bits(last_padded)'(head_last);
+  assign row_padded  = $bits(row_padded)'(head_row);
+  assign i_padded    = $bits(i_padded)'(head_i);
+  assign q_padded    = $bits(q_padded)'(head_q);
 
   // Bank owned next cycle
   logic [4:0] target_sum;
@@ -109,7 +125,7 @@ module scn_update_port #(
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      live[k] = valid_stage[k] & ~kill[lane_stage[k]];
+      live[k] = valid_stage[k] & ~kill_padded[lane_stage[k]];
     end
   end
 
@@ -130,13 +146,13 @@ module scn_update_port #(
     end
     else begin
       valid_stage[0] <= any_match;
-      rd_req_valid   <= any_match & (head_kind[winner] == KIND_SUM);
+      rd_req_valid   <= any_match & (kind_padded[winner] == KIND_SUM);
       lane_stage[0]  <= winner;
-      last_stage[0]  <= head_last[winner];
-      row_stage[0]   <= head_row[winner];
-      kind_stage[0]  <= head_kind[winner];
-      i_stage[0]     <= head_i[winner];
-      q_stage[0]     <= head_q[winner];
+      last_stage[0]  <= last_padded[winner];
+      row_stage[0]   <= row_padded[winner];
+      kind_stage[0]  <= kind_padded[winner];
+      i_stage[0]     <= i_padded[winner];
+      q_stage[0]     <= q_padded[winner];
     end
   end
 
