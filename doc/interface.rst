@@ -204,7 +204,8 @@ Offset Name            Type Fields
 ====== =============== ==== =====================================================
 
 The mode and source bits of LANE_CTRL must be changed only while the lane
-is disabled. After a lane is enabled, it takes input samples from 8 cycles on.
+is disabled. A lane soft reset clears LANE_CTRL and the NCO words, and
+LANE_CTRL cannot be written while the soft reset bit is set. After a lane is enabled, it takes input samples from 8 cycles on.
 
 5.3 Job status codes
 --------------------
