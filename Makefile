@@ -24,7 +24,7 @@ LANE_ENV     = LEVEL=scn_lane BUILD_DIR=$(LANE_DIR) THREADS=$(THREADS) SDC_FILE=
                NETLIST=$(LANE_DIR)/synth.v
 CHIP_ENV     = LEVEL=scn_chip BUILD_DIR=$(CHIP_DIR) THREADS=$(THREADS) SDC_FILE=$(CHIP_SDC) \
                NETLIST=$(CHIP_DIR)/synth.v LANE_LEF=$(LANE_DIR)/scn_lane.lef \
-               LANE_LIB=$(LANE_DIR)/scn_lane_slow.lib
+               LANE_LIB=$(LANE_DIR)/scn_lane_slow_1p08V_125C.lib
 
 include tools/equiv.mk
 
@@ -78,7 +78,7 @@ $(CHIP_DIR)/synth.v: $(CHIP_DIR)/synth.sha
 # ----------------------------------------------------------------------------
 
 floorplan-lane: $(LANE_DIR)/lane_1_floorplan.odb
-place-lane: $(LANE_DIR)/scn_lane.lef
+place-lane: $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS)
 route-lane: $(LANE_DIR)/lane_6_route.odb
 
 $(LANE_DIR)/lane_1_floorplan.sha: $(LANE_DIR)/synth.v FORCE
@@ -99,6 +99,18 @@ $(LANE_DIR)/lane_abstract.sha: $(LANE_DIR)/lane_5_place.odb FORCE
 $(LANE_DIR)/scn_lane.lef: $(LANE_DIR)/lane_abstract.sha
 	$(LANE_ENV) $(call run_pnr,flow/lane_abstract.tcl,$(LANE_DIR)/lane_abstract.log)
 
+# Timing views of the placed lane, one session per corner
+LANE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LANE_VIEWS   = $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/scn_lane_$(corner).lib)
+
+$(LANE_DIR)/lane_views.sha: $(LANE_DIR)/lane_5_place.odb FORCE
+	$(call digest,$(LANE_DIR)/lane_5_place.def flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON))
+
+$(LANE_DIR)/scn_lane_%.lib: $(LANE_DIR)/lane_views.sha
+	$(LANE_ENV) CORNER=$* $(call run_pnr,flow/lane_views.tcl,$(LANE_DIR)/lane_views_$*.log)
+
+views-lane: $(LANE_VIEWS)
+
 # ----------------------------------------------------------------------------
 # Chip layout
 # ----------------------------------------------------------------------------
@@ -107,8 +119,8 @@ floorplan-chip: $(CHIP_DIR)/chip_1_floorplan.odb
 place-chip: $(CHIP_DIR)/chip_7_place.odb
 route-chip: $(CHIP_DIR)/chip_8_route.odb
 
-$(CHIP_DIR)/chip_1_floorplan.sha: $(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef FORCE
-	$(call digest,$(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(LANE_DIR)/scn_lane_slow.lib $(CHIP_SDC) flow/chip_floorplan.tcl $(FLOW_COMMON))
+$(CHIP_DIR)/chip_1_floorplan.sha: $(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS) FORCE
+	$(call digest,$(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS) $(CHIP_SDC) flow/chip_floorplan.tcl $(FLOW_COMMON))
 
 $(CHIP_DIR)/chip_1_floorplan.odb: $(CHIP_DIR)/chip_1_floorplan.sha
 	$(CHIP_ENV) $(call run_pnr,flow/chip_floorplan.tcl,$(CHIP_DIR)/chip_1_floorplan.log)

@@ -92,7 +92,8 @@
   "spec": "doc/specification.rst",
   "model": "model/scn_model.py",
   "macros": [
-    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "scn_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

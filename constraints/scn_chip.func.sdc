@@ -68,7 +68,9 @@ set_input_delay -clock spi_sclk -min 5.0  $spi_inputs
 
 # CS also clears the SPI shift logic, falling-edge MISO register included.
 # It is released at least 10 ns before a rising edge, so the MISO register's
-# first edge after the release is the falling one half a period later.
+# first edge after the release is the falling one half a period later. The
+# SPI unit testbench and the chip testbench read every register on MISO
+# after such a release, which covers both exceptions below.
 set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
 # Hold of the CS release stays on the falling edge before it
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]

@@ -9,9 +9,3 @@ load_stage lane_5_place
 # The top routes Metal1 to Metal5 around the lane and lands its grid on
 # TopMetal1, so every layer in use is closed over the whole block.
 write_abstract_lef -bloat_occupied_layers $build/scn_lane.lef
-
-# Slow-corner timing view from placement parasitics, so that the top times
-# the paths into and out of each lane before the lane is routed
-set_wire_values
-estimate_parasitics -placement
-write_timing_model -library_name scn_lane $build/scn_lane_slow.lib

@@ -1,0 +1,161 @@
+# ============================================================================
+# scn_chip.toml
+# Sign-off configuration of the chip
+# ============================================================================
+
+include = "signoff/scn_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/scn_chip/synth.v"
+def   = "build/flow/scn_chip/chip_7_place.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/scn_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/scn_chip.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The pad ring's cells are read with the kit's own views
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+
+[[macro]]
+name = "scn_lane"
+lef  = "build/flow/scn_lane/scn_lane.lef"
+lib  = { slow = "build/flow/scn_lane/scn_lane_slow_1p08V_125C.lib", typical = "build/flow/scn_lane/scn_lane_typ_1p20V_25C.lib", fast = "build/flow/scn_lane/scn_lane_fast_1p32V_m40C.lib" }
+
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Ports and macro pins
+# ----------------------------------------------------------------------------
+
+# The board drives every input pad through the equivalent of a drive-4 buffer
+[[timing.port]]
+name   = ["*"]
+driver = "sg13g2_buf_4"
+
+# The SRAM view gives DOUT a max_capacitance of 6.4e-14 in a library whose
+# unit is the picofarad, which no cell's input meets (a slip of the unit in
+# the kit's file). The pins are held to the SDC's limits instead.
+[[timing.macro_pin]]
+name   = ["u_bank_*.u_sram.u_macro/A_DOUT*"]
+reason = "Liberty max_capacitance of 6.4e-14 pF on A_DOUT, below any cell's input"
+
+# The output pads' own limits (0.7 to 2.6 pF, 1.2 ns) lie below the 10 pF
+# board load, which their tables cover
+[[timing.macro_pin]]
+name   = ["u_pad_*.u_cell/pad"]
+reason = "board load of 10 pF above the pad's Liberty limits, within its tables"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# In test mode every asynchronous reset comes from rst_n directly, past the
+# reset synchronizers, so that one pin clears every chain before shifting
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n"]
+reason = "test mode: rst_n drives every asynchronous reset directly"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asserted asynchronously and released through a reset synchronizer in clk, rx0_dclk and rx1_dclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["gps_pps"]
+reason = "outside pin, two-flop synchronizer u_pps.u_pps_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clk_reset_sync.rst_n_out", "u_port*.soft_active"]
+reason = "core reset and port soft reset into each DCLK reset synchronizer u_port*.u_dclk_reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_cs_n"]
+to     = ["u_host.u_spi_slave.bit_count", "u_host.u_spi_slave.shift", "u_host.u_spi_slave.miso_shift", "u_host.u_spi_slave.write_frame"]
+reason = "frame reset of the SPI bit counter and shift registers, asserted and released while SCLK is quiet"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_host.u_pin_sync.meta*"]
+reason = "frame select into clk, two-flop synchronizer u_host.u_pin_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host.u_spi_slave.read_toggle"]
+reason = "read request toggle from spi_sclk, synchronizer u_host.u_read_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port*.write_gray", "u_port*.read_gray"]
+reason = "Gray-coded FIFO pointers between clk and each DCLK"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port*.u_dclk_reset.rst_n_out", "u_port*.dropped"]
+reason = "DCLK reset and overflow status into clk, synchronizer u_status_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_port*.memory"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_host.u_spi_slave.handoff_address", "u_host.u_spi_slave.handoff_data", "u_host.u_spi_slave.write_toggle"]
+to     = ["u_host.write_address", "u_host.write_data", "u_host.write_seen", "u_host.write_valid"]
+reason = "write hand-off, taken on the synchronized rising edge of spi_cs_n, when SCLK has been quiet for more than one clk period"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.u_spi_slave.handoff_address"]
+reason = "read hand-off, taken on the synchronized read toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_host.read_hold"]
+reason = "read value into spi_sclk, loaded during the dummy byte and stable from then until the MISO shift takes it"
