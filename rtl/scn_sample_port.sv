@@ -31,8 +31,6 @@ module scn_sample_port (
   logic [11:0]      capture_i;
   logic             capture_frame;
   logic             have_i;
-  logic [11:0]      capture_q;
-  logic             have_q;
   logic [ENTRY-1:0] memory [DEPTH];
   logic [3:0]       write_binary;
   logic [3:0]       write_binary_next;
@@ -106,17 +104,6 @@ module scn_sample_port (
     end
   end
 
-  // Q on the falling edge
-  always_ff @(negedge dclk or negedge dclk_rst_n) begin
-    if (!dclk_rst_n) begin
-      capture_q <= 12'd0;
-      have_q    <= 1'b0;
-    end else begin
-      capture_q <= rx_data;
-      have_q    <= have_i;
-    end
-  end
-
   scn_sync #(
     .WIDTH       (4),
     .RESET_VALUE (4'd0)
@@ -129,10 +116,12 @@ module scn_sample_port (
 
   assign full = write_gray == {~read_gray_dclk[3:2], read_gray_dclk[1:0]};
 
-  // FIFO write on the rising edge after the Q capture
+  // FIFO write with Q on the falling edge
+  // The sample is written as soon as it is complete, so that none is held
+  // back in the capture stage when DCLK stops.
   assign write_binary_next = write_binary + 4'd1;
 
-  always_ff @(posedge dclk or negedge dclk_rst_n) begin
+  always_ff @(negedge dclk or negedge dclk_rst_n) begin
     if (!dclk_rst_n) begin
       for (int k = 0; k < DEPTH; k++) begin
         memory[k] <= '0;
@@ -140,11 +129,11 @@ module scn_sample_port (
       write_binary <= 4'd0;
       write_gray   <= 4'd0;
       dropped      <= 1'b0;
-    end else if (have_q) begin
+    end else if (have_i) begin
       if (full) begin
         dropped <= 1'b1;
       end else begin
-        memory[write_binary[2:0]] <= {capture_frame, capture_i, capture_q};
+        memory[write_binary[2:0]] <= {capture_frame, capture_i, rx_data};
         write_binary              <= write_binary_next;
         write_gray                <= write_binary_next ^ (write_binary_next >> 1);
       end

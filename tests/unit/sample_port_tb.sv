@@ -285,6 +285,18 @@ module sample_port_tb;
         traffic(40);
       end
 
+      // DCLK stopped without a reset holds no sample back
+      for (int stop = 0; stop < 4; stop++) begin
+        @(sent);
+        dclk_run = 1'b0;
+        repeat (40) @(posedge clk);
+        if (expected != sent) begin
+          fail($sformatf("%0d of %0d samples out with DCLK stopped", expected, sent));
+        end
+        dclk_run = 1'b1;
+        traffic(20 + stop);
+      end
+
       // Soft reset has no effect in test mode
       test_mode = 1'b1;
       repeat (20) @(negedge clk);
