@@ -5,6 +5,9 @@
 
 include tools/tools.mk
 
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 THREADS      ?= 6
 BUILD        ?= build/flow
 RTL_DIR      ?= rtl
