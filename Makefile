@@ -94,7 +94,7 @@ $(eval $(call stage,$(LANE_DIR),lane_2_pins,lane_1_floorplan,flow/lane_pins.tcl,
 $(eval $(call stage,$(LANE_DIR),lane_3_scan,lane_2_pins,flow/lane_scan.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl))
 $(eval $(call stage,$(LANE_DIR),lane_4_grid,lane_3_scan,flow/lane_grid.tcl,LANE_ENV,$(LANE_SDC)))
 $(eval $(call stage,$(LANE_DIR),lane_5_place,lane_4_grid,flow/lane_place.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl flow/buffer_tree.tcl))
-$(eval $(call stage,$(LANE_DIR),lane_6_route,lane_5_place,flow/lane_route.tcl,LANE_ENV,$(LANE_SDC)))
+$(eval $(call stage,$(LANE_DIR),lane_6_route,lane_5_place,flow/lane_route.tcl,LANE_ENV,$(LANE_SDC) flow/route_capacity.tcl flow/buffer_tree.tcl))
 
 $(LANE_DIR)/lane_abstract.sha: $(LANE_DIR)/lane_5_place.odb FORCE
 	$(call digest,$(LANE_DIR)/lane_5_place.def flow/lane_abstract.tcl $(FLOW_COMMON))
@@ -134,7 +134,7 @@ $(eval $(call stage,$(CHIP_DIR),chip_4_tapcell,chip_3_macros,flow/chip_tapcell.t
 $(eval $(call stage,$(CHIP_DIR),chip_5_scan,chip_4_tapcell,flow/chip_scan.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl))
 $(eval $(call stage,$(CHIP_DIR),chip_6_grid,chip_5_scan,flow/chip_grid.tcl,CHIP_ENV,$(CHIP_SDC)))
 $(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl $(LANE_DIR)/scan_chains.rpt))
-$(eval $(call stage,$(CHIP_DIR),chip_8_route,chip_7_place,flow/chip_route.tcl,CHIP_ENV,$(CHIP_SDC)))
+$(eval $(call stage,$(CHIP_DIR),chip_8_route,chip_7_place,flow/chip_route.tcl,CHIP_ENV,$(CHIP_SDC) flow/route_capacity.tcl flow/buffer_tree.tcl))
 
 place: place-lane place-chip
 route: route-lane route-chip

@@ -444,11 +444,12 @@ Bank row A, pins down (R0) 627 um  banks 0 to 2
 
 Vertical channels between and beside the bank columns carry the 1,704
 hub-to-bank nets (936 request and 768 return) and the lane streams. The two
-inner channels, which carry every hub-to-bank net, are 400 um wide, and the
-outer ones 273 um, so that the array of 3 x 784.48 + 2 x 400 um stays centred
-in the 3.7 mm core. Inner channels of 200 um overflowed the first global
-route by 134,222 tracks, about 80% of them vertical in those channels. The
-outer channels and the empty parts of the hub band carry no cells.
+inner channels, which carry every hub-to-bank net and most of the hub's
+cells, are 500 um wide, and the outer ones 173 um, so that the array of
+3 x 784.48 + 2 x 500 um stays centred in the 3.7 mm core. Inner channels of
+200 um overflowed the first global route by 134,222 tracks, about 80% of them
+vertical in those channels, and 400 um still left 20,344. The outer channels
+carry no cells.
 The banks block Metal1 to Metal4 over their whole area, and Metal5 runs
 horizontally, so nets cross a bank row only in the vertical channels. The hub
 is centred on the hub band and spans both inner vertical channels, so that

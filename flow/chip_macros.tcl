@@ -79,11 +79,14 @@ array set row_orient {A R0 B MX C R0 D MX}
 # Columns
 # ----------------------------------------------------------------------------
 
-# The inner vertical channels carry nearly all hub-to-bank nets, and at
-# 200 um they overflowed on Metal2 and Metal4 beside rows A to C. They are
-# 400 um wide, and the rest of the width is shared by the outer channels
-# (273 um each), so that the array stays centred.
-set inner_channel 400.0
+# The inner vertical channels carry nearly all hub-to-bank nets and the
+# lane streams, and most of the logic settles in them. At 200 um they
+# overflowed on Metal2 and Metal4 beside rows A to C, and at 400 um still
+# beside rows B and C and where channels A and C open into them. They are
+# 500 um wide. The outer channels carry only the side pads' nets and the
+# supply, and share the rest of the width (173 um each), so that the array
+# stays centred.
+set inner_channel 500.0
 set outer_channel [expr {($core_width - 3 * $bank_width - 2 * $inner_channel) / 2}]
 for {set column 0} {$column < 3} {incr column} {
   set column_x($column) [expr {$outer_channel + $column * ($bank_width + $inner_channel)}]
@@ -132,12 +135,25 @@ dict for {index inst} $lanes {
 
 # Regions are inclusive: the named registers must stay inside, and other
 # cells may use the room too. Logic that synthesis flattened carries no
-# module name and follows its registers by wire length.
-proc hold_in_region {name pattern x0 y0 x1 y1} {
+# module name and follows its registers by wire length. A region is one box,
+# less the spans of x given as gaps.
+proc hold_in_region {name pattern x0 y0 x1 y1 {gaps {}}} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
-    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+  set spans {}
+  set left $x0
+  foreach gap [lsort -real -index 0 $gaps] {
+    lassign $gap gap_left gap_right
+    if {$gap_right <= $left || $gap_left >= $x1} continue
+    if {$gap_left > $left} { lappend spans [list $left $gap_left] }
+    set left [expr {max($left, $gap_right)}]
+  }
+  if {$left < $x1} { lappend spans [list $left $x1] }
+  foreach span $spans {
+    lassign $span left right
+    odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+      [expr {round($right * $::dbu)}] [expr {round($y1 * $::dbu)}]
+  }
   set count 0
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -163,13 +179,20 @@ proc pad_span {ports} {
 }
 
 # Each sample port stays in the lane band under its own pads, so that its
-# DCLK-domain capture is next to them
+# DCLK-domain capture is next to them. The lanes' columns are left out: the
+# rows above and below a lane are about 30 um tall and carry its stream and
+# control pins, and port logic placed there overflowed beside the lanes.
 set lane_band_top [expr {$core_bottom + $band(D) - 10.0}]
+set lane_columns {}
+dict for {index inst} $lanes {
+  set box [$inst getBBox]
+  lappend lane_columns [list [expr {double([$box xMin]) / $dbu - 10.0}] [expr {double([$box xMax]) / $dbu + 10.0}]]
+}
 foreach port {0 1} {
   set pins [list rx${port}_dclk rx${port}_frame]
   for {set bit 0} {$bit < 12} {incr bit} { lappend pins "rx${port}_data\[$bit\]" }
   lassign [pad_span $pins] low high
-  hold_in_region u_port${port}_region "u_port${port}.*" $low $core_bottom $high $lane_band_top
+  hold_in_region u_port${port}_region "u_port${port}.*" $low $core_bottom $high $lane_band_top $lane_columns
 }
 
 # A bank's request and read registers take its half of the channel that its

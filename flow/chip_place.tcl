@@ -28,6 +28,11 @@ set_clock_latency -0.5 [get_pins -of_objects $srams -filter "name == A_CLK"]
 # Each read register is set at its DOUT pin, in the first rows past the
 # bank's keep-out, and kept there (FIRM). The placer would otherwise pull it
 # toward the hub, and the clock-to-DOUT path has no time for the wire.
+#
+# The DOUT nets are kept as they are. The kit's Liberty limits A_DOUT to
+# 6.4e-14 pF (64 fF written in farads), which no load can meet, and the
+# buffers that placement and repair put in for it stood up to 350 um off the
+# pin, which cost 1.2 ns at global route.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set keep_out [expr {round(10.0 * $dbu)}]
@@ -70,6 +75,7 @@ foreach sram [$block getInsts] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
     set register [read_register $iterm]
     if {$register eq ""} continue
+    [$iterm getNet] setDoNotTouch 1
     set pin [$iterm getBBox]
     lappend wanted [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $register]
   }
@@ -190,5 +196,6 @@ report_worst_slack -min -digits 3 >> $build/chip_place.summary.rpt
 report_tns -digits 3              >> $build/chip_place.summary.rpt
 report_design_area                >> $build/chip_place.summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/chip_place.summary.rpt
+report_tree_levels $build/chip_place.trees.rpt 64
 
 save_stage chip_7_place

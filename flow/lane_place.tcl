@@ -80,6 +80,7 @@ report_worst_slack -min -digits 3 >> $build/lane_place.summary.rpt
 report_tns -digits 3              >> $build/lane_place.summary.rpt
 report_design_area                >> $build/lane_place.summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/lane_place.summary.rpt
+report_tree_levels $build/lane_place.trees.rpt 64
 
 save_stage lane_5_place
 write_verilog $build/lane_5_place.v

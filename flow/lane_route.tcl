@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/buffer_tree.tcl
 load_stage lane_5_place
 set_wire_values
 source [file dirname [info script]]/route_capacity.tcl
@@ -25,5 +26,6 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $buil
 report_worst_slack -max -digits 3 >  $build/lane_route.summary.rpt
 report_worst_slack -min -digits 3 >> $build/lane_route.summary.rpt
 report_tns -digits 3              >> $build/lane_route.summary.rpt
+report_tree_levels $build/lane_route.trees.rpt 64
 
 save_stage lane_6_route

@@ -83,14 +83,26 @@ proc connect_scan_enable {enable_net} {
 # Chain items
 # ----------------------------------------------------------------------------
 
-# The flop whose D pin the given flop's Q net reaches, if there is exactly one
+# The flop whose D pin the given flop's Q net reaches, also through plain
+# buffers, if there is exactly one
 proc next_stage {inst} {
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL"} { return "" }
   set found {}
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[is_scan_flop $load] && [[$iterm getMTerm] getName] eq "D"} { lappend found $load }
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        set output [[$load findITerm X] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      } elseif {[is_scan_flop $load] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $load
+      }
+    }
   }
   expr {[llength $found] == 1 ? [lindex $found 0] : ""}
 }

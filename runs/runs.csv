@@ -4,3 +4,8 @@ chip_place_1,scn_chip,global route,-1.499,-27.935,-0.706,134222,,7945706,scan an
 chip_route_1,scn_chip,global route,+0.571,0.000,-0.703,22564,,7928068,inner channels 400 um; +0.846 at placement
 lane_place_1,scn_lane,global route,+1.499,0.000,+0.332,6,,129824,scan and reset trees; +1.598 at placement
 chip_place_2,scn_chip,global route,+0.226,0.000,-0.708,33478,,7620008,three lanes with per-corner lane views; +1.000 at placement (commit 41e424d)
+chip_route_2a,scn_chip,global route,-0.454,-0.454,-0.699,20344,,7623528,start of chip_route_2 (f532695); +0.668 at placement; reset tree 38 levels and scan enable 17
+chip_route_2b,scn_chip,global route,+1.281,0.000,-0.708,13506,,7617940,trees and DOUT nets kept from repair; reset tree 12 levels and scan enable 5; +1.657 at placement
+chip_route_2c,scn_chip,global route,+0.886,0.000,-0.719,4388,,7614665,inner channels 500 um and outer 173 um; +0.614 at placement
+chip_route_2d,scn_chip,global route,+1.130,0.000,-0.707,3660,,7615944,sample port regions leave out the lanes' columns; reset tree 11 levels and scan enable 5; +1.077 at placement
+lane_route_2,scn_lane,global route,+1.503,0.000,+0.327,5,,128066,trees kept from repair (4 levels each); +1.609 at placement

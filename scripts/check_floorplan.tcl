@@ -328,8 +328,9 @@ if {$level eq "scn_lane"} {
   }
   verdict macro_orientation [expr {$bad == 0 && $seen == 12}] "$bad of [llength $macros] macros misplaced or turned, $seen banks found"
 
-  # The bank array is centred in the core, with a channel of at least 200 um
-  # beside each outer column
+  # The bank array is centred in the core, with a channel of at least 150 um
+  # beside each outer column. The outer channels carry only the side pads'
+  # nets, so the inner ones take the rest of the width.
   set west 1e9
   set east 1e9
   foreach macro $macros {
@@ -338,8 +339,8 @@ if {$level eq "scn_lane"} {
     set west [expr {min($west, [um [$box xMin]] - [um [$core xMin]])}]
     set east [expr {min($east, [um [$core xMax]] - [um [$box xMax]])}]
   }
-  verdict array_centred [expr {abs($west - $east) <= 1.0 && min($west, $east) >= 200.0}] \
-    [format "outer channels %.1f um (west) and %.1f um (east), wanted equal and 200 um or more" $west $east]
+  verdict array_centred [expr {abs($west - $east) <= 1.0 && min($west, $east) >= 150.0}] \
+    [format "outer channels %.1f um (west) and %.1f um (east), wanted equal and 150 um or more" $west $east]
 
   check_chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 }
