@@ -1163,6 +1163,19 @@ module scn_chip_tb;
     wait_cycles(4);
     check_eq("irq after W1C", irq, 2'b00);
     reg_expect(IRQ_STATUS, 32'h0, 32'hFFFFFFFF, "IRQ_STATUS after W1C");
+
+    // PPS straight after a clearing write
+    // The pin is checked before the next frame, so that a write commit that
+    // went on while spi_cs_n is high would show.
+    reg_write(IRQ_STATUS, 32'h1 << IRQ_PPS);
+    wait_cycles(100);
+    gps_pps = 1'b1;
+    #(1000.0);
+    gps_pps = 1'b0;
+    wait_cycles(20);
+    check_eq("irq for a PPS after W1C", irq, 2'b10);
+    reg_expect(IRQ_STATUS, 32'h1 << IRQ_PPS, 32'hFFFFFFFF, "IRQ_STATUS PPS after W1C");
+    reg_write(IRQ_STATUS, 32'h1 << IRQ_PPS);
     reg_write(IRQ_ENABLE1, 32'h0);
 
     // frame_out and frame counts, ports at 130.2 ns
@@ -1559,6 +1572,49 @@ module scn_chip_tb;
     mem_write(24575, 64'h0123456789ABCDEF);
     mem_read(24575, rx);
     check_eq("memory access after all resets", rx, 64'h0123456789ABCDEF);
+
+    // Soft reset of each lane alone
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      for (int other = 0; other < N_LANES; other++)
+        lane_write(other, NCO_FREQ, 32'h10000001 * (other + 1));
+      control_pulse(32'h100 << lane, 32'h0);
+      for (int other = 0; other < N_LANES; other++)
+        reg_expect(lane_address(other, NCO_FREQ), other == lane ? 32'h0 : 32'h10000001 * (other + 1), 32'hFFFFFFFF,
+                   $sformatf("lane %0d NCO_FREQ after the soft reset of lane %0d", other, lane));
+    end
+
+    // Port released with DCLK stopped
+    // Its DCLK side needs two DCLK edges to leave reset, so strobes on the
+    // first two edges are not counted.
+    for (int p = 0; p < 2; p++) begin
+      port_pause(p);
+      control_pulse(32'h1 << p, 32'h0);
+      wait_cycles(20);
+      reg_read(PORT_STATUS, data);
+      check_eq($sformatf("port %0d in reset with DCLK stopped", p), data[p], 1);
+      release_strobes(p, $sformatf("port %0d released with DCLK stopped", p));
+    end
+
+    // rst_n with both DCLKs stopped
+    port_pause(0);
+    port_pause(1);
+    reset_chip(1000.0);
+    wait_cycles(20);
+    for (int p = 0; p < 2; p++)
+      release_strobes(p, $sformatf("port %0d after rst_n with DCLK stopped", p));
+  endtask
+
+  // Strobes on the first two DCLK edges and on the seventh, from a stopped DCLK
+  task automatic release_strobes(input int p, input string name);
+    int n;
+    n = port_next[p];
+    port_strobe_extra[p].push_back(n);
+    port_strobe_extra[p].push_back(n + 1);
+    port_strobe_extra[p].push_back(n + 6);
+    port_on[p] = 1'b1;
+    wait_sample(p, n + 10);
+    wait_port_ready(p, name);
+    expect_frame_count(p, 1, {name, ", strobes on the first two edges not counted"});
   endtask
 
   // ==========================================================================
@@ -2237,14 +2293,20 @@ module scn_chip_tb;
     void'($urandom(seed));
 
     // Pins idle
-    rst_n = 1'b0;
+    // rst_n starts high and spi_cs_n low for 1 ps, so that both asynchronous
+    // resets see an edge also when a random start has left them asserted.
+    rst_n = 1'b1;
     gps_pps = 1'b0;
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 2'b00;
+    #(0.001);
+    rst_n = 1'b0;
+    #(0.001);
+    spi_cs_n = 1'b1;
 
     // Ports run zeros at 130.2 ns during reset
     for (int p = 0; p < 2; p++) begin
