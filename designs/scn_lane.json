@@ -72,7 +72,8 @@
       "+test=fifo_reset",
       "+test=measure",
       "+test=stream_errors",
-      "+test=bist"
+      "+test=bist",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_lane[0].u_lane"
