@@ -237,10 +237,11 @@ unit: $(addprefix $(UNIT_DIR)/,$(UNIT_BENCHES))
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF = signoff run
+SIGNOFF      = signoff run
+SIGNOFF_JOBS ?= 8
 
 ci:
-	$(SIGNOFF) signoff/scn_chip.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(SIGNOFF) signoff/scn_chip.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) unit
 	$(MAKE) place
 	$(MAKE) gate
