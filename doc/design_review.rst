@@ -52,7 +52,8 @@ record in runs/.
        late sweep carries a flag and the count of words already updated, and
        lanes on one strobe are spaced one sweep apart.
      - correlator_tb (four lanes on one pass end, late count); chip run
-       ``workload`` (late sweep with its count, spaced lane not late)
+       ``workload`` (late sweep with its count). With three lanes no chip
+       run places a lane one sweep after another to show it is not late.
    * - R4
      - A measurement job after detection on the same buffer keeps the old
        sums in unmasked words.
