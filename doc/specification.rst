@@ -13,7 +13,7 @@ Olavarria-SCN Specification
 Olavarria-SCN is a coverage-extension scanner for LTE-M and NB-IoT
 drive-test receivers, built in IHP SG13G2 with a 64-pad wire-bonded ring.
 Two RF transceivers deliver 12-bit complex baseband at 7.68 MS/s over DDR
-sample ports. Four carrier lanes each select a carrier with an NCO, mix it to
+sample ports. Three carrier lanes each select a carrier with an NCO, mix it to
 zero, decimate through a CIC filter and compensate its droop, giving
 240 kS/s (NB-IoT) or 1.92 MS/s (LTE-M). An accumulate engine folds each
 lane's stream coherently into a buffer held in twelve 2048x64 SRAM banks, one
@@ -25,24 +25,27 @@ registers and the SPI protocol are given in the Olavarria-SCN Interface
 Specification.
 
 The core runs at 87.5 MHz (11.428 ns). The lane count is the sizing
-parameter (``N_LANES`` in the RTL package). It is 4, and 3 to 6 elaborate.
+parameter (``N_LANES`` in the RTL package). It is 3, the count whose
+total came nearest the planned 30,000 cells at the first synthesis, and 3 to
+6 elaborate.
 
 The design has two sign-off levels. The lane ``scn_lane`` is a hardened
 partition placed once per lane, and ``scn_chip`` is the top with the pad
-ring. The units are listed below with their planned sizes.
+ring. The units are listed below with their planned sizes and their sizes
+at the first synthesis, at four lanes.
 
-======================= ===== ===================================================== ===========
-Unit                    Count Function                                              Cells each
-======================= ===== ===================================================== ===========
-``scn_sample_port``     2     DDR capture, 8-deep Gray-pointer FIFO into ``clk``    300
-``scn_lane``            4     NCO, mixer, CIC, compensating FIR                     4,000
-``scn_accumulator``     1     two update ports, sample queues, job control          2,500
-``scn_crossbar``        1     slot counter, request and return multiplexers         3,500
-``scn_bank``            12    SRAM with request register, read register, clock gate 170
-``scn_correlator``      1     16 lags, energy, peak, NSINR, tracking                6,000
-``scn_host``            1     SPI slave, registers, interrupts, PPS timestamp       2,000
-``scn_bist``            1     host memory access and March C- through the host slot 700
-======================= ===== ===================================================== ===========
+======================= ===== ===================================================== ======= =========
+Unit                    Count Function                                              Planned Synthesis
+======================= ===== ===================================================== ======= =========
+``scn_sample_port``     2     DDR capture, 8-deep Gray-pointer FIFO into ``clk``    300     1,105
+``scn_lane``            3     NCO, mixer, CIC, compensating FIR                     4,000   5,421
+``scn_accumulator``     1     two update ports, sample queues, job control          2,500   12,819
+``scn_crossbar``        1     slot counter, request and return multiplexers         3,500   6,766
+``scn_bank``            12    SRAM with request register, read register, clock gate 170     149
+``scn_correlator``      1     16 lags, energy, peak, NSINR, tracking                6,000   21,066
+``scn_host``            1     SPI slave, registers, interrupts, PPS timestamp       2,000   7,672
+``scn_bist``            1     host memory access and March C- through the host slot 700     923
+======================= ===== ===================================================== ======= =========
 
 2. Clocks, modes and resets
 ===========================
