@@ -242,7 +242,7 @@ SIGNOFF_JOBS ?= 8
 
 ci:
 	$(SIGNOFF) signoff/scn_chip.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
-	$(MAKE) unit
+	$(MAKE) -j 3 unit
 	$(MAKE) place
 	$(MAKE) gate
 	$(MAKE) check

@@ -257,13 +257,7 @@ module scn_host_registers
       track_gain2 <= '0;
     end else begin
       for (int lane = 0; lane < N_LANES; lane++) begin
-        // The lane's own control bits clear in its soft reset, so the copy
-        // here follows them and LANE_CTRL never reads back a stale enable.
-        if (lane_soft_reset[lane]) begin
-          lane_enable[lane] <= 1'b0;
-          lane_mode[lane]   <= 1'b0;
-          lane_source[lane] <= 1'b0;
-        end else if (lane_write[lane]) begin
+        if (lane_write[lane]) begin
           case (lane_offset)
             LREG_CTRL: begin
               lane_enable[lane] <= write_data[0];
@@ -291,6 +285,14 @@ module scn_host_registers
             LREG_TRACK_GAIN2:  track_gain2[lane] <= write_data[15:0];
             default: ;
           endcase
+        end
+
+        // The lane's own control bits clear in its soft reset, so the copy
+        // here follows them and LANE_CTRL never reads back a stale enable.
+        if (lane_soft_reset[lane]) begin
+          lane_enable[lane] <= 1'b0;
+          lane_mode[lane]   <= 1'b0;
+          lane_source[lane] <= 1'b0;
         end
       end
     end

@@ -412,6 +412,14 @@ module spi_tb;
       spi_write(rw_address[index], data, cs_delay, phase_ps);
       model[rw_address[index]] = data & rw_mask[index];
     end
+
+    // A lane held in soft reset keeps LANE_CTRL at 0
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (model[REG_CONTROL][8 + lane]) begin
+        model[LANE_BASE + 10'(LANE_STRIDE * lane) + 10'(LREG_CTRL)] = '0;
+      end
+    end
+
     foreach (rw_address[index]) begin
       check_read(rw_address[index], model[rw_address[index]], cs_delay, phase_ps);
     end
