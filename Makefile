@@ -25,13 +25,15 @@ CHIP_SDC     = constraints/scn_chip.func.sdc
 
 LANE_ENV     = LEVEL=scn_lane BUILD_DIR=$(LANE_DIR) THREADS=$(THREADS) SDC_FILE=$(LANE_SDC) \
                NETLIST=$(LANE_DIR)/synth.v
+LANE_LATE_ENV = $(LANE_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_lane.shift.sdc
 CHIP_ENV     = LEVEL=scn_chip BUILD_DIR=$(CHIP_DIR) THREADS=$(THREADS) SDC_FILE=$(CHIP_SDC) \
                NETLIST=$(CHIP_DIR)/synth.v LANE_LEF=$(LANE_DIR)/scn_lane.lef \
                LANE_LIB=$(LANE_DIR)/scn_lane_slow_1p08V_125C.lib
+CHIP_LATE_ENV = $(CHIP_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_chip.shift.sdc
 
 include tools/equiv.mk
 
-.PHONY: gate unit ci equiv all synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
+.PHONY: gate unit ci equiv all final cts-chip views-lane synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
         route-lane route-chip route picture picture-lane picture-chip picture-congestion check versions clean FORCE
 
 all: place
@@ -81,8 +83,8 @@ $(CHIP_DIR)/synth.v: $(CHIP_DIR)/synth.sha
 # ----------------------------------------------------------------------------
 
 floorplan-lane: $(LANE_DIR)/lane_1_floorplan.odb
-place-lane: $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS)
-route-lane: $(LANE_DIR)/lane_6_route.odb
+place-lane: $(LANE_DIR)/lane_5_place.odb
+route-lane: $(LANE_DIR)/lane_7_route.odb
 
 $(LANE_DIR)/lane_1_floorplan.sha: $(LANE_DIR)/synth.v FORCE
 	$(call digest,$(LANE_DIR)/synth.v $(LANE_SDC) flow/lane_floorplan.tcl $(FLOW_COMMON))
@@ -94,25 +96,31 @@ $(eval $(call stage,$(LANE_DIR),lane_2_pins,lane_1_floorplan,flow/lane_pins.tcl,
 $(eval $(call stage,$(LANE_DIR),lane_3_scan,lane_2_pins,flow/lane_scan.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl))
 $(eval $(call stage,$(LANE_DIR),lane_4_grid,lane_3_scan,flow/lane_grid.tcl,LANE_ENV,$(LANE_SDC)))
 $(eval $(call stage,$(LANE_DIR),lane_5_place,lane_4_grid,flow/lane_place.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl flow/buffer_tree.tcl))
-$(eval $(call stage,$(LANE_DIR),lane_6_route,lane_5_place,flow/lane_route.tcl,LANE_ENV,$(LANE_SDC) flow/route_capacity.tcl flow/buffer_tree.tcl))
+$(eval $(call stage,$(LANE_DIR),lane_6_cts,lane_5_place,flow/lane_cts.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc))
+$(eval $(call stage,$(LANE_DIR),lane_7_route,lane_6_cts,flow/lane_route.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc flow/route_capacity.tcl))
 
-$(LANE_DIR)/lane_abstract.sha: $(LANE_DIR)/lane_5_place.odb FORCE
-	$(call digest,$(LANE_DIR)/lane_5_place.def flow/lane_abstract.tcl $(FLOW_COMMON))
+# Netlist, DEF, abstract and parasitics of the routed lane
+LANE_FINAL = $(LANE_DIR)/scn_lane.v $(LANE_DIR)/scn_lane.def $(LANE_DIR)/scn_lane.lef $(LANE_DIR)/scn_lane.spef
 
-$(LANE_DIR)/scn_lane.lef: $(LANE_DIR)/lane_abstract.sha
-	$(LANE_ENV) $(call run_pnr,flow/lane_abstract.tcl,$(LANE_DIR)/lane_abstract.log)
+$(LANE_DIR)/lane_final.sha: $(LANE_DIR)/lane_7_route.odb FORCE
+	$(call digest,$(LANE_DIR)/lane_7_route.def flow/lane_final.tcl $(LANE_SDC) constraints/scn_lane.shift.sdc $(FLOW_COMMON))
 
-# Timing views of the placed lane, one session per corner
+$(LANE_DIR)/scn_lane.lef: $(LANE_DIR)/lane_final.sha
+	$(LANE_LATE_ENV) $(call run_pnr,flow/lane_final.tcl,$(LANE_DIR)/lane_final.log)
+
+$(filter-out %.lef,$(LANE_FINAL)): $(LANE_DIR)/scn_lane.lef
+
+# Timing views of the routed lane, one session per corner
 LANE_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_VIEWS   = $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/scn_lane_$(corner).lib)
 
-$(LANE_DIR)/lane_views.sha: $(LANE_DIR)/lane_5_place.odb FORCE
-	$(call digest,$(LANE_DIR)/lane_5_place.def flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON))
+$(LANE_DIR)/lane_views.sha: $(LANE_DIR)/scn_lane.lef FORCE
+	$(call digest,$(LANE_DIR)/lane_7_route.def $(LANE_DIR)/scn_lane.spef flow/lane_views.tcl $(LANE_SDC) $(FLOW_COMMON))
 
 $(LANE_DIR)/scn_lane_%.lib: $(LANE_DIR)/lane_views.sha
 	$(LANE_ENV) CORNER=$* $(call run_pnr,flow/lane_views.tcl,$(LANE_DIR)/lane_views_$*.log)
 
-views-lane: $(LANE_VIEWS)
+views-lane: $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Chip layout
@@ -120,7 +128,8 @@ views-lane: $(LANE_VIEWS)
 
 floorplan-chip: $(CHIP_DIR)/chip_1_floorplan.odb
 place-chip: $(CHIP_DIR)/chip_7_place.odb
-route-chip: $(CHIP_DIR)/chip_8_route.odb
+cts-chip: $(CHIP_DIR)/chip_8_cts.odb
+route-chip: $(CHIP_DIR)/chip_10_eco.odb
 
 $(CHIP_DIR)/chip_1_floorplan.sha: $(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS) FORCE
 	$(call digest,$(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS) $(CHIP_SDC) flow/chip_floorplan.tcl $(FLOW_COMMON))
@@ -134,10 +143,22 @@ $(eval $(call stage,$(CHIP_DIR),chip_4_tapcell,chip_3_macros,flow/chip_tapcell.t
 $(eval $(call stage,$(CHIP_DIR),chip_5_scan,chip_4_tapcell,flow/chip_scan.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl))
 $(eval $(call stage,$(CHIP_DIR),chip_6_grid,chip_5_scan,flow/chip_grid.tcl,CHIP_ENV,$(CHIP_SDC)))
 $(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl $(LANE_DIR)/scan_chains.rpt))
-$(eval $(call stage,$(CHIP_DIR),chip_8_route,chip_7_place,flow/chip_route.tcl,CHIP_ENV,$(CHIP_SDC) flow/route_capacity.tcl flow/buffer_tree.tcl))
+$(eval $(call stage,$(CHIP_DIR),chip_8_cts,chip_7_place,flow/chip_cts.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/scan.tcl flow/buffer_tree.tcl flow/lockup.tcl))
+$(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl))
+$(eval $(call stage,$(CHIP_DIR),chip_10_eco,chip_9_route,flow/chip_eco.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl))
+
+# Netlist, DEF and parasitics of the routed chip
+$(CHIP_DIR)/chip_final.sha: $(CHIP_DIR)/chip_10_eco.odb FORCE
+	$(call digest,$(CHIP_DIR)/chip_10_eco.def flow/chip_final.tcl $(CHIP_SDC) constraints/scn_chip.shift.sdc $(FLOW_COMMON))
+
+$(CHIP_DIR)/scn_chip.spef: $(CHIP_DIR)/chip_final.sha
+	$(CHIP_LATE_ENV) $(call run_pnr,flow/chip_final.tcl,$(CHIP_DIR)/chip_final.log)
+
+$(CHIP_DIR)/scn_chip.v $(CHIP_DIR)/scn_chip.def: $(CHIP_DIR)/scn_chip.spef
 
 place: place-lane place-chip
 route: route-lane route-chip
+final: $(LANE_FINAL) $(CHIP_DIR)/scn_chip.spef
 
 # ----------------------------------------------------------------------------
 # Pictures and checks
@@ -164,9 +185,9 @@ picture-chip: $(CHIP_DIR)/chip_7_place.odb
 	@mkdir -p doc/images
 	$(call picture,$(CHIP_DIR)/chip_7_place.def,$(CHIP_LEFS),3,doc/images/scn_chip_placed.png)
 
-picture-congestion: $(CHIP_DIR)/chip_8_route.odb
+picture-congestion: $(CHIP_DIR)/chip_9_route.odb
 	@mkdir -p doc/images
-	python3 scripts/congestion_map.py --def $(CHIP_DIR)/chip_8_route.def --guides $(CHIP_DIR)/chip_8_route.guide \
+	python3 scripts/congestion_map.py --def $(CHIP_DIR)/chip_9_route.def --guides $(CHIP_DIR)/chip_9_route.guide \
 	  --report $(CHIP_DIR)/chip_route.congestion.rpt --lef $(CHIP_LEFS) --png doc/images/scn_chip_congestion.png
 
 check: $(LANE_DIR)/lane_5_place.odb $(CHIP_DIR)/chip_7_place.odb

@@ -81,6 +81,10 @@ set_input_delay -clock clk -max 0.0 -add_delay [get_ports spi_cs_n]
 set_input_delay -clock clk -min 0.0 -add_delay [get_ports spi_cs_n]
 # The SCLK-timed CS edge is no launch for the clk domain; the clk-timed one above bounds it
 set_false_path -setup -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
+# The synchronizer takes CS at any phase of clk, so the pin has no hold
+# check there. Hold repair would otherwise pad CS by the clk tree's latency,
+# and the padding lands on its frame reset of the SPI registers too.
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
 
 # MISO leaves on the falling edge and is checked at the next rising edge
 set_output_delay -clock spi_sclk -max 5.0 [get_ports spi_miso]

@@ -14,6 +14,15 @@ proc driver_of {net} {
   return ""
 }
 
+# The pin of the pad cell that a chip port reaches
+proc pad_pin {port pin} {
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    set found [[$iterm getInst] findITerm $pin]
+    if {$found ne "NULL"} { return $found }
+  }
+  error "port $port reaches no pad with a pin $pin"
+}
+
 proc is_inverter {inst} {
   string match sg13g2_inv_* [[$inst getMaster] getName]
 }

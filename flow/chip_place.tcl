@@ -108,9 +108,6 @@ puts "read registers set at their DOUT pins: $pinned"
 # Global placement
 # ----------------------------------------------------------------------------
 
-# The lanes have no timing view yet, so paths into and out of them are not
-# timed here and their pins pull the placement by wire length alone.
-
 global_placement -timing_driven -density 0.60 -random_seed 1
 
 # ----------------------------------------------------------------------------
@@ -121,13 +118,6 @@ global_placement -timing_driven -density 0.60 -random_seed 1
 # lane's own chain, stitched in strips of 40 um across the first placement.
 # A lane counts by its chain's length, so that both chains are near equal.
 # Lockup latches between branches of the clock tree come with the tree.
-proc pad_pin {port pin} {
-  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
-    set found [[$iterm getInst] findITerm $pin]
-    if {$found ne "NULL"} { return $found }
-  }
-  error "port $port reaches no pad with a pin $pin"
-}
 
 set lane_report [open [file dirname $::env(LANE_LEF)]/scan_chains.rpt]
 regexp {flops ([0-9]+)} [read $lane_report] -> lane_flops

@@ -1,34 +1,94 @@
 # ============================================================================
 # chip_route.tcl
-# Global route of the placed chip
+# Global and detailed route of the chip
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/buffer_tree.tcl
-load_stage chip_7_place
+read_db $build/chip_8_cts.odb
+set ::clock_tree_built 1
+read_modes
 set_wire_values
 source [file dirname [info script]]/route_capacity.tcl
 
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-global_route -guide_file $build/chip_8_route.guide -congestion_report_file $build/chip_route.congestion.rpt \
-  -allow_congestion -verbose
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Reports
+# Diodes at the lanes
 # ----------------------------------------------------------------------------
+
+# The lane's abstract states no antenna values, so the router cannot see the
+# gates behind its inputs or the gate areas that its outputs drive. A diode
+# beside each lane input and beside each gate that a lane drives protects
+# both ends.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create $::block $::diode diode_lane_[incr ::diodes]]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "scn_lane"} continue
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [expr {[[$lane getBBox] yMax] + round(2.0 * $dbu)}]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [[$load getInst] getMaster] eq [$lane getMaster]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "lane diodes: $diodes"
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Global route and repair
+# ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $build/chip_route.congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-report_checks -path_delay max -format full_clock_expanded -digits 3 > $build/chip_route.setup.rpt
-report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $build/chip_route.setup.rpt
-report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] \
-  -group_path_count 3 -format full_clock_expanded -digits 3 > $build/chip_route.sram_read.rpt
-report_worst_slack -max -digits 3 >  $build/chip_route.summary.rpt
-report_worst_slack -min -digits 3 >> $build/chip_route.summary.rpt
-report_tns -digits 3              >> $build/chip_route.summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/chip_route.summary.rpt
-report_tree_levels $build/chip_route.trees.rpt 64
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
 
-save_stage chip_8_route
+global_route -guide_file $build/chip_9_route.guide -congestion_report_file $build/chip_route.congestion.rpt \
+  -allow_congestion -verbose
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_placement
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 >  $build/chip_route.global.rpt
+report_worst_slack -min -digits 3 >> $build/chip_route.global.rpt
+report_tns -digits 3              >> $build/chip_route.global.rpt
+
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+
+# Plain fill only: the decap cells break the Metal1 spacing rule M1.b
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+detailed_route -output_drc $build/chip_route.drc.rpt -verbose 1
+check_antennas -report_file $build/chip_route.antenna.rpt
+
+save_stage chip_9_route

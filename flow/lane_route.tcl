@@ -1,31 +1,44 @@
 # ============================================================================
 # lane_route.tcl
-# Global route of the placed lane
+# Global and detailed route of the lane
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/buffer_tree.tcl
-load_stage lane_5_place
+read_db $build/lane_6_cts.odb
+set ::clock_tree_built 1
+read_modes
 set_wire_values
 source [file dirname [info script]]/route_capacity.tcl
 
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-global_route -guide_file $build/lane_6_route.guide -congestion_report_file $build/lane_route.congestion.rpt \
-  -allow_congestion -verbose
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ----------------------------------------------------------------------------
-# Reports
+# Global route and repair
 # ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $build/lane_route.congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-report_checks -path_delay max -format full_clock_expanded -digits 3 > $build/lane_route.setup.rpt
-report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $build/lane_route.setup.rpt
-report_worst_slack -max -digits 3 >  $build/lane_route.summary.rpt
-report_worst_slack -min -digits 3 >> $build/lane_route.summary.rpt
-report_tns -digits 3              >> $build/lane_route.summary.rpt
-report_tree_levels $build/lane_route.trees.rpt 64
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05
+detailed_placement
 
-save_stage lane_6_route
+global_route -guide_file $build/lane_7_route.guide -congestion_report_file $build/lane_route.congestion.rpt \
+  -allow_congestion -verbose
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+
+# Plain fill only: the decap cells break the Metal1 spacing rule M1.b
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+detailed_route -output_drc $build/lane_route.drc.rpt -verbose 1
+check_antennas -report_file $build/lane_route.antenna.rpt
+
+save_stage lane_7_route

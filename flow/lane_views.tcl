@@ -1,6 +1,6 @@
 # ============================================================================
 # lane_views.tcl
-# Timing view of the placed lane at one corner
+# Timing view of the routed lane at one corner
 # ============================================================================
 
 # One corner per session, because with several corners loaded the fast view
@@ -14,7 +14,7 @@ set_thread_count $::env(THREADS)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-read_db $build/lane_5_place.odb
+read_db $build/lane_7_route.odb
 
 # The board-side driver of the lane's own SDC would be counted into every arc
 # of the view, so the view is written from a copy without it.
@@ -28,8 +28,8 @@ foreach line [split $text "\n"] {
   }
 }
 close $filtered
+set ::clock_tree_built 1
 read_sdc $build/views_$corner.sdc
+read_spef $build/scn_lane.spef
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
 write_timing_model -library_name scn_lane $build/scn_lane_$corner.lib

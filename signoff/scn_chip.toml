@@ -8,7 +8,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/scn_chip/synth.v"
-def   = "build/flow/scn_chip/chip_7_place.def"
+def   = "build/flow/scn_chip/scn_chip.def"
+gds   = "build/flow/scn_chip/scn_chip.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -35,6 +36,7 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 [[macro]]
 name = "scn_lane"
 lef  = "build/flow/scn_lane/scn_lane.lef"
+gds  = "build/flow/scn_lane/scn_lane.gds"
 lib  = { slow = "build/flow/scn_lane/scn_lane_slow_1p08V_125C.lib", typical = "build/flow/scn_lane/scn_lane_typ_1p20V_25C.lib", fast = "build/flow/scn_lane/scn_lane_fast_1p32V_m40C.lib" }
 
 [[macro]]
@@ -84,6 +86,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Lockup latches stand where a chain passes from one clock branch to another
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "scan lockup latches, transparent while the launching branch's clock is low"
 
 # ----------------------------------------------------------------------------
 # Crossings

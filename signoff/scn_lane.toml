@@ -8,7 +8,8 @@ design = "designs/scn_lane.json"
 
 [files]
 synth = "build/flow/scn_lane/synth.v"
-def   = "build/flow/scn_lane/lane_5_place.def"
+def   = "build/flow/scn_lane/scn_lane.def"
+gds   = "build/flow/scn_lane/scn_lane.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

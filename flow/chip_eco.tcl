@@ -1,0 +1,26 @@
+# ============================================================================
+# chip_eco.tcl
+# Hold and setup repair of the routed chip
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco.tcl
+read_db $build/chip_9_route.odb
+set ::clock_tree_built 1
+read_modes
+set_wire_values
+source [file dirname [info script]]/route_capacity.tcl
+
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# The SRAM inputs ask 0.4 ns of hold at the fast corner, and placement
+# estimates come out short of the extracted wires there
+repair_routed $platform/rcx_patterns.rules 0.05 0.0
+
+# Plain fill only: the decap cells break the Metal1 spacing rule M1.b
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+check_antennas -report_file $build/chip_eco.antenna.rpt
+
+save_stage chip_10_eco

@@ -1,0 +1,80 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on a routed database
+# ============================================================================
+
+# Places and pins of every instance, to find what a repair changed
+proc layout_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [[$iterm getMTerm] getName] [$net getName] }
+    }
+    dict set state [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
+  }
+  return $state
+}
+
+# One round: the repair runs on extracted wires, new and resized cells are
+# legalised around the others, and only the nets whose pins changed or moved
+# are routed again
+proc repair_routed {rules hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  extract_parasitics -for_timing -ext_model_file $rules
+  remove_fillers
+
+  set before [layout_state]
+  global_route -start_incremental
+  # Setup repair before detailed routing resizes the whole design, so it
+  # runs only where setup fails, and then on the failing paths alone
+  if {[sta::worst_slack_cmd max] < $setup_margin * 1e-9} {
+    repair_timing -setup -skip_pin_swap -few_cells -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Cells that the repair left as they were stay where they are
+  set after [layout_state]
+  set locked {}
+  dict for {name item} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $item} {
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Nets at cells that are new, moved, resized or rewired
+  set touched {}
+  set after [layout_state]
+  dict for {name item} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $item} continue
+    foreach {pin net} [lindex $item 3] { dict set touched $net 1 }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] 3] { dict set touched $net 1 }
+    }
+  }
+  dict for {name item} $before {
+    if {![dict exists $after $name]} {
+      foreach {pin net} [lindex $item 3] { dict set touched $net 1 }
+    }
+  }
+  set rerouted 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "repair on routed wires: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_route -verbose 1
+}

@@ -1,0 +1,111 @@
+# ============================================================================
+# lockup.tcl
+# Lockup latches where a scan chain changes clock branch
+# ============================================================================
+
+set lockup_master sg13g2_dllrq_1
+set tie_high      {sg13g2_tiehi L_HI}
+
+proc is_clock_pass {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+        [string match sg13g2_*lgcp_* $master]}
+}
+
+# The net at the head of a clock branch: buffers, inverters and clock gates
+# are passed, and a clock mux, a pad or a port starts a branch
+proc clock_branch {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {![is_clock_pass $inst]} { return $net }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    set net [$input getNet]
+  }
+}
+
+# Scan element that drives a scan input, through plain buffers
+proc scan_driver {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $driver }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Branch of a scan element, given a pin of it: a flop's clock, or the block
+proc element_branch {inst} {
+  set master [[$inst getMaster] getName]
+  if {[is_scan_flop $inst]} { return [[clock_branch [[$inst findITerm CLK] getNet]] getName] }
+  if {[[$inst getMaster] isBlock]} { return "block:[$inst getName]" }
+  return ""
+}
+
+proc element_clock {inst} {
+  if {[is_scan_flop $inst]} { return [[$inst findITerm CLK] getNet] }
+  return [[$inst findITerm clk] getNet]
+}
+
+# Scan inputs: every scan flop's SCD pin and every block's scan_in pin
+proc scan_inputs {} {
+  set inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend inputs [$inst findITerm $::scan_data_pin]
+    } elseif {[[$inst getMaster] isBlock] && [$inst findITerm scan_in] ne "NULL"} {
+      lappend inputs [$inst findITerm scan_in]
+    }
+  }
+  return $inputs
+}
+
+# A negative-level latch from the launching element's clock holds the bit
+# through the high phase, so that the capturing branch may come late by up
+# to half a period
+set lockup_pairs {}
+
+proc insert_lockups {} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set master [$db findMaster $::lockup_master]
+  set tie    [$db findMaster [lindex $::tie_high 0]]
+  set count  0
+  foreach input [scan_inputs] {
+    set driver [scan_driver $input]
+    if {$driver eq ""} continue
+    set source [$driver getInst]
+    set sink   [$input getInst]
+    set from   [element_branch $source]
+    set to     [element_branch $sink]
+    if {$from eq "" || $to eq "" || $from eq $to} continue
+
+    incr count
+    dict incr ::lockup_pairs "$from -> $to"
+    set name    lockup_$count
+    lassign [$sink getLocation] x y
+    set latch [odb::dbInst_create $block $master $name]
+    set high  [odb::dbInst_create $block $tie ${name}_tie]
+    set net   [$input getNet]
+    set out   [odb::dbNet_create $block ${name}_q]
+    set reset [odb::dbNet_create $block ${name}_reset]
+    $input disconnect
+    [$latch findITerm D] connect $net
+    [$latch findITerm Q] connect $out
+    $input connect $out
+    [$latch findITerm GATE_N] connect [element_clock $source]
+    [$high findITerm [lindex $::tie_high 1]] connect $reset
+    [$latch findITerm RESET_B] connect $reset
+    foreach inst [list $latch $high] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "lockup latches: $count"
+  dict for {pair number} $::lockup_pairs { puts [format "  %5d  %s" $number $pair] }
+  return $count
+}
