@@ -109,8 +109,21 @@ module scn_spi_slave (
   // without a synchronizer at the falling edge after the 24th rising edge,
   // 425 ns after the address arrived at 20 MHz.
   logic [31:0] miso_shift;
+  logic        sclk_inverted;
+  logic        miso_clock;
 
-  always_ff @(negedge spi_sclk or negedge frame_rst_n) begin
+  // In test mode the MISO register shifts on the rising edge with every
+  // other register, so that its pin has the whole shift budget
+  assign sclk_inverted = ~spi_sclk;
+
+  scn_clock_mux u_miso_clock_mux (
+    .clk_functional (sclk_inverted),
+    .clk_test       (spi_sclk),
+    .select         (test_mode),
+    .clk_out        (miso_clock)
+  );
+
+  always_ff @(posedge miso_clock or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       miso_shift <= '0;
     end else if (bit_count == 6'd24 && !write_frame) begin
