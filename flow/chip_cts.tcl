@@ -137,7 +137,16 @@ proc clock_gate_nets {} {
   }
   return $nets
 }
-set tree_nets [lmap net [list $trunk_end {*}[clock_gate_nets]] { $net getName }]
+# Inverters that synthesis put on these nets for falling-edge registers head
+# branches of their own
+set roots [list $trunk_end {*}[clock_gate_nets]]
+foreach net $roots {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_inverter $inst]} { lappend roots [[$inst findITerm Y] getNet] }
+  }
+}
+set tree_nets [lmap net $roots { $net getName }]
 puts "clock tree roots: [llength $tree_nets]"
 
 # The Liberty fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks
@@ -357,6 +366,10 @@ foreach mode {func shift} {
     set scene ${mode}_$corner
     report_checks -scenes $scene -path_delay max -group_path_count 3 -digits 3 > $build/chip_cts.setup_$scene.rpt
     report_checks -scenes $scene -path_delay min -group_path_count 3 -digits 3 > $build/chip_cts.hold_$scene.rpt
+    report_checks -scenes $scene -path_delay max -group_path_count 50 -slack_max 0 -format end -digits 3 \
+      > $build/chip_cts.violators_$scene.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 50 -slack_max 0 -format end -digits 3 \
+      >> $build/chip_cts.violators_$scene.rpt
   }
 }
 report_worst_slack -max -digits 3 >  $build/chip_cts.summary.rpt

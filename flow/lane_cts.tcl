@@ -48,6 +48,10 @@ foreach mode {func shift} {
     set scene ${mode}_$corner
     report_checks -scenes $scene -path_delay max -group_path_count 3 -digits 3 > $build/lane_cts.setup_$scene.rpt
     report_checks -scenes $scene -path_delay min -group_path_count 3 -digits 3 > $build/lane_cts.hold_$scene.rpt
+    report_checks -scenes $scene -path_delay max -group_path_count 50 -slack_max 0 -format end -digits 3 \
+      > $build/lane_cts.violators_$scene.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 50 -slack_max 0 -format end -digits 3 \
+      >> $build/lane_cts.violators_$scene.rpt
   }
 }
 report_worst_slack -max -digits 3 >  $build/lane_cts.summary.rpt

@@ -29,6 +29,10 @@ foreach mode {func shift} {
     set scene ${mode}_$corner
     report_checks -scenes $scene -path_delay max -group_path_count 3 -digits 3 > $build/lane_final.setup_$scene.rpt
     report_checks -scenes $scene -path_delay min -group_path_count 3 -digits 3 > $build/lane_final.hold_$scene.rpt
+    report_checks -scenes $scene -path_delay max -group_path_count 50 -slack_max 0 -format end -digits 3 \
+      > $build/lane_final.violators_$scene.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 50 -slack_max 0 -format end -digits 3 \
+      >> $build/lane_final.violators_$scene.rpt
   }
 }
 report_worst_slack -max -digits 3 >  $build/lane_final.summary.rpt
