@@ -25,6 +25,7 @@ module scn_sample_port (
 
   logic             dclk;
   logic             soft_active;
+  logic             dclk_soft_reset_n;
   logic             dclk_reset_in;
   logic             dclk_rst_n;
   logic             dclk_rst_sync_n;
@@ -70,8 +71,16 @@ module scn_sample_port (
   end
 
   // The DCLK side enters reset at once, also with DCLK stopped, and leaves it
-  // on its own clock.
-  assign dclk_reset_in = rst_n && !soft_active;
+  // on its own clock. In test mode soft_active is a scan cell that toggles
+  // while shifting, so the synchronizer's reset then comes from the pin alone.
+  assign dclk_soft_reset_n = rst_n && !soft_active;
+
+  scn_reset_mux u_dclk_reset_gate (
+    .rst_n_functional (dclk_soft_reset_n),
+    .rst_n_test       (rst_n),
+    .select           (test_mode),
+    .rst_n_out        (dclk_reset_in)
+  );
 
   scn_reset_sync u_dclk_reset (
     .clk       (dclk),
