@@ -32,6 +32,7 @@ CHIP_ENV     = LEVEL=scn_chip BUILD_DIR=$(CHIP_DIR) THREADS=$(THREADS) SDC_FILE=
 CHIP_LATE_ENV = $(CHIP_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_chip.shift.sdc
 
 include tools/equiv.mk
+include tools/gate_sim.mk
 
 .PHONY: gate unit ci equiv all final cts-chip views-lane synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
         route-lane route-chip route picture picture-lane picture-chip picture-congestion check versions clean FORCE
@@ -137,19 +138,22 @@ $(CHIP_DIR)/chip_1_floorplan.sha: $(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $
 $(CHIP_DIR)/chip_1_floorplan.odb: $(CHIP_DIR)/chip_1_floorplan.sha
 	$(CHIP_ENV) $(call run_pnr,flow/chip_floorplan.tcl,$(CHIP_DIR)/chip_1_floorplan.log)
 
-$(eval $(call stage,$(CHIP_DIR),chip_2_pads,chip_1_floorplan,flow/chip_pads.tcl,CHIP_ENV,$(CHIP_SDC)))
-$(eval $(call stage,$(CHIP_DIR),chip_3_macros,chip_2_pads,flow/chip_macros.tcl,CHIP_ENV,$(CHIP_SDC)))
-$(eval $(call stage,$(CHIP_DIR),chip_4_tapcell,chip_3_macros,flow/chip_tapcell.tcl,CHIP_ENV,$(CHIP_SDC)))
-$(eval $(call stage,$(CHIP_DIR),chip_5_scan,chip_4_tapcell,flow/chip_scan.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl))
-$(eval $(call stage,$(CHIP_DIR),chip_6_grid,chip_5_scan,flow/chip_grid.tcl,CHIP_ENV,$(CHIP_SDC)))
-$(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl $(LANE_DIR)/scan_chains.rpt))
-$(eval $(call stage,$(CHIP_DIR),chip_8_cts,chip_7_place,flow/chip_cts.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/scan.tcl flow/buffer_tree.tcl flow/lockup.tcl))
-$(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl))
-$(eval $(call stage,$(CHIP_DIR),chip_10_eco,chip_9_route,flow/chip_eco.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl))
+# Every chip stage reads the lane's abstract and timing views
+LANE_HANDOFF = $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS)
+
+$(eval $(call stage,$(CHIP_DIR),chip_2_pads,chip_1_floorplan,flow/chip_pads.tcl,CHIP_ENV,$(CHIP_SDC) $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_3_macros,chip_2_pads,flow/chip_macros.tcl,CHIP_ENV,$(CHIP_SDC) $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_4_tapcell,chip_3_macros,flow/chip_tapcell.tcl,CHIP_ENV,$(CHIP_SDC) $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_5_scan,chip_4_tapcell,flow/chip_scan.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_6_grid,chip_5_scan,flow/chip_grid.tcl,CHIP_ENV,$(CHIP_SDC) $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl $(LANE_DIR)/scan_chains.rpt $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_8_cts,chip_7_place,flow/chip_cts.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/scan.tcl flow/buffer_tree.tcl flow/lockup.tcl $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_10_eco,chip_9_route,flow/chip_eco.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl $(LANE_HANDOFF)))
 
 # Netlist, DEF and parasitics of the routed chip
 $(CHIP_DIR)/chip_final.sha: $(CHIP_DIR)/chip_10_eco.odb FORCE
-	$(call digest,$(CHIP_DIR)/chip_10_eco.def flow/chip_final.tcl $(CHIP_SDC) constraints/scn_chip.shift.sdc $(FLOW_COMMON))
+	$(call digest,$(CHIP_DIR)/chip_10_eco.def $(LANE_HANDOFF) flow/chip_final.tcl $(CHIP_SDC) constraints/scn_chip.shift.sdc $(FLOW_COMMON))
 
 $(CHIP_DIR)/scn_chip.spef: $(CHIP_DIR)/chip_final.sha
 	$(CHIP_LATE_ENV) $(call run_pnr,flow/chip_final.tcl,$(CHIP_DIR)/chip_final.log)

@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "scn_lane"} { lappend blocks $inst $lane_flops }
 }
 
-set items [serpentine [chain_items $blocks] [expr {round(40.0 * $dbu)}]]
+set items [order_chain_items [chain_items $blocks] [expr {round(40.0 * $dbu)}]]
 set ends {}
 foreach chain {0 1} {
   lappend ends [[pad_pin "scan_in\[$chain\]" p2c] getNet] [pad_pin "scan_out\[$chain\]" c2p]

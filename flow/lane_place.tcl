@@ -28,9 +28,13 @@ set dbu   [$block getDbUnitsPerMicron]
 set scan_in [$block findBTerm scan_in]
 if {[$scan_in getNet] eq "NULL"} { $scan_in connect [odb::dbNet_create $block scan_in] }
 
-set items [serpentine [chain_items {}] [expr {round(20.0 * $dbu)}]]
+set items [order_chain_items [chain_items {}] [expr {round(20.0 * $dbu)}]]
 set lengths [stitch_chains scan_chain_ $items [list [$scan_in getNet] [$block findBTerm scan_out]]]
 remove_idle_ties
+
+# Each port gets a buffer of its own, so that the top sees one known pin
+# load and drive, and scan_out has a net apart from its last flop's
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set report [open $build/scan_chains.rpt w]
 puts $report "chains [llength $lengths] flops [tcl::mathop::+ {*}$lengths] lengths $lengths"
 close $report

@@ -17,13 +17,15 @@ read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 read_db $build/lane_7_route.odb
 
 # The board-side driver of the lane's own SDC would be counted into every arc
-# of the view, so the view is written from a copy without it.
+# of the view, so the view is written from a copy without it. The copy also
+# leaves scan_en free, so that one view times the top in both modes.
 set source [open $::env(SDC_FILE)]
 set text   [read $source]
 close $source
 set filtered [open $build/views_$corner.sdc w]
 foreach line [split $text "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
+  set line_text [string trim $line]
+  if {![string match "set_driving_cell*" $line_text] && ![string match "set_case_analysis*scan_en*" $line_text]} {
     puts $filtered $line
   }
 }

@@ -84,6 +84,15 @@ proc insert_lockups {} {
     set to     [element_branch $sink]
     if {$from eq "" || $to eq "" || $from eq $to} continue
 
+    # From a falling-edge flop to a rising-edge one the bit already has half
+    # a period, and a latch there would hold it for a whole cycle more
+    set source_falling [expr {[is_scan_flop $source] && [shifts_on_falling_edge $source]}]
+    set sink_falling   [expr {[is_scan_flop $sink] && [shifts_on_falling_edge $sink]}]
+    if {$source_falling != $sink_falling} {
+      if {$sink_falling} { error "[$sink getName] shifts on the falling edge after a rising-edge element" }
+      continue
+    }
+
     incr count
     dict incr ::lockup_pairs "$from -> $to"
     set name    lockup_$count

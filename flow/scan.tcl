@@ -148,6 +148,51 @@ proc chain_items {blocks} {
 # Order and stitching
 # ----------------------------------------------------------------------------
 
+# A flop shifts on the falling edge of clk if its clock passes an odd number
+# of inverters, counted through buffers, clock gates and the test input of
+# each clock mux
+proc shifts_on_falling_edge {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set cell   [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set net [[$cell findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      set net [[$cell findITerm A1] getNet]
+    } else {
+      break
+    }
+  }
+  return $inverted
+}
+
+# Falling-edge flops lead, so that the chain meets only one change of edge.
+# A rising-edge flop ahead of a falling-edge one would pass its bit on in the
+# same cycle, and the falling-edge flop could not be loaded on its own.
+proc order_chain_items {items strip_height} {
+  set falling {}
+  set rising {}
+  foreach item $items {
+    set first [lindex $item 3 0]
+    if {[llength $first] == 1 && [shifts_on_falling_edge $first]} {
+      lappend falling $item
+    } else {
+      lappend rising $item
+    }
+  }
+  puts "chain items on the falling edge: [llength $falling], on the rising edge: [llength $rising]"
+  concat [serpentine $falling $strip_height] [serpentine $rising $strip_height]
+}
+
 # Items go row by row in strips of the given height, each strip in the
 # opposite direction to the one before it
 proc serpentine {items strip_height} {

@@ -24,6 +24,27 @@ name = "shift"
 sdc  = ["constraints/scn_lane.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The lane is tested where it stands in the chip testbench, which holds the
+# banks and the pad ring
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
@@ -49,8 +70,14 @@ driver    = "sg13g2_buf_4"
 load_ff   = 50.0
 
 # ----------------------------------------------------------------------------
-# Scan
+# Scan and test
 # ----------------------------------------------------------------------------
+
+# The lane's clock gates open on scan_en, and it holds no other test logic
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "kept on the lane's boundary with the scan ports; the clock gates are opened by scan_en"
 
 [[inserted]]
 hold   = { scan_en = 0 }
