@@ -39,6 +39,11 @@ include tools/gate_sim.mk
 
 all: place
 
+# Flat timing, bank table and clock report on the routed levels
+FINAL_CHIP_SPEF ?= $(CHIP_DIR)/scn_chip.spef
+FINAL_LANE_SPEF ?= $(LANE_DIR)/scn_lane.spef
+include scripts/timing.mk
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------

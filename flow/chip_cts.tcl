@@ -137,13 +137,22 @@ proc clock_gate_nets {} {
   }
   return $nets
 }
-# Inverters that synthesis put on these nets for falling-edge registers head
-# branches of their own
+# Inverters that synthesis put on these nets for falling-edge registers,
+# also behind buffers, head branches of their own
 set roots [list $trunk_end {*}[clock_gate_nets]]
-foreach net $roots {
+set nets $roots
+while {[llength $nets]} {
+  set net  [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [is_inverter $inst]} { lappend roots [[$inst findITerm Y] getNet] }
+    if {[$iterm isOutputSignal]} continue
+    if {[is_inverter $inst]} {
+      lappend roots [[$inst findITerm Y] getNet]
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[is_plain_buffer $inst]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
   }
 }
 set tree_nets [lmap net $roots { $net getName }]

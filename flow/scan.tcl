@@ -293,27 +293,34 @@ proc stitch_chains {prefix items ends} {
   return $lengths
 }
 
-# Ties left without a load are removed
+# Ties, and buffers behind them, left without a load are removed, such as
+# the tie that held a scan output before the chain took it over
 proc remove_idle_ties {} {
   set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-    set used 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        set used 1
-      }
-    }
-    if {!$used} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} continue
+      set used 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          $iterm disconnect
-          if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+        if {$net eq "NULL" || [$net isSpecial] || ![$iterm isOutputSignal]} continue
+        if {[llength [$net getBTerms]] > 0} { set used 1 }
+        foreach other [$net getITerms] {
+          if {![$other isOutputSignal]} { set used 1 }
         }
       }
+      if {$used} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+      }
       odb::dbInst_destroy $inst
+      set removed 1
     }
   }
 }
