@@ -1,0 +1,106 @@
+# ============================================================================
+# flat_timing.tcl
+# Setup and hold of the chip with its lanes linked
+# ============================================================================
+
+source [file dirname [info script]]/chip_session.tcl
+
+set path_count 5
+if {[info exists ::env(PATH_COUNT)]} { set path_count $::env(PATH_COUNT) }
+
+note "Flat timing of scn_chip"
+note $header
+
+proc worst_slack {delay args} {
+  set ends [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 {*}$args]
+  if {[llength $ends] == 0} { return none }
+  format "%+.3f" [get_property [lindex $ends 0] slack]
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+title "Summary"
+note [format "%-8s %10s %12s %10s" check "WNS (ns)" "TNS (ns)" endpoints]
+set failed {}
+foreach {check delay} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $delay]
+  # An empty timing graph leaves the worst slack at infinity
+  if {[sta::time_sta_ui $worst] > 1e6} { stop "no $check paths timed" }
+  set wns($check) [ns $worst]
+  note [format "%-8s %10s %12s %10d" $check $wns($check) \
+    [ns [sta::total_negative_slack_cmd $delay]] [sta::endpoint_violation_count $delay]]
+  if {$worst < 0} { lappend failed $check }
+}
+
+# ----------------------------------------------------------------------------
+# Lane boundary
+# ----------------------------------------------------------------------------
+
+title "Lane boundary (worst slack in ns)"
+note [format "%-20s %-10s %10s %10s" instance direction setup hold]
+set lane_inputs  {}
+set lane_outputs {}
+foreach lane $lanes {
+  set name    [get_full_name $lane]
+  set inputs  [get_pins -of_objects $lane -filter "direction == input && name != clk"]
+  set outputs [get_pins -of_objects $lane -filter "direction == output"]
+  lappend lane_inputs  {*}$inputs
+  lappend lane_outputs {*}$outputs
+  foreach {direction pins} [list into $inputs out $outputs] {
+    note [format "%-20s %-10s %10s %10s" $name $direction \
+      [worst_slack max -through $pins] [worst_slack min -through $pins]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# Requests end at the address, data, mask and enable pins; returns leave
+# through A_DOUT. The BIST pins are tied off in the netlist.
+title "Banks (worst slack in ns)"
+note [format "%-12s %14s %14s %14s %14s" bank request_setup request_hold return_setup return_hold]
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist" *]
+if {[llength $srams] == 0} { stop "no SRAM instance in $chip_netlist" }
+foreach name [lsort [lmap sram $srams {get_full_name $sram}]] {
+  if {![regexp {^(u_bank_[0-9]+)} $name -> bank]} { set bank $name }
+  set request [get_pins [lmap pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {string cat $name / $pin}]]
+  set return  [get_pins $name/A_DOUT*]
+  note [format "%-12s %14s %14s %14s %14s" $bank \
+    [worst_slack max -to $request] [worst_slack min -to $request] \
+    [worst_slack max -through $return] [worst_slack min -through $return]]
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+foreach {check delay} {setup max hold min} {
+  title "Worst $check endpoints ($path_count a group)"
+  report_checks -path_delay $delay -group_path_count $path_count -format end -digits 3 >> $report
+  title "Worst $check path of each group"
+  report_checks -path_delay $delay -sort_by_slack -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 3 >> $report
+}
+
+foreach {check delay} {setup max hold min} {
+  title "Worst $check path into a lane, each group"
+  report_checks -path_delay $delay -through $lane_inputs -sort_by_slack -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 3 >> $report
+  title "Worst $check path out of a lane, each group"
+  report_checks -path_delay $delay -through $lane_outputs -sort_by_slack -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 3 >> $report
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set verdict [expr {[llength $failed] ? "FAIL" : "PASS"}]
+set line "VERDICT $verdict scn_chip $mode $corner setup $wns(setup) hold $wns(hold) ns ($clock_state clocks, [elapsed])"
+title "Verdict"
+note $line
+puts $line
+exit [expr {[llength $failed] ? 1 : 0}]
