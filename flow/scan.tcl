@@ -14,7 +14,8 @@ set scan_data_pin   SCD
 set scan_enable_pin SCE
 
 # First stages of the synchronizer and reset synchronizer wrappers
-set first_stage_pattern {\.(meta(\[[0-9]+\])?|stage)\$}
+# The database escapes the brackets of a bit index with backslashes
+set first_stage_pattern {\.(meta(\\?\[[0-9]+\\?\])?|stage)\$}
 
 set scan_masters [lmap {plain twin} [array get scan_twin] { set twin }]
 

@@ -36,8 +36,9 @@ proc sink_latencies {clock edge} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     foreach line [split $text "\n"] {
       if {![string match "$head*" $line]} continue
-      if {[regexp {r ([-0-9.]+):([-0-9.]+)} $line -> early late] ||
-          [regexp {f ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      # A pin that the edge does not reach reads "-"
+      if {[regexp {r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line -> early late] ||
+          [regexp {f (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line -> early late]} {
         dict set found $pin [list [expr {$early - $at}] [expr {$late - $at}]]
       }
     }

@@ -83,7 +83,7 @@ reason = "board load of 10 pF above the pad's Liberty limits, within its tables"
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "g_lane*.u_lane/scan_in"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
@@ -104,6 +104,15 @@ scheme = "other"
 modes  = ["shift"]
 from   = ["rst_n"]
 reason = "test mode: rst_n drives every asynchronous reset directly"
+
+# The SPI registers are reset by rst_n alone, since SCLK is quiet while the
+# host holds the chip in reset and for a frame after it
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_host.u_spi_slave.*"]
+reason = "SPI registers reset by rst_n alone and released while SCLK is quiet"
 
 [[crossing]]
 scheme = "reset"
