@@ -1,6 +1,6 @@
 # ============================================================================
 # equiv.mk
-# Equivalence of the placed netlists with the RTL
+# Equivalence of the routed netlists with the RTL
 # ============================================================================
 
 BUILD            ?= build/flow
@@ -13,9 +13,9 @@ EQUIV_THREADS    ?= 4
 EQUIV_LANE_WALL  ?= 120
 EQUIV_CHIP_WALL  ?= 300
 
-# Last stages that change the netlist
-EQUIV_LANE_STAGE ?= lane_5_place
-EQUIV_CHIP_STAGE ?= chip_7_place
+# Netlist of the routed lane and DEF of the routed chip after its repair
+EQUIV_LANE_NETLIST ?= $(LANE_DIR)/scn_lane.v
+EQUIV_CHIP_STAGE   ?= chip_10_eco
 
 EQUIV_SCRIPTS    =  $(abspath tools/equiv)
 EQUIV_LANE       =  $(EQUIV_DIR)/scn_lane
@@ -51,7 +51,7 @@ reference = $(SYNTH) ref --top $(1) $(EQUIV_$(2)_LIBS:%=--lib %) --remove-port s
 
 # stages TOP,LEVEL,FOLDER,BLACKBOXES,FLOW_NETLIST
 # The flow's synthesis is run again with its inner stages kept, as hints. A
-# netlist that differs from the flow's shows that the placed netlist is older
+# netlist that differs from the flow's shows that the layout's netlist is older
 # than the RTL, and the check is then expected to fail.
 stages = TOP=$(1) RTL_FILES="$($(2)_RTL)" SDC_FILE=$($(2)_SDC) BLACKBOXES="$(4)" \
          NETLIST=$(3)/synth.v STAGES_DIR=$(3)/in/stages SYNTH_SCRIPT=$(SYNTH_SCRIPT) \
@@ -75,10 +75,10 @@ equiv: equiv-lane equiv-chip
 # Lane
 # ----------------------------------------------------------------------------
 
-equiv-lane: $(LANE_DIR)/$(EQUIV_LANE_STAGE).odb
+equiv-lane: $(EQUIV_LANE_NETLIST)
 	@rm -rf $(EQUIV_LANE) && mkdir -p $(EQUIV_LANE)/in
 	$(call reference,scn_lane,LANE,$(EQUIV_LANE),)
-	python3 $(EQUIV_SCRIPTS)/scan_off.py $(LANE_DIR)/$(EQUIV_LANE_STAGE).v $(EQUIV_LANE)/in/net.v \
+	python3 $(EQUIV_SCRIPTS)/scan_off.py $(EQUIV_LANE_NETLIST) $(EQUIV_LANE)/in/net.v \
 	  --remove-port scan_out
 	@$(call stages,scn_lane,LANE,$(EQUIV_LANE),,$(LANE_DIR)/synth.v)
 	python3 $(EQUIV_SCRIPTS)/job.py --top scn_lane $(EQUIV_LANE_LIBS:%=--lib %) --clock clk \
@@ -91,8 +91,7 @@ equiv-lane: $(LANE_DIR)/$(EQUIV_LANE_STAGE).odb
 # ----------------------------------------------------------------------------
 
 # The lanes are black boxes, proved by equiv-lane, and the SRAMs are compared
-# at their pins. The flow writes no Verilog after placing the chip, so the
-# netlist is written here from the placed DEF.
+# at their pins. The netlist is written here from the repaired DEF.
 #
 # The scan chain enters each lane by its scan_in pin, which the RTL ties low.
 # The copy ties it low again, since the lane's own check shows that the lane
