@@ -9,6 +9,7 @@ export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 THREADS      ?= 6
+PYTHON       ?= python3
 BUILD        ?= build/flow
 RTL_DIR      ?= rtl
 OPENROAD     ?= openroad -no_init -exit
@@ -34,7 +35,7 @@ CHIP_LATE_ENV = $(CHIP_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_c
 include tools/equiv.mk
 include tools/gate_sim.mk
 
-.PHONY: gate unit ci equiv all final cts-chip views-lane synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
+.PHONY: gate unit ci equiv all final gds cts-chip views-lane synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
         route-lane route-chip route picture picture-lane picture-chip picture-congestion check versions clean FORCE
 
 all: place
@@ -168,6 +169,42 @@ $(CHIP_DIR)/scn_chip.v $(CHIP_DIR)/scn_chip.def: $(CHIP_DIR)/scn_chip.spef
 place: place-lane place-chip
 route: route-lane route-chip
 final: $(LANE_FINAL) $(CHIP_DIR)/scn_chip.spef
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_SCRIPTS  = scripts/def_to_gds.py scripts/fill_gds.py
+GDS_THREADS  ?= 4
+
+gds: $(LANE_DIR)/scn_lane.gds $(CHIP_DIR)/scn_chip.gds
+
+# The lane is filled up to TopMetal1, its highest layer
+$(LANE_DIR)/scn_lane.gds: $(LANE_DIR)/scn_lane.def $(GDS_SCRIPTS)
+	$(PYTHON) scripts/def_to_gds.py --def $< \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $(LANE_DIR)/scn_lane_merged.gds > $(LANE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/gds.log; exit 1; }
+	$(PYTHON) scripts/fill_gds.py --gds $(LANE_DIR)/scn_lane_merged.gds --out $@ --threads $(GDS_THREADS) \
+	  --top-metal TopMetal1 >> $(LANE_DIR)/gds.log 2>&1 || { tail -20 $(LANE_DIR)/gds.log; exit 1; }
+
+# The seal ring follows the die of the DEF, and fill stays inside it
+$(CHIP_DIR)/scn_chip.gds: $(CHIP_DIR)/scn_chip.def $(LANE_DIR)/scn_lane.gds $(GDS_SCRIPTS)
+	$(PYTHON) scripts/def_to_gds.py --def $< \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHIP_LEFS) \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+	        $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
+	        $(LANE_DIR)/scn_lane.gds \
+	  --out $(CHIP_DIR)/scn_chip_merged.gds > $(CHIP_DIR)/gds.log 2>&1 || { tail -20 $(CHIP_DIR)/gds.log; exit 1; }
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {u = $$4} /^DIEAREA/ {printf "-rd offset_x=%g -rd offset_y=%g -rd width=%g -rd height=%g", \
+	  $$3/u, $$4/u, ($$7-$$3)/u, ($$8-$$4)/u; exit}' $<); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py $$die \
+	  -rd input=$(CHIP_DIR)/scn_chip_merged.gds -rd output=$(CHIP_DIR)/scn_chip_sealed.gds >> $(CHIP_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(CHIP_DIR)/gds.log; exit 1; }
+	$(PYTHON) scripts/fill_gds.py --seal-ring --gds $(CHIP_DIR)/scn_chip_sealed.gds --out $@ --threads $(GDS_THREADS) \
+	  >> $(CHIP_DIR)/gds.log 2>&1 || { tail -20 $(CHIP_DIR)/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Pictures and checks

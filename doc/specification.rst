@@ -472,18 +472,42 @@ the top and 0.5% inside a lane, because the drops of the two levels add.
 8.5 Clock structure
 -------------------
 
-The ``clk`` tree starts at the west clock pad and is trunked to the hub band
-before it branches to the channels and the lane band. The SRAM clock pins are
-clocked about 0.5 ns before the bank read registers. Each lane's clock pin
-latency comes from its timing view, and the top balances to it. The DCLK and
-SPI clock trees are local to their pads.
+The ``clk`` pad sits on the west side. A trunk of nine placed
+``sg13g2_buf_16`` cells, 350 um apart, runs east from the pad into the west
+outer channel, north in it to the middle of the hub band, and east along the
+band to the centre of the core. The tree of every ``clk`` register, lane
+clock pin and clock gate grows from the trunk's end. Each lane's clock pin
+latency comes from its timing view, and the tree balances the lane's
+registers with the top's.
+
+A clock gate's branch is built below the gate and is not balanced against
+the rest of the tree. Each bank's read gate is therefore moved up the tree,
+onto a buffer of its own, by the delay of the gate and its branch. Each
+SRAM clock pin is then taken from the tree on a buffer of its own, so that it
+comes about 0.5 ns before its read registers. This is the planned useful
+skew of the read path, and it leaves the SRAM inputs more hold margin.
+
+The DCLK and SPI trees grow from their clock muxes, beside their pads. In
+test mode the SPI mux takes ``clk`` from the pad's net ahead of the trunk,
+because the MISO register's output has only the shift budget of 10 ns. The
+inverted clocks of the falling-edge registers get trees of their own.
 
 9. Test
 =======
 
 Two scan chains run from ``scan_in[1:0]`` to ``scan_out[1:0]`` through every
-register, lanes included. They are stitched by location after placement, and
-lockup latches join segments from different branches of the tree. No chain
-ends on the first stage of a synchronizer. The clock gates are the kit's
-scan-enabled gates, tested through ``test_mode``. The BIST runs March C- over
-all 24,576 words through the host slot and reports a fail flag per bank.
+register, lanes included. They are stitched by location after placement,
+the falling-edge registers of the sample ports first. A rising-edge register
+ahead of a falling-edge one would hand its bit on in the same cycle. Lockup
+latches (``sg13g2_dllrq_1``, transparent while the launching clock is low)
+join chain segments of one edge from different branches of the tree. A chain
+steps from the falling-edge segment to the rising-edge one without a latch,
+since that step already has half a period. No chain ends on the first stage
+of a synchronizer, and the two stages of a synchronizer are neighbours in
+the chain.
+
+Every clock gate is the kit's scan-enabled gate, opened by ``scan_en``, so
+that every register shifts. In ``test_mode`` every clock mux selects ``clk``,
+every asynchronous reset comes from ``rst_n``, and the MISO register takes
+the rising edge of ``clk``. The BIST runs March C- over all 24,576 words
+through the host slot and reports a fail flag per bank.

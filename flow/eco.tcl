@@ -27,6 +27,10 @@ proc repair_routed {rules hold_margin setup_margin} {
 
   set before [layout_state]
   global_route -start_incremental
+
+  # Sign-off extracts more capacitance on long nets than the router's
+  # estimate, so slew and load limits are repaired with a margin
+  repair_design -slew_margin 20 -cap_margin 20
   # Setup repair before detailed routing resizes the whole design, so it
   # runs only where setup fails, and then on the failing paths alone
   if {[sta::worst_slack_cmd max] < $setup_margin * 1e-9} {
@@ -76,5 +80,9 @@ proc repair_routed {rules hold_margin setup_margin} {
   }
   puts "repair on routed wires: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets routed again"
   global_route -end_incremental
+  detailed_route -verbose 1
+
+  # Rerouted nets can break an antenna rule again
+  repair_antennas sg13g2_antennanp -ratio_margin 20
   detailed_route -verbose 1
 }

@@ -39,9 +39,12 @@ lef  = "build/flow/scn_lane/scn_lane.lef"
 gds  = "build/flow/scn_lane/scn_lane.gds"
 lib  = { slow = "build/flow/scn_lane/scn_lane_slow_1p08V_125C.lib", typical = "build/flow/scn_lane/scn_lane_typ_1p20V_25C.lib", fast = "build/flow/scn_lane/scn_lane_fast_1p32V_m40C.lib" }
 
+# The kit has no Liberty or model of the bond pad, which is metal alone
 [[macro]]
-name = "bondpad_70x70"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+lib   = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
 [[corner]]
 name      = "slow_1p08V_125C"
@@ -81,9 +84,11 @@ reason = "board load of 10 pF above the pad's Liberty limits, within its tables"
 # Scan
 # ----------------------------------------------------------------------------
 
+# The lanes' scan inputs, which the RTL ties low, carry the chains. The
+# lane's own check shows that it reads scan_in only while scan_en is high.
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "g_lane*.u_lane/scan_in"]
+hold   = { scan_en = 0, "g_lane*.u_lane/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
