@@ -36,7 +36,7 @@ include tools/equiv.mk
 include tools/gate_sim.mk
 
 .PHONY: gate unit ci equiv all final gds cts-chip views-lane synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
-        route-lane route-chip route picture picture-lane picture-chip picture-congestion check versions clean FORCE
+        route-lane route-chip route picture picture-lane picture-chip picture-congestion picture-routed check versions clean FORCE
 
 all: place
 
@@ -214,7 +214,7 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHIP_LEFS    = $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
                $(PLATFORM_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef $(LANE_DIR)/scn_lane.lef
 
-picture: picture-lane picture-chip picture-congestion
+picture: picture-lane picture-chip picture-congestion picture-routed
 
 # picture DEF,LEFS,UM_PER_PIXEL,PNG: drawn large, since cells under a pixel
 # are left out, then scaled down to 600 pixels
@@ -226,6 +226,12 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE
 picture-lane: $(LANE_DIR)/lane_5_place.odb
 	@mkdir -p doc/images
 	$(call picture,$(LANE_DIR)/lane_5_place.def,,0.4,doc/images/scn_lane_placed.png)
+
+# The routed levels, with their signal wires
+picture-routed: $(LANE_DIR)/scn_lane.def $(CHIP_DIR)/scn_chip.def
+	@mkdir -p doc/images
+	$(call picture,$(LANE_DIR)/scn_lane.def,,0.4,doc/images/scn_lane_routed.png)
+	$(call picture,$(CHIP_DIR)/scn_chip.def,$(CHIP_LEFS),3,doc/images/scn_chip_routed.png)
 
 picture-chip: $(CHIP_DIR)/chip_7_place.odb
 	@mkdir -p doc/images
@@ -313,7 +319,9 @@ ci:
 	$(MAKE) place
 	$(MAKE) gate
 	$(MAKE) check
+	$(MAKE) final
 	$(MAKE) equiv
+	$(MAKE) -k -j 3 flat-timing gate-sim gds
 	$(SIGNOFF) signoff/scn_lane.toml --early $(LANE_DIR)/lane_5_place.def --out build/signoff/ci_early_lane
 	$(SIGNOFF) signoff/scn_chip.toml --early $(CHIP_DIR)/chip_7_place.def --out build/signoff/ci_early_chip
 
