@@ -425,12 +425,31 @@ by one core period. In ``shift`` mode every input has 2 ns (min) and 10 ns
 8.3 Floorplan
 -------------
 
-The core is about 3.7 mm square, and the die with the pad ring and seal ring
-about 4.4 mm. The core is fixed at RTL freeze so that cells and macros fill
-52% of it. Each SRAM is 784.48 um wide and 626.7 um tall. The banks are
-placed in three columns and four rows, and every bank faces its pins to a
-horizontal channel. The bands are listed below from south to north, and add
-up to 3,607 um.
+The RTL is frozen as of commit 3754f2e, its last change, and the core is
+fixed so that the cells and macros of the frozen netlist fill 52% of it. An
+RTL change after the freeze needs a reason from a report, a review or a
+failing test, recorded in runs/. The table below gives the areas of the
+synthesized chip and the outlines derived from them.
+
+=============================== ================ ==========================================
+Item                            Value            Derivation
+=============================== ================ ==========================================
+Cells of the top                862,497 um2      synthesized netlist, pads and macros aside
+SRAM banks                      5,899,604 um2    12 x 784.48 x 626.7 um
+Lanes                           631,759 um2      3 x 580.32 x 362.88 um
+Cells and macros                7,393,859 um2
+Core at 52%                     14.22 mm2        a square of 3,770.8 um
+Core outline                    3,772.32 x       7,859 sites of 0.48 um by 998 rows of
+                                3,772.44 um      3.78 um
+Die outline                     4,472.4 um       core plus about 350 um a side: seal ring
+                                square           and gap 70 um, bond pad 70 um, pad cell
+                                                 180 um, supply ring and margin 30 um
+=============================== ================ ==========================================
+
+Each SRAM is 784.48 um wide and 626.7 um tall. The banks are placed in three
+columns and four rows, and every bank faces its pins to a horizontal
+channel. The bands are listed below from south to north. The hub band takes
+the height that the others leave, 514.44 um.
 
 ========================== ======= =================================================
 Band, south to north       Height  Contents
@@ -439,7 +458,7 @@ Lane band                  450 um  lanes in a row under the sample pads, ports a
 Bank row D, pins up (MX)   627 um  banks 9 to 11
 Channel C                  150 um  request and read registers of rows C and D
 Bank row C, pins down (R0) 627 um  banks 6 to 8
-Hub band                   350 um  hub, accumulator, correlator, host, BIST
+Hub band                   514 um  hub, accumulator, correlator, host, BIST
 Bank row B, pins up (MX)   627 um  banks 3 to 5
 Channel A                  150 um  request and read registers of rows A and B
 Bank row A, pins down (R0) 627 um  banks 0 to 2
@@ -448,8 +467,8 @@ Bank row A, pins down (R0) 627 um  banks 0 to 2
 Vertical channels between and beside the bank columns carry the 1,704
 hub-to-bank nets (936 request and 768 return) and the lane streams. The two
 inner channels, which carry every hub-to-bank net and most of the hub's
-cells, are 500 um wide, and the outer ones 173 um, so that the array of
-3 x 784.48 + 2 x 500 um stays centred in the 3.7 mm core. Inner channels of
+cells, are 500 um wide, and the outer ones 209 um, so that the array of
+3 x 784.48 + 2 x 500 um stays centred in the core. Inner channels of
 200 um overflowed the first global route by 134,222 tracks, about 80% of them
 vertical in those channels, and 400 um still left 20,344. The outer channels
 carry no cells.

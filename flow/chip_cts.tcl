@@ -45,12 +45,21 @@ foreach inst [$block getInsts] {
 # it into the west outer channel, north in that channel to the middle of the
 # hub band, and east along the band to the core's centre, where the tree
 # starts. The tree then reaches every bank and lane in under half the core.
+# The hub band lies between the tops of the banks of row C and the bottoms
+# of those of row B, the middle bank rows
 set core [$block getCoreArea]
-set band_hub_bottom 1854.0
-set band_hub_height 350.0
+set bank_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_2048x64_c2_bm_bist"} continue
+  lappend bank_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}
+set bank_edges [lsort -integer -unique $bank_edges]
+set hub_bottom [lindex $bank_edges 3]
+set hub_top    [lindex $bank_edges 4]
 set trunk_x [expr {[$core xMin] + round(60.0 * $dbu)}]
 set hub_x   [expr {([$core xMin] + [$core xMax]) / 2}]
-set hub_y   [expr {[$core yMin] + round(($band_hub_bottom + $band_hub_height / 2) * $dbu)}]
+set hub_y   [expr {($hub_bottom + $hub_top) / 2}]
+puts [format "hub band from %.1f to %.1f um" [expr {$hub_bottom / double($dbu)}] [expr {$hub_top / double($dbu)}]]
 set trunk_step [expr {round(350.0 * $dbu)}]
 
 set pad_output [pad_pin clk p2c]

@@ -21,6 +21,8 @@ repair_routed $platform/rcx_patterns.rules 0.05 0.0
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+
+detailed_route -output_drc $build/chip_eco.drc.rpt -verbose 1
 check_antennas -report_file $build/chip_eco.antenna.rpt
 
 save_stage chip_10_eco

@@ -13,14 +13,18 @@ read_sdc $::env(SDC_FILE)
 # Die and core
 # ----------------------------------------------------------------------------
 
-# A 3.7 mm core on the site and row grid (7,708 sites by 979 rows). The
-# 4.4 mm die leaves about 350 um on each side for the seal ring gap (70 um),
-# the bond pads (70 um), the pad cells (180 um) and the supply ring.
-set die_size    4400.0
+# The core is fixed at RTL freeze so that the cells and macros of the
+# frozen netlist fill 52% of it: 862,497 um2 of the top's cells, 5,899,604
+# um2 of SRAM and 3 x 210,586 um2 of lanes make 7,393,859 um2, so the core
+# is 14.22 mm2, a square of 3,770.8 um. On the site and row grid that is
+# 7,859 sites by 998 rows (3,772.32 by 3,772.44 um). The die leaves about
+# 350 um on each side for the seal ring and its gap (70 um), the bond pads
+# (70 um), the pad cells (180 um) and the supply ring.
+set die_size    4472.4
 set core_left   349.92
 set core_bottom 347.76
-set core_width  3699.84
-set core_height 3700.62
+set core_width  3772.32
+set core_height 3772.44
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_size $die_size] \

@@ -53,17 +53,21 @@ proc place_at {inst x y orient} {
 
 set bank_width 784.48
 
-# Band        height (um)
+# Band        height (um). The hub band takes what the others leave of the
+# core's height.
 set bands {
   lane        450.0
   D           627.0
   channel_C   150.0
   C           627.0
-  hub         350.0
+  hub         0.0
   B           627.0
   channel_A   150.0
   A           627.0
 }
+set core_height [expr {double([$core dy]) / $dbu}]
+dict set bands hub [expr {$core_height - [tcl::mathop::+ {*}[dict values $bands]]}]
+puts [format "hub band %.2f um" [dict get $bands hub]]
 
 set base 0.0
 foreach {name height} $bands {

@@ -18,19 +18,21 @@ proc layout_state {} {
 }
 
 # One round: the repair runs on extracted wires, new and resized cells are
-# legalised around the others, and only the nets whose pins changed or moved
-# are routed again
+# legalised around the others, and the design is routed again from its
+# global route. An incremental detailed route of the few thousand nets that
+# a round touches stalled with some 40 violations in the crowded channels,
+# where a whole route closes.
 proc repair_routed {rules hold_margin setup_margin} {
   set block [ord::get_db_block]
   extract_parasitics -for_timing -ext_model_file $rules
   remove_fillers
 
   set before [layout_state]
-  global_route -start_incremental
 
   # Sign-off extracts more capacitance on long nets than the router's
   # estimate, so slew and load limits are repaired with a margin
   repair_design -slew_margin 20 -cap_margin 20
+
   # Setup repair before detailed routing resizes the whole design, so it
   # runs only where setup fails, and then on the failing paths alone
   if {[sta::worst_slack_cmd max] < $setup_margin * 1e-9} {
@@ -52,37 +54,18 @@ proc repair_routed {rules hold_margin setup_margin} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  set changed 0
+  dict for {name item} [layout_state] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $item} { incr changed }
+  }
+  puts "repair on routed wires: $changed cells added or changed"
 
-  # Nets at cells that are new, moved, resized or rewired
-  set touched {}
-  set after [layout_state]
-  dict for {name item} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $item} continue
-    foreach {pin net} [lindex $item 3] { dict set touched $net 1 }
-    if {[dict exists $before $name]} {
-      foreach {pin net} [lindex [dict get $before $name] 3] { dict set touched $net 1 }
-    }
-  }
-  dict for {name item} $before {
-    if {![dict exists $after $name]} {
-      foreach {pin net} [lindex $item 3] { dict set touched $net 1 }
-    }
-  }
-  set rerouted 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "repair on routed wires: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets routed again"
-  global_route -end_incremental
-  detailed_route -verbose 1
-
-  # Rerouted nets can break an antenna rule again
+  global_route -allow_congestion
   repair_antennas sg13g2_antennanp -ratio_margin 20
-  detailed_route -verbose 1
+  detailed_placement
 }

@@ -304,7 +304,9 @@ if {$level eq "scn_lane"} {
   # Banks by row: A and C R0 with pins down, B and D MX with pins up
   set row_of_bank {A A A B B B C C C D D D}
   array set row_orient {A R0 B MX C R0 D MX}
-  array set row_base {D 450.0 C 1227.0 B 2204.0 A 2981.0}
+  # Rows D and C from the south, rows B and A from the north edge of the core
+  set core_height [um [$core dy]]
+  array set row_base [list D 450.0 C 1227.0 B [expr {$core_height - 1404.0}] A [expr {$core_height - 627.0}]]
   set bad 0
   set seen 0
   set lane_top 0.0
