@@ -109,10 +109,11 @@ set_max_delay $core_period -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
 # Scan inputs reach only the scan data pins, which scan_en = 0 leaves
-# unselected in functional mode. The shift constraints time them, and hold
-# padding for shift would otherwise fail a functional bound here.
+# unselected in functional mode. They are timed against clk from the pin,
+# with no hold check: the shift constraints time their hold, and the
+# padding that this needs would fail a bound without clock latency.
 set_input_delay -clock clk 0.0 [get_ports scan_in*]
-set_false_path -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 # Scan outputs are quiet in functional mode
 set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

@@ -57,8 +57,8 @@ set_output_delay -clock clk -min 0.0  [all_outputs]
 # ----------------------------------------------------------------------------
 
 # While scan_en is high every flop takes its scan data pin, so the sample,
-# SPI and PPS inputs reach no selected register input. Left timed, their
-# hold against the deeper shift-mode tree pads paths that the functional
-# mode needs short.
+# SPI and PPS inputs reach no selected register input. Their hold against
+# the deeper shift-mode tree would pad paths that the functional mode needs
+# short, so they keep only their setup budget here.
 set functional_inputs [get_ports {rx0_data* rx1_data* rx0_frame rx1_frame spi_mosi spi_cs_n gps_pps}]
-set_false_path -from $functional_inputs
+set_false_path -hold -from $functional_inputs
