@@ -108,11 +108,10 @@ set_false_path -hold -from $async_inputs
 set_max_delay $core_period -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
-# Scan inputs reach only the scan data pins, which scan_en = 0 leaves
-# unselected in functional mode. They are timed against clk from the pin,
-# with no hold check: the shift constraints time their hold, and the
-# padding that this needs would fail a bound without clock latency.
+# Scan pins are quiet in functional mode, so they are bounded like
+# asynchronous pins, with a zero delay against clk as their launch point
 set_input_delay -clock clk 0.0 [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 # Scan outputs are quiet in functional mode
 set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]

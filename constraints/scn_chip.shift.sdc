@@ -51,14 +51,3 @@ set_input_delay  -clock clk -max 10.0 $inputs
 set_input_delay  -clock clk -min 2.0  $inputs
 set_output_delay -clock clk -max 10.0 [all_outputs]
 set_output_delay -clock clk -min 0.0  [all_outputs]
-
-# ----------------------------------------------------------------------------
-# Functional inputs
-# ----------------------------------------------------------------------------
-
-# While scan_en is high every flop takes its scan data pin, so the sample,
-# SPI and PPS inputs reach no selected register input. Their hold against
-# the deeper shift-mode tree would pad paths that the functional mode needs
-# short, so they keep only their setup budget here.
-set functional_inputs [get_ports {rx0_data* rx1_data* rx0_frame rx1_frame spi_mosi spi_cs_n gps_pps}]
-set_false_path -hold -from $functional_inputs

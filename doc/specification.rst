@@ -507,9 +507,11 @@ comes about 0.5 ns before its read registers. This is the planned useful
 skew of the read path, and it leaves the SRAM inputs more hold margin.
 
 The DCLK and SPI trees grow from their clock muxes, beside their pads. In
-test mode the SPI mux takes ``clk`` from the pad's net ahead of the trunk,
-because the MISO register's output has only the shift budget of 10 ns. The
-inverted clocks of the falling-edge registers get trees of their own.
+test mode each mux takes ``clk`` on a buffer of its own from a net higher
+on the tree, by the delay of the mux and its branch (about 1.1 ns), so that
+in shift mode the branch's registers at the ports and in the chains stand
+near the mean arrival of the tree. The inverted clocks of the falling-edge
+registers get trees of their own.
 
 9. Test
 =======

@@ -109,16 +109,6 @@ foreach iterm $loads {
 }
 puts "clock trunk: [llength $points] buffers, [llength $loads] loads at its end"
 
-# The SPI clock mux stands beside the west pads, and in test mode its
-# branch clocks the falling-edge MISO register, whose output has 10 ns at
-# the pin. Its test input stays on the pad's net, ahead of the trunk.
-foreach inst [$block getInsts] {
-  if {![string match *u_spi_clock_mux* [$inst getName]]} continue
-  set test_input [$inst findITerm A1]
-  if {[$test_input getNet] ne $trunk_end} { error "[$inst getName] takes its test clock from [[$test_input getNet] getName]" }
-  $test_input disconnect
-  $test_input connect $clock_net
-}
 detailed_placement
 foreach buffer $trunk_buffers {
   $buffer setPlacementStatus FIRM
@@ -310,6 +300,60 @@ foreach inst [$block getInsts] {
   set target [expr {$free_arrival - $delay - $gate_buffer}]
   set tap_arrival [tap_clock_pin $clock_pin $clock_pin $target clock_gate_tap_[incr index]]
   puts $report [format "%-40s %10.3f %10.3f %10.3f" [$inst getName] $before $delay $tap_arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock mux branches
+# ----------------------------------------------------------------------------
+
+# In test mode each clock mux passes clk from its test input, and its branch
+# then comes after the rest of the tree by the delay of the mux and the
+# branch. The test input moves up the tree by that delay, measured from the
+# functional clock, so that in shift mode the branch's registers, at the
+# ports and in the chains, stand near the tree's mean. Falling-edge
+# registers, half a period later, are left out of the mean.
+# Late rising arrival at a pin in one scene, from the timer's report
+proc scene_arrival {iterm scene} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} { return "" }
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp {\^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} { return $late }
+  return ""
+}
+
+proc mean_rising_arrival {iterms limit} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [scene_arrival $iterm func_slow]
+    if {$arrival eq "" || $arrival >= $limit} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  expr {$count ? $sum / $count : ""}
+}
+
+puts $report ""
+puts $report [format "%-40s %10s %10s %10s" mux branch delay tap]
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+  if {![string match *clock_mux* [$inst getName]]} continue
+  # The MISO register's mux sits inside the SPI branch and drives only a
+  # falling-edge register in functional mode
+  set branch [mean_rising_arrival [flop_clocks_below [[$inst findITerm X] getNet]] 20.0]
+  set source [scene_arrival [$inst findITerm A0] func_slow]
+  if {$branch eq "" || $source eq ""} {
+    puts $report [format "%-40s %10s" [$inst getName] "no rising-edge branch, left"]
+    continue
+  }
+  set delay  [expr {$branch - $source}]
+  set target [expr {$free_arrival - $delay - $gate_buffer}]
+  set test_input [$inst findITerm A1]
+  set tap_arrival [tap_clock_pin $test_input $test_input $target clock_mux_tap_[incr index]]
+  puts $report [format "%-40s %10.3f %10.3f %10.3f" [$inst getName] $branch $delay $tap_arrival]
 }
 detailed_placement
 estimate_parasitics -placement

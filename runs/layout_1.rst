@@ -44,10 +44,13 @@ not balance a branch that grows below a gate against the rest.
 =============================== =============== ================== ===============
 Register group (slow corner)    chip_cts_2      chip_cts_3         chip_final_3
 =============================== =============== ================== ===============
-Ungated clk registers, mean     4.99 ns         4.99 ns            see below
-Bank read registers             6.09 to 6.52 ns 5.16 to 5.51 ns
-SRAM clock pins                 tapped late     4.35 to 4.84 ns
+Ungated clk registers, mean     4.99 ns         4.99 ns            5.21 ns
+Bank read registers             6.09 to 6.52 ns 5.16 to 5.51 ns    5.22 to 5.71 ns
+SRAM clock pins                 tapped late     4.35 to 4.84 ns    4.46 to 4.96 ns
 =============================== =============== ================== ===============
+
+The figures are arrivals at the placement stage of each run, before
+detailed routing. chip_final_3 is the run on the frozen outline.
 
 In chip_cts_3 each bank read gate was moved up the tree, onto a buffer of its
 own, by the delay of the gate and its branch, and each SRAM clock pin was
@@ -100,7 +103,36 @@ stages of bus synchronizers. The pattern that pairs a first stage with its
 second did not match a bit index, which the database writes with escaped
 brackets, so those stages had been stitched apart. They are now paired.
 
-5. Not done in this pass
+5. Constraints and clock mux branches
+=====================================
+
+Two attempts to keep shift-mode hold padding off functional paths by
+exceptions were taken back. Cutting every path from the scan inputs in
+functional mode, and from the sample, SPI and PPS inputs in shift mode, left
+the first register of chain 0 and the sample capture registers without a
+constraint, which the placement gate failed in CI. Cutting only their hold
+checks then failed the early sign-off (``sdc``: no port budget for a
+clk-timed ``scan_in``; ``constrained``: 30 ports timed for setup with hold
+cut). The constraints are back to those of commit 8c01b98.
+
+The cause was in the tree. In shift mode a clock mux passes ``clk`` from its
+test input, which was a leaf of the tree, so its branch came later than the
+rest by the mux and the branch, about 1.1 ns. The inputs into those
+branches then needed hold padding, and
+the SPI registers missed the port skew limit of sign-off when a tap on the
+pad's net made them early instead. Each mux's test input now moves up the
+tree by that delay, measured at the slow corner in functional mode
+(``chip_cts.clock_taps.rpt``):
+
+================================ ============ ===========
+Mux                              Delay (ns)   Tap (ns)
+================================ ============ ===========
+``u_port0.u_clock_mux``          1.024        3.705
+``u_port1.u_clock_mux``          1.215        3.516
+``u_spi_clock_mux``              1.060        3.677
+================================ ============ ===========
+
+6. Not done in this pass
 ========================
 
 - The routed repair does not yet close hold with the margin that sign-off's
