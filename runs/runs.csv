@@ -9,3 +9,8 @@ chip_route_2b,scn_chip,global route,+1.281,0.000,-0.708,13506,,7617940,trees and
 chip_route_2c,scn_chip,global route,+0.886,0.000,-0.719,4388,,7614665,inner channels 500 um and outer 173 um; +0.614 at placement
 chip_route_2d,scn_chip,global route,+1.130,0.000,-0.707,3660,,7615944,sample port regions leave out the lanes' columns; reset tree 11 levels and scan enable 5; +1.077 at placement
 lane_route_2,scn_lane,global route,+1.503,0.000,+0.327,5,,128066,trees kept from repair (4 levels each); +1.609 at placement
+lane_route_3,scn_lane,GDS,+1.718,0.000,+0.101,,0,135973,"tree, route, fill, views (commit 333c465); sign-off figures; whole sign-off PASS (runs/signoff_lane_1.rst)"
+chip_cts_1,scn_chip,clock tree,,,,,,,"tree from the clk pad alone: 21 levels, 2426 buffers, latency 2.42 to 4.12 ns (runs/layout_1.rst)"
+chip_cts_3,scn_chip,clock tree,,,,,,,"trunk, gate and SRAM taps: trunk end 2.27 ns, read registers 0.2 to 0.5 ns after the ungated ones (runs/layout_1.rst)"
+chip_final_1,scn_chip,detailed route,+1.205,0.000,+0.081,,0,,"first clean run on own extraction, 3.7 mm core (commit 09f437a)"
+chip_final_3,scn_chip,GDS,+1.681,0.000,+0.073,16952,0,7707080,"frozen outline 3772 um core (commit 181e9c7); own extraction; overflow of the last global route, closed by detailed routing"

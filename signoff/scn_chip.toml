@@ -98,6 +98,13 @@ what   = "latch"
 names  = ["lockup_*"]
 reason = "scan lockup latches, transparent while the launching branch's clock is low"
 
+# Synthesis joins equal registers of each lane's job control, which the
+# register-by-register comparison with the RTL cannot follow. The check of
+# the routed netlist against the RTL (make equiv) proves them.
+[[retimed]]
+registers = ["u_accumulator.g_lane[*].u_job_control.*"]
+reason    = "registers joined by synthesis; the routed netlist is proved equal to the RTL by make equiv"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -123,6 +130,15 @@ reason = "SPI registers reset by rst_n alone and released while SCLK is quiet"
 scheme = "reset"
 from   = ["rst_n"]
 reason = "asserted asynchronously and released through a reset synchronizer in clk, rx0_dclk and rx1_dclk"
+
+# In functional mode scan_en is low, and a lane reads its scan input only
+# while scan_en is high
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["lockup_*"]
+to     = ["g_lane[*].u_lane.scan_in"]
+reason = "scan path into a lane, unread while scan_en is low"
 
 [[crossing]]
 scheme = "synchroniser"
