@@ -178,7 +178,28 @@ func, fast_1p32V_m40C            +3.995, +0.072 ns            +4.000, +0.077 ns
 shift, fast_1p32V_m40C           +7.269, +0.072 ns            +7.799, +0.077 ns
 ================================ ============================ ============================
 
-The bank table of chip_final_2 (commit d8e7e81) marked ``u_bank_07`` as the
-farthest bank (39,684 um of request and return nets) and ``u_bank_06`` as
-the worst (hold +0.081 ns at its request pins).
+The bank table of chip_final_3, as ``make bank-table`` wrote it, is below.
+Setup slack is taken at the slow corner and hold slack at the fast one, in
+functional mode. Request paths end at the SRAM's address, data, mask and
+enable pins, return paths start at its ``A_DOUT`` pins, and route lengths
+are routed wire. ``u_bank_07`` is the farthest bank (42,256 um of request
+and return nets) and ``u_bank_05`` the worst (hold +0.106 ns at its request
+pins).
 
+============ ========== ========== ========== ========== ============== ============== ============== ============== ================
+Bank         Request    Request    Return     Return     Request        Request        Return         Return
+             setup ns   hold ns    setup ns   hold ns    sum um         longest um     sum um         longest um     Note
+============ ========== ========== ========== ========== ============== ============== ============== ============== ================
+u_bank_00    +8.584     +0.200     +2.091     +2.765     34010          521            1391           26
+u_bank_01    +7.623     +0.186     +2.094     +2.763     33627          502            1397           30
+u_bank_02    +8.344     +0.146     +2.030     +2.789     28191          511            1391           27
+u_bank_03    +8.397     +0.150     +2.074     +2.763     36431          552            1441           27
+u_bank_04    +8.171     +0.237     +2.193     +2.705     39457          565            1452           31
+u_bank_05    +8.713     +0.106     +1.993     +2.795     28482          517            1445           28             worst
+u_bank_06    +7.902     +0.195     +2.095     +2.754     35838          522            1390           26
+u_bank_07    +7.868     +0.240     +2.046     +2.769     40856          1382           1400           30             farthest
+u_bank_08    +8.616     +0.176     +2.009     +2.779     37914          569            1397           27
+u_bank_09    +8.039     +0.141     +2.023     +2.780     32891          475            1440           27
+u_bank_10    +7.972     +0.193     +1.915     +2.839     36641          601            1450           31
+u_bank_11    +8.078     +0.123     +2.053     +2.782     29088          452            1445           28
+============ ========== ========== ========== ========== ============== ============== ============== ============== ================
