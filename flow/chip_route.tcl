@@ -66,7 +66,7 @@ global_route -congestion_report_file $build/chip_route.congestion.rpt -allow_con
 # Extracted wires come out heavier than these estimates on long nets, so
 # slew and load keep a margin here, where a repair costs no detailed route
 estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 40
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -skip_pin_swap -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -31,7 +31,7 @@ proc repair_routed {rules hold_margin setup_margin} {
 
   # Sign-off extracts more capacitance on long nets than the router's
   # estimate, so slew and load limits are repaired with a margin
-  repair_design -slew_margin 40 -cap_margin 40
+  repair_design -slew_margin 20 -cap_margin 20
 
   # Setup repair before detailed routing resizes the whole design, so it
   # runs only where setup fails, and then on the failing paths alone

@@ -72,7 +72,8 @@ Item                                Cause and action
 ``electrical``                      14 pins over the slew limit (worst 3.306 ns for 2.507) and 16 over the
                                     load limit (worst 423 fF for 300) at the slow corner. The routed repair
                                     had kept a 20% margin against its own extraction, and sign-off's slow
-                                    corner reads up to 41% more. Both repairs now keep 40%.
+                                    corner reads up to 41% more. Margins of 40% left 1,738 router
+                                    violations, so the margins stay and the item is open.
 ``rtl:registers``                   47 registers of lane 0's job control differ register by register:
                                     synthesis joined equal registers there. They are listed under
                                     ``[[retimed]]``; the equivalence check of the routed netlist against the
