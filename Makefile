@@ -35,7 +35,7 @@ CHIP_LATE_ENV = $(CHIP_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_c
 include tools/equiv.mk
 include tools/gate_sim.mk
 
-.PHONY: gate unit ci equiv all final gds cts-chip views-lane synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
+.PHONY: gate unit ci equiv all final gds density cts-chip views-lane synth-lane synth-chip floorplan-lane floorplan-chip place-lane place-chip place \
         route-lane route-chip route picture picture-lane picture-chip picture-congestion picture-routed check versions clean FORCE
 
 all: place
@@ -205,6 +205,11 @@ $(CHIP_DIR)/scn_chip.gds: $(CHIP_DIR)/scn_chip.def $(LANE_DIR)/scn_lane.gds $(GD
 	  || { tail -20 $(CHIP_DIR)/gds.log; exit 1; }
 	$(PYTHON) scripts/fill_gds.py --seal-ring --gds $(CHIP_DIR)/scn_chip_sealed.gds --out $@ --threads $(GDS_THREADS) \
 	  >> $(CHIP_DIR)/gds.log 2>&1 || { tail -20 $(CHIP_DIR)/gds.log; exit 1; }
+
+# The kit's density rules on the chip's fill
+density: $(CHIP_DIR)/scn_chip.gds
+	$(PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=scn_chip --density_only \
+	  --density_thr=$(GDS_THREADS) --run_dir=$(CHIP_DIR)/density > $(CHIP_DIR)/density.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Pictures and checks

@@ -28,32 +28,37 @@ EDGE_MARGIN = 1.0        # inside a block's outline
 MACRO_SIZE = 50.0        # smaller side above which a cell counts as a macro
 TILE = 250.0
 
-# One Activ square beside one GatPoly square. Neither fill has a rule against
-# the other, so they stand 0.75 apart, and both keep 1.5 from every cell's
-# outline, which is past GFil.d, GFil.e, AFil.c and AFil.d (1.1 at most).
+# An Activ square under a GatPoly bar that runs across the footprint, as in
+# the kit's own fill. The bar's ends pass the square by 0.5 (GFil.j asks
+# 0.18), and the bars of neighbouring footprints join into stripes. Both keep
+# 1.5 from every cell's outline, past GFil.d, GFil.e, AFil.c and AFil.d (1.1
+# at most). Activ covers 64 % of a footprint, below AFil.g3 (65 %).
 CELL_SPACE = 1.5
-FRONT_END_PITCH = (10.0, 5.0)
-ACTIV_BOX = (0.25, 0.25, 4.75, 4.75)
-GATPOLY_BOX = (5.5, 0.5, 9.5, 4.5)
-ACTIV_PITCH = (5.0, 5.0)       # Activ alone, where a pair does not fit
+FRONT_END_PITCH = (5.0, 5.0)
+ACTIV_BOX = (0.5, 0.5, 4.5, 4.5)
+GATPOLY_BOX = (0.0, 1.6, 5.0, 3.4)
 
-# Each metal: layer, space to drawn metal (MFil.c, TM1Fil.c), space to TRANS
-# (MFil.d, TM1Fil.d), square and pitch. The pitches leave 1.5 and 3.2 between
-# squares (MFil.b 0.42, TM1Fil.b 3.0).
+# Each metal: layer, space to drawn metal (MFil.c 0.42, TM1Fil.c 3.0), space
+# to TRANS (MFil.d, TM1Fil.d), then the fill shapes with their pitches, in the
+# order in which they go in. Bars take what the squares leave, along the
+# layer's routing direction so that they fit between wires, and small squares
+# take the rest. Metal1's bars lie between two rails (3.78 apart) where no
+# cell stands. The pitches leave 0.45 or more between fill shapes (MFil.b
+# 0.42), and 3.2 on the top metals (TM1Fil.b 3.0).
+SQUARE = ((3.5, 3.5), (5.0, 5.0))
+ACROSS = ((1.0, 4.0), (1.45, 4.45))
+ALONG = ((4.0, 1.0), (4.45, 1.45))
+SMALL = ((1.0, 1.0), (1.45, 1.45))
+TOP_SQUARE = ((7.0, 7.0), (10.2, 10.2))
 METALS = {
-    "Metal1":    (8,   0.5, 1.0, (3.5, 3.5), (5.0, 5.0)),
-    "Metal2":    (10,  0.5, 1.0, (3.5, 3.5), (5.0, 5.0)),
-    "Metal3":    (30,  0.5, 1.0, (3.5, 3.5), (5.0, 5.0)),
-    "Metal4":    (50,  0.5, 1.0, (3.5, 3.5), (5.0, 5.0)),
-    "Metal5":    (67,  0.5, 1.0, (3.5, 3.5), (5.0, 5.0)),
-    "TopMetal1": (126, 3.1, 4.9, (7.0, 7.0), (10.2, 10.2)),
-    "TopMetal2": (134, 3.1, 4.9, (7.0, 7.0), (10.2, 10.2)),
+    "Metal1":    (8,   0.45, 1.0, [SQUARE, ((4.5, 1.8), (5.0, 2.3)), SMALL]),
+    "Metal2":    (10,  0.45, 1.0, [SQUARE, ACROSS, SMALL]),
+    "Metal3":    (30,  0.45, 1.0, [SQUARE, ALONG, SMALL]),
+    "Metal4":    (50,  0.45, 1.0, [SQUARE, ACROSS, SMALL]),
+    "Metal5":    (67,  0.45, 1.0, [SQUARE, ALONG, SMALL]),
+    "TopMetal1": (126, 3.1,  4.9, [TOP_SQUARE]),
+    "TopMetal2": (134, 3.1,  4.9, [TOP_SQUARE]),
 }
-# Metal1 gets bars too, in what the squares leave, sized to lie between two
-# rails (3.78 apart) where no cell stands. The upper metals go without, to
-# keep them well below the 60 % global limit once they are routed.
-BAR = (4.5, 1.8)
-BAR_PITCH = (5.0, 2.3)
 
 
 def log(text):
@@ -106,7 +111,11 @@ def free_area(layout, frame, blocked, shapes, space, threads):
 
 
 def place(top, region, cell, pitch, remaining=None):
-    """Fills the region with the cell on a grid that each polygon sets for itself; returns the count."""
+    """Fills the region with the cell on a grid that each polygon sets for itself; returns the count.
+
+    Footprints never overlap, so their shapes keep the margins that the
+    footprint leaves around them, whichever grid each stands on.
+    """
     footprint = db.DBox(0, 0, *pitch).to_itype(top.layout().dbu)
     top.fill_region(region, cell.cell_index(), footprint, db.Vector(footprint.width(), 0), db.Vector(0, footprint.height()),
                     None, remaining, db.Vector(0, 0), None)
@@ -190,15 +199,11 @@ def main():
     region = frame - blocked.sized(round(CELL_SPACE / dbu))
     pair = fill_cell(layout, f"{top.name}_fill_front_end",
                      [((1, FILL_DATATYPE), ACTIV_BOX), ((5, FILL_DATATYPE), GATPOLY_BOX)])
-    single = fill_cell(layout, f"{top.name}_fill_activ", [((1, FILL_DATATYPE), ACTIV_BOX)])
-    left = db.Region()
-    pairs = place(top, region, pair, FRONT_END_PITCH, left)
-    log(f"Activ and GatPoly: {pairs} pairs and {place(top, left, single, ACTIV_PITCH)} single Activ squares")
+    log(f"Activ and GatPoly: {place(top, region, pair, FRONT_END_PITCH)} squares under bars")
 
     # Metals
-    metals = list(METALS)[:list(METALS).index(args.top_metal) + 1]
-    for name in metals:
-        number, space, trans_space, size, pitch = METALS[name]
+    for name in list(METALS)[:list(METALS).index(args.top_metal) + 1]:
+        number, space, trans_space, shapes = METALS[name]
         drawn = [(number, 0), (number, 2), (number, 23), (number, 24)]
         blocked = pads.dup()
         for index, boxes in macros.items():
@@ -209,13 +214,13 @@ def main():
         blocked += db.Region(all_shapes(layout, top, [NO_METAL_FILL]))
         region = free_area(layout, frame, blocked, all_shapes(layout, top, drawn, macros.keys()), space, args.threads)
 
-        squares = fill_cell(layout, f"{top.name}_fill_{name}", [((number, FILL_DATATYPE), centred(size, pitch))])
-        left = db.Region() if name == "Metal1" else None
-        count = place(top, region, squares, pitch, left)
-        if left is not None:
-            bars = fill_cell(layout, f"{top.name}_fill_{name}_bar", [((number, FILL_DATATYPE), centred(BAR, BAR_PITCH))])
-            count += place(top, left, bars, BAR_PITCH)
-        log(f"{name}: {count} shapes")
+        counts = []
+        for at, (size, pitch) in enumerate(shapes):
+            cell = fill_cell(layout, f"{top.name}_fill_{name}_{at}", [((number, FILL_DATATYPE), centred(size, pitch))])
+            left = db.Region()
+            counts.append(place(top, region, cell, pitch, left))
+            region = left
+        log(f"{name}: {' + '.join(map(str, counts))} shapes")
 
     # Output
     save = db.SaveLayoutOptions()
