@@ -8,7 +8,9 @@ include tools/tools.mk
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-THREADS      ?= 6
+# Placement and routing repeat exactly only at one thread count, so it is
+# fixed here and cannot be set from the command line
+override THREADS = 8
 PYTHON       ?= python3
 BUILD        ?= build/flow
 RTL_DIR      ?= rtl
