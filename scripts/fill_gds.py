@@ -46,19 +46,30 @@ GATPOLY_BOX = (0.0, 1.6, 5.0, 3.4)
 # cell stands. The pitches leave 0.45 or more between fill shapes (MFil.b
 # 0.42), and 3.2 on the top metals (TM1Fil.b 3.0).
 SQUARE = ((3.5, 3.5), (5.0, 5.0))
-ACROSS = ((1.0, 4.0), (1.45, 4.45))
-ALONG = ((4.0, 1.0), (4.45, 1.45))
+ACROSS = [((2.0, 4.0), (2.45, 4.45)), ((1.0, 4.0), (1.45, 4.45)), ((1.0, 2.0), (1.45, 2.45))]
+ALONG = [((4.0, 2.0), (4.45, 2.45)), ((4.0, 1.0), (4.45, 1.45)), ((2.0, 1.0), (2.45, 1.45))]
 SMALL = ((1.0, 1.0), (1.45, 1.45))
 TOP_SQUARE = ((7.0, 7.0), (10.2, 10.2))
 METALS = {
     "Metal1":    (8,   0.45, 1.0, [SQUARE, ((4.5, 1.8), (5.0, 2.3)), SMALL]),
-    "Metal2":    (10,  0.45, 1.0, [SQUARE, ACROSS, SMALL]),
-    "Metal3":    (30,  0.45, 1.0, [SQUARE, ALONG, SMALL]),
-    "Metal4":    (50,  0.45, 1.0, [SQUARE, ACROSS, SMALL]),
-    "Metal5":    (67,  0.45, 1.0, [SQUARE, ALONG, SMALL]),
+    "Metal2":    (10,  0.45, 1.0, [SQUARE, *ACROSS, SMALL]),
+    "Metal3":    (30,  0.45, 1.0, [SQUARE, *ALONG, SMALL]),
+    "Metal4":    (50,  0.45, 1.0, [SQUARE, *ACROSS, SMALL]),
+    "Metal5":    (67,  0.45, 1.0, [SQUARE, *ALONG, SMALL]),
     "TopMetal1": (126, 3.1,  4.9, [TOP_SQUARE]),
     "TopMetal2": (134, 3.1,  4.9, [TOP_SQUARE]),
 }
+
+# Squares go only where the free area is this wide open, such as the ring
+# outside the core. Among the routed wires a fixed grid of squares leaves
+# most gaps empty, where bars set on each gap's own grid fit.
+OPEN_WIDTH = 20.0
+
+# Each footprint may reach this far past the free area, since its shape
+# keeps at least as much inside it. Fill shapes then stand 0.45 apart
+# (MFil.b 0.42) and as far from drawn metal as the free area allows. No
+# gap in the free area is narrower than twice this, so none is bridged.
+OVERHANG = 0.225
 
 
 def log(text):
@@ -217,9 +228,16 @@ def main():
         counts = []
         for at, (size, pitch) in enumerate(shapes):
             cell = fill_cell(layout, f"{top.name}_fill_{name}_{at}", [((number, FILL_DATATYPE), centred(size, pitch))])
+            overhang = round(min(OVERHANG, (pitch[0] - size[0]) / 2, (pitch[1] - size[1]) / 2) / dbu)
+            if len(shapes) > 1 and at == 0:
+                half = round(OPEN_WIDTH / 2 / dbu)
+                target = region.sized(-half).sized(half) & region
+                rest = region - target
+            else:
+                target, rest = region, db.Region()
             left = db.Region()
-            counts.append(place(top, region, cell, pitch, left))
-            region = left
+            counts.append(place(top, target.sized(overhang), cell, pitch, left))
+            region = (left.sized(-overhang) & target) + rest
         log(f"{name}: {' + '.join(map(str, counts))} shapes")
 
     # Output
