@@ -82,7 +82,7 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.sha
 	$(call run_synth,scn_lane,$(LANE_RTL),$(LANE_SDC),$@,) > $(@D)/synth.log 2>&1
 
 $(CHIP_DIR)/synth.sha: FORCE
-	$(call digest,$(RTL_DIR)/scn_chip.f $(CHIP_RTL) $(CHIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+	$(call digest,$(RTL_DIR)/scn_chip.f $(CHIP_RTL) $(CHIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk views/bondpad_70x70.lib)
 
 $(CHIP_DIR)/synth.v: $(CHIP_DIR)/synth.sha
 	$(call run_synth,scn_chip,$(CHIP_RTL),$(CHIP_SDC),$@,scn_lane) > $(@D)/synth.log 2>&1

@@ -94,6 +94,7 @@
   "model": "model/scn_model.py",
   "macros": [
     "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "bondpad_70x70",
     "scn_lane"
   ],
   "platform": "ihp-sg13g2",

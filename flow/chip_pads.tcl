@@ -84,6 +84,9 @@ make_fake_io_site -name IOLibCSite -width $pad_height -height $pad_height
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
   -corner_site IOLibCSite -offset [expr {$bond_size + $seal_gap}]
 
+# The bond pads are on the signal nets from synthesis on, and in the default
+# mode the placer would then align the pads to them. Uniform spacing is asked
+# for, as before the bond pads were in the netlist.
 set all_pads {}
 foreach side {south west east north} {
   set names {}
@@ -96,7 +99,7 @@ foreach side {south west east north} {
     lappend names [$inst getName]
   }
   puts "pads $side: [llength $names]"
-  place_pads -row IO_[string toupper $side] $names
+  place_pads -row IO_[string toupper $side] -mode uniform $names
   lappend all_pads {*}$names
 }
 
@@ -112,7 +115,85 @@ foreach side {NORTH EAST SOUTH WEST} {
 }
 
 connect_by_abutment
-place_bondpad -bond bondpad_70x70 $all_pads -offset [list 5.0 [expr {-$bond_size}]]
+global_connect
+
+# Each pad wrapper holds its own bond pad (u_bond), which stands outside the
+# pad cell's outer edge, 5 um along it, in the cell's orientation. The offset
+# is turned with the cell, as place_bondpad turns it.
+set bond_offset [list 5.0 [expr {-$bond_size}]]
+set dbu [$block getDbUnitsPerMicron]
+set offset_x [expr {round([lindex $bond_offset 0] * $dbu)}]
+set offset_y [expr {round([lindex $bond_offset 1] * $dbu)}]
+set turned {
+  R0    {{1 0} {0 1}}   R90   {{0 -1} {1 0}}  R180  {{-1 0} {0 -1}}  R270  {{0 1} {-1 0}}
+  MY    {{-1 0} {0 1}}  MX    {{1 0} {0 -1}}  MXR90 {{0 1} {1 0}}    MYR90 {{0 -1} {-1 0}}
+}
+
+# A supply pad's bond pad joins the supply that the cell brings out
+set supply_pin {
+  sg13g2_IOPadVdd   vdd
+  sg13g2_IOPadVss   vss
+  sg13g2_IOPadIOVdd iovdd
+  sg13g2_IOPadIOVss iovss
+}
+
+set bonds {}
+foreach pad_name $all_pads {
+  set pad  [$block findInst $pad_name]
+  set name [regsub {(\.g_\w+)?\.u_cell$} $pad_name .u_bond]
+  set bond [$block findInst $name]
+  if {$bond eq "NULL" || [[$bond getMaster] getName] ne "bondpad_70x70"} {
+    error "pad $pad_name has no bond pad $name"
+  }
+
+  set orient [$pad getOrient]
+  lassign [dict get $turned $orient] row_x row_y
+  lassign [$pad getOrigin] origin_x origin_y
+  $bond setOrient $orient
+  $bond setOrigin \
+    [expr {$origin_x + [lindex $row_x 0] * $offset_x + [lindex $row_x 1] * $offset_y}] \
+    [expr {$origin_y + [lindex $row_y 0] * $offset_x + [lindex $row_y 1] * $offset_y}]
+  $bond setPlacementStatus FIRM
+
+  set bond_term [$bond findITerm pad]
+  set master [[$pad getMaster] getName]
+  if {[dict exists $supply_pin $master]} {
+    $bond_term connect [[$pad findITerm [dict get $supply_pin $master]] getNet]
+  }
+  set net [$bond_term getNet]
+  if {$net eq "NULL"} { error "bond pad $name is on no net" }
+
+  if {[$net get1stBTerm] eq "NULL"} {
+    puts "port [$net getName] is made for its bond pads"
+    odb::dbBTerm_create $net [$net getName]
+  }
+  lappend bonds $bond
+
+  # Pad nets are special, with the type of any supply pin on them
+  set type [$net getSigType]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} { set type [$iterm getSigType] }
+  }
+  $net setSpecial
+  $net setSigType $type
+  foreach iterm [$net getITerms] { $iterm setSpecial }
+  foreach bterm [$net getBTerms] {
+    $bterm setSpecial
+    $bterm setSigType $type
+  }
+}
+
+# One pin of the package on each bond pad's top metal. They are made in the
+# reverse order so that a supply port lists its pins as place_bondpad did.
+set bond_layer [[ord::get_db_tech] findLayer TopMetal2]
+foreach bond [lreverse $bonds] {
+  set net [[$bond findITerm pad] getNet]
+  set pin [odb::dbBPin_create [$net get1stBTerm]]
+  set box [$bond getBBox]
+  odb::dbBox_create $pin $bond_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $pin setPlacementStatus FIRM
+}
+
 remove_io_rows
 
 global_connect

@@ -21,4 +21,8 @@ module scn_pad_in (
     .p2c   (core)
   );
 
+  (* keep *) bondpad_70x70 u_bond (
+    .pad   (pad_net)
+  );
+
 endmodule

@@ -14,4 +14,8 @@ module scn_pad_out (
     .c2p   (core)
   );
 
+  (* keep *) bondpad_70x70 u_bond (
+    .pad   (pad)
+  );
+
 endmodule

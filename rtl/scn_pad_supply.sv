@@ -18,4 +18,10 @@ module scn_pad_supply #(
     (* keep *) sg13g2_IOPadIOVss u_cell ();
   end
 
+  // The bond pad shares the cell's supply, which the RTL does not carry. Its
+  // pin is left open here and joined to the supply net by the pad ring.
+  (* keep *) bondpad_70x70 u_bond (
+    .pad   ()
+  );
+
 endmodule

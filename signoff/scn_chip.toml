@@ -86,8 +86,10 @@ reason = "board load of 10 pF above the pad's Liberty limits, within its tables"
 
 # The lanes' scan inputs, which the RTL ties low, carry the chains. The
 # lane's own check shows that it reads scan_in only while scan_en is high.
+# The bond pads of the scan outputs, which the RTL drives low, carry the
+# chains' ends as the scan_out ports do.
 [[inserted]]
-hold   = { scan_en = 0, "g_lane*.u_lane/scan_in" = 0 }
+hold   = { scan_en = 0, "g_lane*.u_lane/scan_in" = 0, "u_pad_east_*_scan_out*.u_bond/pad" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"

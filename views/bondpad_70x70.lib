@@ -5,7 +5,8 @@
  *
  * The bond pad is metal alone. Its pin joins the pad cell's pad pin and the
  * package, so it has no arcs, and the pad cell's own Liberty carries the
- * board load. One view serves every corner.
+ * board load. One view serves every corner. The pin is an input, as the
+ * kit's LEF gives it no direction.
  */
 
 library (bondpad_70x70) {
@@ -26,7 +27,7 @@ library (bondpad_70x70) {
     dont_touch : true;
     pad_cell  : true;
     pin (pad) {
-      direction   : inout;
+      direction   : input;
       is_pad      : true;
       capacitance : 0.0;
     }
