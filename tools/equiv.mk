@@ -30,6 +30,11 @@ EQUIV_CELLS      =  $(EQUIV_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_SRAM       =  $(EQUIV_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_LANE_LIBS  =  $(EQUIV_CELLS)
 EQUIV_CHIP_LIBS  =  $(EQUIV_CELLS) $(EQUIV_SCRIPTS)/pads.lib $(EQUIV_SRAM)
+
+# The bond pads are read from their empty model, so the reference has none,
+# as the placed netlist has none
+EQUIV_CHIP_MODELS = views/bondpad_70x70.v
+
 EQUIV_CHIP_LEFS  =  $(EQUIV_PLATFORM)/lef/sg13g2_tech.lef \
                     $(EQUIV_PLATFORM)/lef/sg13g2_stdcell.lef \
                     $(EQUIV_PLATFORM)/lef/sg13g2_io.lef \
@@ -46,7 +51,7 @@ EQUIV_HOLD       =  --constant scan_en=0 --constant test_mode=0
 
 # reference TOP,RTL,FOLDER,EXTRA
 reference = $(SYNTH) ref --top $(1) $(EQUIV_$(2)_LIBS:%=--lib %) --remove-port scan_out $(4) \
-            --findings $(3)/in/ref.findings -o $(3)/in/ref.v $($(2)_RTL) > $(3)/ref.log 2>&1 \
+            --findings $(3)/in/ref.findings -o $(3)/in/ref.v $($(2)_RTL) $(EQUIV_$(2)_MODELS) > $(3)/ref.log 2>&1 \
             || { tail -20 $(3)/ref.log; exit 1; }
 
 # stages TOP,LEVEL,FOLDER,BLACKBOXES,FLOW_NETLIST

@@ -19,6 +19,7 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 if {$top eq "scn_chip"} {
   read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
   read_liberty $platform/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty views/bondpad_70x70.lib
 }
 
 read_lef -tech    $platform/lef/sg13g2_tech.lef
@@ -46,9 +47,11 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $sdc
 
 # Pads stay even where nothing reads them yet, as the scan inputs before the
-# chains are stitched
-set pads [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_IOPad*"]
-if {[llength $pads]} { set_dont_touch $pads }
+# chains are stitched. The bond pads of the supply pads have no net at all.
+foreach pattern {sg13g2_IOPad* bondpad_70x70} {
+  set pads [get_cells -hierarchical -quiet -filter "ref_name =~ $pattern"]
+  if {[llength $pads]} { set_dont_touch $pads }
+}
 
 # ----------------------------------------------------------------------------
 # Build
