@@ -17,8 +17,11 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # estimates come out short of the extracted wires there
 repair_routed $platform/rcx_patterns.rules 0.05 0.0
 
-# Plain fill only: the decap cells break the Metal1 spacing rule M1.b
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+# Plain fill only, since decap cells leave the router thousands of Metal1
+# violations. The wider fill cells come first: with fill_2 alone the empty
+# rows held too little Activ for the kit's 25% in every 800 um window, and
+# fill_8 holds 28.8% of its area against 21.5% for fill_2.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
