@@ -78,6 +78,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +dclk_ns=130.2",
       "+test=registers",
       "+test=xstate",
       "+test=spi_timing",

@@ -199,3 +199,12 @@ reason = "read hand-off, taken on the synchronized read toggle"
 scheme = "other"
 from   = ["u_host.read_hold"]
 reason = "read value into spi_sclk, loaded during the dummy byte and stable from then until the MISO shift takes it"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run with both DCLKs at their signed-off period. The run at
+# 46 ns loads the memory harder and gives the sweep time.
+[power]
+workload = "+test=workload +dclk_ns=130.2"

@@ -147,6 +147,7 @@ module scn_chip_tb;
   int     checks;
   longint watchdog_cycles;
   real    clk_period;
+  real    workload_dclk;
 
   task automatic fail(input string message);
     errors++;
@@ -1425,6 +1426,9 @@ module scn_chip_tb;
     logic [63:0] rx;
     int          code;
     int          passes;
+    logic [31:0] stamp_in_reset;
+    logic [31:0] stamp_release;
+    logic [31:0] stamp_later;
 
     // Mid-traffic start
     traffic_begin();
@@ -1602,6 +1606,42 @@ module scn_chip_tb;
     wait_cycles(20);
     for (int p = 0; p < 2; p++)
       release_strobes(p, $sformatf("port %0d after rst_n with DCLK stopped", p));
+
+    // PPS around the release of rst_n
+    pps_at_release(-1, stamp_in_reset);
+    pps_at_release(2, stamp_release);
+    pps_at_release(3, stamp_later);
+    check_eq("PPS_TIME of a gps_pps edge in reset, against one in the cycle after the release",
+             stamp_in_reset, stamp_release);
+    check_eq("PPS_TIME of a gps_pps edge one cycle after that", stamp_later, stamp_release + 1);
+  endtask
+
+  // The core leaves reset on the second clk edge after rst_n rises, so the
+  // cycle counter reads 0 until the third. A gps_pps edge while rst_n is low
+  // must leave the same PPS_TIME as one between the second and third edges.
+  task automatic pps_at_release(input int after, output logic [31:0] stamp);
+    gps_pps = 1'b0;
+    rst_n = 1'b0;
+    #(1200.0);
+    if (after < 0)
+      gps_pps = 1'b1;
+    #(200.0);
+    @(posedge clk);
+    #(clk_period / 2.0);
+    rst_n = 1'b1;
+    if (after >= 0) begin
+      repeat (after)
+        @(posedge clk);
+      #(clk_period / 2.0);
+      gps_pps = 1'b1;
+    end
+    #(1000.0);
+    gps_pps = 1'b0;
+    wait_cycles(20);
+    reg_read(PPS_TIME, stamp);
+    reg_expect(IRQ_STATUS, 32'h1 << IRQ_PPS, 32'hFFFFFFFF,
+               after < 0 ? "IRQ_STATUS for a gps_pps edge in reset"
+                         : $sformatf("IRQ_STATUS for a gps_pps edge %0d clocks after rst_n rises", after));
   endtask
 
   // Strobes on the first two DCLK edges and on the seventh, from a stopped DCLK
@@ -1788,8 +1828,13 @@ module scn_chip_tb;
   // after lane 0, so its sweep queues behind lane 0's and is late. With
   // equal offsets the two update queues may finish in either order and make
   // lane 0 late, which the model case does not expect. Its NCO correction
-  // acts after about 37 words of pass 2, so only the first words of its
-  // final buffer are compared.
+  // acts after about 37 words of pass 2 at 46 ns a sample, so only the first
+  // words of its final buffer are compared.
+  //
+  // The DCLKs run at 46 ns unless +dclk_ns is given, and the waits and the
+  // late count scale with the sample period. Only the 46 ns run prints FIGURE
+  // sweep_cycles, because sign-off takes the figure from the power run first
+  // and the other lanes load the memory most at 46 ns.
   task automatic test_workload();
     logic [31:0] data;
     logic [31:0] flags;
@@ -1808,8 +1853,12 @@ module scn_chip_tb;
     int          extra_base;
     int          extra_offset;
     logic [63:0] host_value;
+    real         stretch;
+    int          late_min;
+    int          late_max;
 
     void'($value$plusargs("case=%s", case_dir));
+    stretch = workload_dclk / 46.0;
     load_case();
     gain_f = 300;
     extra_base = 12003;
@@ -1859,7 +1908,7 @@ module scn_chip_tb;
     for (int p = 0; p < 2; p++) begin
       port_reset_stream(p);
       port_vector[p] = 1'b1;
-      port_period[p] = 46.0;
+      port_period[p] = workload_dclk;
       port_hold_at[p] = vector_count[p];
     end
     port_on[0] = 1'b1;
@@ -1872,20 +1921,23 @@ module scn_chip_tb;
     reg_expect(MEM_STATUS, 32'h0, 32'h3, "host write into an active buffer not refused");
 
     // Tracking sweep of lane 1 after pass 1
-    wait_irq_bit(IRQ_SWEEP + 1, 400000, "lane 1 first tracking sweep", at_cycle);
+    wait_irq_bit(IRQ_SWEEP + 1, longint'(400000 * stretch), "lane 1 first tracking sweep", at_cycle);
     check_case_results(1, 0, "lane 1 tracking sweep after pass 1");
     irq_clear(32'h1 << (IRQ_SWEEP + 1));
 
     // Tracking sweeps of lanes 0 and 2 after pass 1
-    wait_irq_bit(IRQ_SWEEP + 0, 400000, "lane 0 first tracking sweep", at_cycle);
+    wait_irq_bit(IRQ_SWEEP + 0, longint'(400000 * stretch), "lane 0 first tracking sweep", at_cycle);
     check_case_results(0, 0, "lane 0 tracking sweep after pass 1");
     wait_irq_bit(IRQ_SWEEP + 2, 20000, "lane 2 first tracking sweep", at_cycle);
     irq_clear(LANE_BITS << IRQ_SWEEP);
     lane_read(2, RES_FLAGS, flags);
     late_count = flags[17:4];
+    late_min = $rtoi(14.0 / stretch);
+    late_max = $rtoi($ceil(22.0 / stretch));
     check_eq("lane 2 late", flags[1], 1);
-    check(late_count >= 14 && late_count <= 22,
-          $sformatf("lane 2 late count %0d, expected about one sweep of outputs (14 to 22) at 4 cycles a sample", late_count));
+    check(late_count >= late_min && late_count <= late_max,
+          $sformatf("lane 2 late count %0d, expected about one sweep of outputs (%0d to %0d) at %0.1f ns a sample",
+                    late_count, late_min, late_max, workload_dclk));
 
     // Lane 2 read its late words from pass 2 and the host word from pass 1
     ref_lane(2, 0, freq[2], 32'h0, 1'b0, 0, 2000 + FRAME_SAMPLES + 32 * (extra_offset + late_count));
@@ -1911,13 +1963,16 @@ module scn_chip_tb;
       @(posedge clk);
     sweep_cycles = cycle - at_cycle;
     check(irq[1] === 1'b1, "host sweep interrupt of lane 2");
-    $display("FIGURE sweep_cycles %0d", sweep_cycles);
+    if (workload_dclk == 46.0)
+      $display("FIGURE sweep_cycles %0d", sweep_cycles);
+    else
+      $display("sweep of 2,400 words in %0d cycles at %0.1f ns a sample", sweep_cycles, workload_dclk);
     check(sweep_cycles <= 2500, $sformatf("2,400-word sweep took %0d cycles from CORR_CMD to its interrupt", sweep_cycles));
     reg_write(IRQ_ENABLE1, 32'h0);
     irq_clear(32'h1 << (IRQ_SWEEP + 2));
 
     // Lane 1 done, with the optional sweep of its last pass
-    wait_irq_bit(IRQ_DONE + 1, 600000, "lane 1 job done", at_cycle);
+    wait_irq_bit(IRQ_DONE + 1, longint'(600000 * stretch), "lane 1 job done", at_cycle);
     job_status(1, code, passes);
     check_eq("lane 1 status", code, ST_DONE);
     check_eq("lane 1 passes completed", passes, 2);
@@ -1932,7 +1987,7 @@ module scn_chip_tb;
     for (int lane = 0; lane < N_LANES; lane++) begin
       if (lane == 1)
         continue;
-      wait_irq_bit(IRQ_DONE + lane, 600000, $sformatf("lane %0d job done", lane), at_cycle);
+      wait_irq_bit(IRQ_DONE + lane, longint'(600000 * stretch), $sformatf("lane %0d job done", lane), at_cycle);
       job_status(lane, code, passes);
       check_eq($sformatf("lane %0d status", lane), code, ST_DONE);
       check_eq($sformatf("lane %0d passes completed", lane), passes, 2);
@@ -2295,6 +2350,10 @@ module scn_chip_tb;
     // Pins idle
     // rst_n starts high and spi_cs_n low for 1 ps, so that both asynchronous
     // resets see an edge also when a random start has left them asserted.
+    // rst_n is then high again until the first reset, so that the reset
+    // synchronizers release and their outputs fall with it. A lane reset that
+    // starts low has no edge otherwise, and NCO_FREQ on its gated clock keeps
+    // its random start.
     rst_n = 1'b1;
     gps_pps = 1'b0;
     spi_sclk = 1'b0;
@@ -2307,6 +2366,7 @@ module scn_chip_tb;
     rst_n = 1'b0;
     #(0.001);
     spi_cs_n = 1'b1;
+    rst_n = 1'b1;
 
     // Ports run zeros at 130.2 ns during reset
     for (int p = 0; p < 2; p++) begin
@@ -2326,8 +2386,12 @@ module scn_chip_tb;
       port_process(1);
     join_none
 
+    // Workload DCLK period
+    workload_dclk = 46.0;
+    void'($value$plusargs("dclk_ns=%f", workload_dclk));
+
     case (test_name)
-      "workload":      watchdog_cycles = 1_200_000;
+      "workload":      watchdog_cycles = longint'(1_200_000 * workload_dclk / 46.0);
       "resets":        watchdog_cycles = 200_000;
       "fifo_reset":    watchdog_cycles = 300_000;
       "measure":       watchdog_cycles = 700_000;
