@@ -32,6 +32,13 @@ sdc  = ["constraints/scn_lane.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
+# The pad wrappers hold the kit's bond pad, which has no model of its own
+[[macro]]
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+lib   = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
+
 [[corner]]
 name      = "slow_1p08V_125C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
