@@ -203,3 +203,58 @@ u_bank_09    +8.039     +0.141     +2.023     +2.780     32891          475     
 u_bank_10    +7.972     +0.193     +1.915     +2.839     36641          601            1450           31
 u_bank_11    +8.078     +0.123     +2.053     +2.782     29088          452            1445           28
 ============ ========== ========== ========== ========== ============== ============== ============== ============== ================
+
+
+7. Routed levels with the bond pads
+===================================
+
+The RTL change that put the bond pads into the pad wrappers
+(runs/rtl_change_bond_pads.rst) gave a new netlist, and the chip was laid
+out again on commit be6ba4f (run chip_final_4). The four sessions were run
+with ``make flat-timing`` on its routed views, and CI's flow on a clean
+checkout of the same commit wrote the same DEF and the same figures. All
+passed.
+
+================================ ============================
+Mode and corner                  chip_final_4 (setup, hold)
+================================ ============================
+func, slow_1p08V_125C            +0.136, +0.142 ns
+shift, slow_1p08V_125C           +2.542, +0.142 ns
+func, fast_1p32V_m40C            +3.889, +0.050 ns
+shift, fast_1p32V_m40C           +6.767, +0.050 ns
+================================ ============================
+
+The worst setup path is now a sample input, ``rx1_data[6]`` into
+``u_port1.capture_i[6]``, which arrives 57.1 ns after the DCLK's falling
+edge and is captured on its rising edge. Hold repair at the fast corner put
+about 6 ns of delay cells into it, since the pin's hold budget is only its
+5 ns minimum delay against a DCLK tree of about 3 ns, and at the slow corner
+those cells leave 0.136 ns. The earlier layout had the same structure with
++1.681 ns. The margin depends on how many delay cells hold repair chooses,
+which is the first thing to watch in a later layout.
+
+The bank table of chip_final_4 is below. ``u_bank_06`` is the farthest bank
+and ``u_bank_11`` the worst (hold +0.076 ns at its request pins).
+
+============ ========== ========== ========== ========== ============== ============== ============== ============== ================
+Bank         Request    Request    Return     Return     Request        Request        Return         Return
+             setup ns   hold ns    setup ns   hold ns    sum um         longest um     sum um         longest um     Note
+============ ========== ========== ========== ========== ============== ============== ============== ============== ================
+u_bank_00    +8.592     +0.144     +2.016     +2.801     35728          489            1391           26
+u_bank_01    +6.991     +0.188     +1.990     +2.820     32454          473            1396           30
+u_bank_02    +8.422     +0.208     +2.064     +2.778     36163          528            1391           27
+u_bank_03    +8.760     +0.203     +2.061     +2.780     37800          534            1440           27
+u_bank_04    +8.394     +0.143     +2.023     +2.782     34029          576            1453           31
+u_bank_05    +8.187     +0.117     +1.904     +2.838     28412          522            1445           28
+u_bank_06    +8.595     +0.157     +2.007     +2.801     38008          570            1390           26             farthest
+u_bank_07    +8.319     +0.077     +2.037     +2.749     37011          1074           1403           30
+u_bank_08    +8.298     +0.253     +2.028     +2.775     37264          570            1395           27
+u_bank_09    +8.121     +0.097     +2.042     +2.773     33954          515            1439           27
+u_bank_10    +8.467     +0.169     +1.920     +2.839     35909          518            1456           31
+u_bank_11    +8.203     +0.076     +2.056     +2.774     27737          542            1450           28             worst
+============ ========== ========== ========== ========== ============== ============== ============== ============== ================
+
+The clock report passes in all four runs. At the slow corner in functional
+mode the 13,431 clk sinks arrive between 4.733 and 7.138 ns, with a spread
+of 1.850 ns as the report measures it. The sinks of each DCLK edge and of
+the SPI clock spread by 0.134 ns at most.

@@ -194,3 +194,17 @@ frozen outline (run chip_final_3, commit 181e9c7; ``scn_chip.v``
 
 The scan run took 451 s and the four-state run 3 s. CI runs both on every
 commit (``make gate-sim``).
+
+7. Netlists with the bond pads
+==============================
+
+The chip was laid out again after the bond pads joined the pad wrappers
+(run chip_final_4, commit be6ba4f; ``scn_chip.v`` 01db9e533aef4946, and
+``scn_lane.v`` d0b7d9e4c6a8abde as before). CI's run of ``make gate-sim``
+on a clean checkout of that commit passed both checks on these netlists::
+
+   SCAN PASS: chain 0 6999/6999, chain 1 7000/7000 cycles, 3 lanes of 1356
+   XSTATE PASS: pins, 15 watched instances, 400 cycles from 8 after reset
+
+The scan run took 114 s and the four-state run 3 s. The chains kept their
+lengths, since the bond pads hold no register.

@@ -100,12 +100,13 @@ what   = "latch"
 names  = ["lockup_*"]
 reason = "scan lockup latches, transparent while the launching branch's clock is low"
 
-# Synthesis joins equal registers of each lane's job control, which the
-# register-by-register comparison with the RTL cannot follow. The check of
-# the routed netlist against the RTL (make equiv) proves them.
+# The RTL reader flattens the one-bit unpacked array lane_stage [8] with
+# element 0 at the top bit, while synthesis names each flop by its element,
+# so the same name stands for elements k and 7-k. Listing them keeps the
+# check from pairing them by name, and it then pairs and proves them itself.
 [[retimed]]
-registers = ["u_accumulator.g_lane[*].u_job_control.*"]
-reason    = "registers joined by synthesis; the routed netlist is proved equal to the RTL by make equiv"
+registers = ["u_accumulator.g_port[*].u_port.lane_stage"]
+reason    = "the RTL reader numbers the one-bit elements of lane_stage from the other end, so pairing by name crosses them"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -132,15 +133,6 @@ reason = "SPI registers reset by rst_n alone and released while SCLK is quiet"
 scheme = "reset"
 from   = ["rst_n"]
 reason = "asserted asynchronously and released through a reset synchronizer in clk, rx0_dclk and rx1_dclk"
-
-# In functional mode scan_en is low, and a lane reads its scan input only
-# while scan_en is high
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["lockup_*"]
-to     = ["g_lane[*].u_lane.scan_in"]
-reason = "scan path into a lane, unread while scan_en is low"
 
 [[crossing]]
 scheme = "synchroniser"
