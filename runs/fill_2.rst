@@ -89,4 +89,25 @@ metal. The width and space rules of the full deck run only in the whole
 sign-off run.
 
 The Activ change needs a new route, so it was judged on the next layout
-only, in its whole sign-off run.
+only. The whole sign-off run of that layout (run chip_final_4, commit
+be6ba4f, runs/signoff_chip_2.rst) ran the kit's density deck on both
+changes together and found no marker, in any window or over the die. Its
+global figures are listed below.
+
+=========== ========== ========== ==========
+Layer       Found      Least      Most
+=========== ========== ========== ==========
+Activ       39.59%     35%        55%
+GatPoly     21.77%     15%
+Metal1      42.88%     35%        60%
+Metal2      41.21%     35%        60%
+Metal3      48.56%     35%        60%
+Metal4      51.19%     35%        60%
+Metal5      57.61%     35%        60%
+TopMetal1   51.36%     25%        70%
+TopMetal2   46.62%     25%        70%
+=========== ========== ========== ==========
+
+Metal5 stands 2.4 points under its upper bound, with its squares over the
+ring outside the core as on every metal. A later fill
+should keep that margin in view.

@@ -14,3 +14,4 @@ chip_cts_1,scn_chip,clock tree,,,,,,,"tree from the clk pad alone: 21 levels, 24
 chip_cts_3,scn_chip,clock tree,,,,,,,"trunk, gate and SRAM taps: trunk end 2.27 ns, read registers 0.2 to 0.5 ns after the ungated ones (runs/layout_1.rst)"
 chip_final_1,scn_chip,detailed route,+1.205,0.000,+0.081,,0,,"first clean run on own extraction, 3.7 mm core (commit 09f437a)"
 chip_final_3,scn_chip,GDS,+1.681,0.000,+0.073,16952,0,7707080,"frozen outline 3772 um core (commit 181e9c7); own extraction; overflow of the last global route, closed by detailed routing"
+chip_final_4,scn_chip,GDS,+0.136,0.000,+0.050,,0,,"bond pads in the netlist, widest fill cells first, bar fill (commit be6ba4f); own extraction, flat timing; CI rebuilt the same DEF"

@@ -6,6 +6,9 @@
 include = "signoff/scn_chip.limits.toml"
 design = "design.json"
 
+# The die is 20 mm2, and LVS extraction alone ran past the default time-out
+patience = 3
+
 [files]
 synth = "build/flow/scn_chip/synth.v"
 def   = "build/flow/scn_chip/scn_chip.def"
