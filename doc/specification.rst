@@ -428,8 +428,11 @@ by one core period. In ``shift`` mode every input has 2 ns (min) and 10 ns
 The RTL is frozen as of commit 3754f2e, its last change, and the core is
 fixed so that the cells and macros of the frozen netlist fill 52% of it. An
 RTL change after the freeze needs a reason from a report, a review or a
-failing test, recorded in runs/. The table below gives the areas of the
-synthesized chip and the outlines derived from them.
+failing test, recorded in runs/. One such change has been made: each pad
+wrapper instantiates its bond pad, for the sign-off check that compares
+the macros of the RTL and the layout (runs/rtl_change_bond_pads.rst). It
+adds no logic, so the outlines stand. The table below gives the areas of
+the synthesized chip at the freeze and the outlines derived from them.
 
 =============================== ================ ==========================================
 Item                            Value            Derivation
