@@ -102,7 +102,8 @@ Item                                Cause and action
                                     ``chip_recheck``), 10 of 33,590 compare points resting on random
                                     cycles, which ``make equiv`` covers.
 ``lvs``                             Magic's extraction of the 20 mm2 die had not ended after the default
-                                    60 minutes. ``patience = 3`` was set and LVS run alone: LVS_RESULT
+                                    60 minutes. ``patience = 3`` was set and LVS run alone on the same
+                                    layout. That run had not ended when this record was written. Open.
 =================================== =========================================================================
 
 4. Not checked here
