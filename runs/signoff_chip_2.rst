@@ -55,7 +55,8 @@ electrical      OPEN      9 of 19
 constrained     OPEN      18 of 19, the ``tool:`` row
 clocks          OPEN      17 of 19
 rtl             OPEN      5 of 6
-lvs             ERROR     19 of 20, extraction past its time-out
+lvs             ERROR     19 of 20, extraction past its time-out;
+                          25 of 25 when run alone with patience 3
 drc             PASS      3, no marker; 780 Pad.fR markers where a
                           bond pad meets its I/O cell are not counted
 =============== ========= ==========================================
@@ -103,7 +104,8 @@ Item                                Cause and action
                                     cycles, which ``make equiv`` covers.
 ``lvs``                             Magic's extraction of the 20 mm2 die had not ended after the default
                                     60 minutes. ``patience = 3`` was set and LVS run alone on the same
-                                    layout. That run had not ended when this record was written. Open.
+                                    layout: it passed 25 of 25 items in 86 minutes (out folder
+                                    ``chip_lvs``).
 =================================== =========================================================================
 
 4. Not checked here
