@@ -68,10 +68,13 @@ both_edges = true
 against = "pin"
 
 [[timing.port]]
-name = ["spi_mosi", "spi_cs_n"]
+name = ["spi_mosi"]
 modes = ["func"]
 input_ns = [5.0, 40.0]            # 10 ns setup and 5 ns hold at the rising edge
 against = "pin"
+# spi_cs_n has no SCLK budget: it enters clk through a synchronizer, so it is
+# an asynchronous pin bounded by max_delay_ns, and an SCLK input delay would
+# count into that bound.
 
 [[timing.port]]
 name = ["spi_miso"]
@@ -94,3 +97,8 @@ density = true
 [[goal]]
 figure = "bench_sweep_cycles"     # FIGURE sweep_cycles, a 2,400-word sweep with updates running
 max = 2500
+
+# Outline fixed at RTL freeze from 52% core utilization: die 4,472.4 um square
+[[goal]]
+figure = "die_area_um2"
+max = 20002400
