@@ -62,29 +62,24 @@ foreach port {rx0 rx1} {
 # SPI (spi_sclk)
 # ----------------------------------------------------------------------------
 
-set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sclk -max 40.0 $spi_inputs
-set_input_delay -clock spi_sclk -min 5.0  $spi_inputs
+set_input_delay -clock spi_sclk -max 40.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -min 5.0  [get_ports spi_mosi]
 
-# CS also clears the SPI shift logic, falling-edge MISO register included.
-# It is released at least 10 ns before a rising edge, so the MISO register's
-# first edge after the release is the falling one half a period later. The
-# SPI unit testbench and the chip testbench read every register on MISO
-# after such a release, which covers both exceptions below.
-set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
-# Hold of the CS release stays on the falling edge before it
-set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+set cs_sync_input   [get_pins {u_host.u_pin_sync.meta[0]*/D}]
+set cs_frame_resets [get_pins {
+  u_host.u_spi_slave.bit_count*/RESET_B   u_host.u_spi_slave.shift*/RESET_B
+  u_host.u_spi_slave.write_frame*/RESET_B u_host.u_spi_slave.miso_shift*/RESET_B
+}]
 
-# CS also enters the clk domain through a two-flop synchronizer. It changes
-# only while SCLK is quiet, so that path counts from the pin against clk.
-set_input_delay -clock clk -max 0.0 -add_delay [get_ports spi_cs_n]
-set_input_delay -clock clk -min 0.0 -add_delay [get_ports spi_cs_n]
-# The SCLK-timed CS edge is no launch for the clk domain; the clk-timed one above bounds it
-set_false_path -setup -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
-# The synchronizer takes CS at any phase of clk, so the pin has no hold
-# check there. Hold repair would otherwise pad CS by the clk tree's latency,
-# and the padding lands on its frame reset of the SPI registers too.
-set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
+# CS enters clk through the synchronizer u_host.u_pin_sync and clears the SPI
+# frame registers through their asynchronous resets. It is an asynchronous
+# pin, bounded to both by one core period with no hold check, since the
+# host's CS setup and hold keep its edges clear of SCLK. The zero delay
+# against clk only gives its paths a launch point.
+set_input_delay -clock clk 0.0 [get_ports spi_cs_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports spi_cs_n] \
+  -to [concat $cs_sync_input $cs_frame_resets]
+set_false_path -hold -from [get_ports spi_cs_n]
 
 # MISO leaves on the falling edge and is checked at the next rising edge
 set_output_delay -clock spi_sclk -max 5.0 [get_ports spi_miso]

@@ -46,15 +46,17 @@ scan_out[1:0]  out    clk          scan chain outputs
 
 The board timing at the pins is listed below.
 
-==================================== ===========================================
+==================================== ====================================================================
 Interface                            Requirement at the pin
-==================================== ===========================================
+==================================== ====================================================================
 rx*_data, rx*_frame                  8 ns setup and 5 ns hold around each DCLK edge
-spi_mosi, spi_cs_n                   10 ns setup and 5 ns hold at the rising SCLK edge
+spi_mosi                             10 ns setup and 5 ns hold at the rising SCLK edge
+spi_cs_n                             asynchronous, 15 ns setup to the first rising SCLK edge of a frame
+                                     and 5 ns hold after its last
 spi_miso                             valid 20 ns after the falling SCLK edge, 10 pF
 irq, frame_out                       asynchronous levels, 10 pF
 rst_n, gps_pps                       asynchronous
-==================================== ===========================================
+==================================== ====================================================================
 
 2. Sample ports
 ===============
@@ -110,6 +112,18 @@ been high, and the next frame is accepted from its falling edge of spi_cs_n.
 A frame that starts after rst_n has risen is accepted. spi_cs_n must stay
 high for at least 50 ns between frames, so that the core clock domain sees
 it. In test_mode spi_cs_n does not act as a reset.
+
+3.3 Timing
+----------
+
+spi_cs_n is asynchronous to every clock of the chip. Its falling edge
+releases the reset of the bit counter and shift registers, and the release
+must reach them before the first rising SCLK edge. Its rising edge must come
+late enough after the last rising SCLK edge for the hand-off registers to
+take the last bit. The CS setup and hold in section 1 give both. SCLK must
+be low when spi_cs_n falls, and its last falling edge must come at least
+10 ns before, so that the MISO register leaves reset after that edge. The
+derivation is given in the Olavarria-SCN Specification, section 8.2.
 
 4. Memory
 =========

@@ -147,11 +147,13 @@ scheme = "reset"
 from   = ["u_clk_reset_sync.rst_n_out", "u_port*.soft_active"]
 reason = "core reset and port soft reset into each DCLK reset synchronizer u_port*.u_dclk_reset"
 
+# spi_cs_n is an asynchronous pin with one core period to both ends. Its
+# frame reset is released unsynchronized, inside the host's CS setup and hold.
 [[crossing]]
 scheme = "other"
 from   = ["spi_cs_n"]
 to     = ["u_host.u_spi_slave.bit_count", "u_host.u_spi_slave.shift", "u_host.u_spi_slave.miso_shift", "u_host.u_spi_slave.write_frame"]
-reason = "frame reset of the SPI bit counter and shift registers, asserted and released while SCLK is quiet"
+reason = "frame reset of the SPI bit counter, shift, MISO and write_frame registers, released 15 ns before the first rising SCLK edge and asserted 5 ns after the last"
 
 [[crossing]]
 scheme = "synchroniser"
