@@ -115,9 +115,11 @@ global_placement -timing_driven -density 0.60 -random_seed 1
 # ----------------------------------------------------------------------------
 
 # Two chains from scan_in[1:0] to scan_out[1:0] through every flop and every
-# lane's own chain, stitched in strips of 40 um across the first placement.
+# lane's own chain. Each chain takes one clock branch after another, and
+# within a branch the flops in strips of 40 um across the first placement,
+# so that it changes branch, and needs a lockup latch, as seldom as it can.
 # A lane counts by its chain's length, so that both chains are near equal.
-# Lockup latches between branches of the clock tree come with the tree.
+# The latches come with the clock tree.
 
 set lane_report [open [file dirname $::env(LANE_LEF)]/scan_chains.rpt]
 regexp {flops ([0-9]+)} [read $lane_report] -> lane_flops
@@ -127,12 +129,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "scn_lane"} { lappend blocks $inst $lane_flops }
 }
 
-set items [order_chain_items [chain_items $blocks] [expr {round(40.0 * $dbu)}]]
 set ends {}
 foreach chain {0 1} {
   lappend ends [[pad_pin "scan_in\[$chain\]" p2c] getNet] [pad_pin "scan_out\[$chain\]" c2p]
 }
-set lengths [stitch_chains scan_chain_ $items $ends]
+set parts [plan_chains [chain_items $blocks] [expr {round(40.0 * $dbu)}] $ends]
+set lengths [stitch_parts scan_chain_ $parts $ends]
 remove_idle_ties
 set report [open $build/scan_chains.rpt w]
 puts $report "chains [llength $lengths] flops [tcl::mathop::+ {*}$lengths] lengths $lengths"

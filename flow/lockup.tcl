@@ -6,44 +6,18 @@
 set lockup_master sg13g2_dllrq_1
 set tie_high      {sg13g2_tiehi L_HI}
 
-proc is_clock_pass {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
-        [string match sg13g2_*lgcp_* $master]}
-}
-
-# The net at the head of a clock branch: buffers, inverters and clock gates
-# are passed, and a clock mux, a pad or a port starts a branch
-proc clock_branch {net} {
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq ""} { return $net }
-    set inst [$driver getInst]
-    if {![is_clock_pass $inst]} { return $net }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-    set net [$input getNet]
-  }
-}
-
-# Scan element that drives a scan input, through plain buffers
+# Scan element that drives a scan input. Buffers are passed, and so are
+# inverters, since repair puts them in scan links in pairs.
 proc scan_driver {iterm} {
   set net [$iterm getNet]
   while {1} {
     set driver [driver_of $net]
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $driver }
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return $driver }
     set net [[$inst findITerm A] getNet]
   }
-}
-
-# Branch of a scan element, given a pin of it: a flop's clock, or the block
-proc element_branch {inst} {
-  set master [[$inst getMaster] getName]
-  if {[is_scan_flop $inst]} { return [[clock_branch [[$inst findITerm CLK] getNet]] getName] }
-  if {[[$inst getMaster] isBlock]} { return "block:[$inst getName]" }
-  return ""
 }
 
 proc element_clock {inst} {

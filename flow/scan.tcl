@@ -24,6 +24,38 @@ proc is_scan_flop {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock branches
+# ----------------------------------------------------------------------------
+
+proc is_clock_pass {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+        [string match sg13g2_*lgcp_* $master]}
+}
+
+# The net at the head of a clock branch: buffers, inverters and clock gates
+# are passed, and a clock mux, a pad or a port starts a branch
+proc clock_branch {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {![is_clock_pass $inst]} { return $net }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    set net [$input getNet]
+  }
+}
+
+# A flop's branch is that of its clock, and a block is a branch of its own,
+# since its tree inside is balanced apart from the chip's
+proc element_branch {inst} {
+  if {[is_scan_flop $inst]} { return [[clock_branch [[$inst findITerm CLK] getNet]] getName] }
+  if {[[$inst getMaster] isBlock]} { return "block:[$inst getName]" }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
 # Flop swap
 # ----------------------------------------------------------------------------
 
@@ -146,7 +178,7 @@ proc chain_items {blocks} {
 }
 
 # ----------------------------------------------------------------------------
-# Order and stitching
+# Order by location
 # ----------------------------------------------------------------------------
 
 # A flop shifts on the falling edge of clk if its clock passes an odd number
@@ -176,6 +208,11 @@ proc shifts_on_falling_edge {inst} {
   return $inverted
 }
 
+proc item_falls {item} {
+  set first [lindex $item 3 0]
+  expr {[llength $first] == 1 && [shifts_on_falling_edge $first]}
+}
+
 # Falling-edge flops lead, so that the chain meets only one change of edge.
 # A rising-edge flop ahead of a falling-edge one would pass its bit on in the
 # same cycle, and the falling-edge flop could not be loaded on its own.
@@ -183,8 +220,7 @@ proc order_chain_items {items strip_height} {
   set falling {}
   set rising {}
   foreach item $items {
-    set first [lindex $item 3 0]
-    if {[llength $first] == 1 && [shifts_on_falling_edge $first]} {
+    if {[item_falls $item]} {
       lappend falling $item
     } else {
       lappend rising $item
@@ -195,21 +231,284 @@ proc order_chain_items {items strip_height} {
 }
 
 # Items go row by row in strips of the given height, each strip in the
-# opposite direction to the one before it
-proc serpentine {items strip_height} {
+# opposite direction to the one before it. By default the bottom strip comes
+# first and runs from left to right.
+proc serpentine {items strip_height {strip_order -increasing} {direction -increasing}} {
   set strips {}
   foreach item $items {
     set strip [expr {[lindex $item 1] / $strip_height}]
     dict lappend strips $strip $item
   }
   set ordered {}
-  set direction -increasing
-  foreach strip [lsort -integer [dict keys $strips]] {
+  foreach strip [lsort -integer $strip_order [dict keys $strips]] {
     lappend ordered {*}[lsort -integer $direction -index 0 [dict get $strips $strip]]
     set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
   }
   return $ordered
 }
+
+# ----------------------------------------------------------------------------
+# Order by clock branch
+# ----------------------------------------------------------------------------
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A head net lies at its driver, a tail pin at its cell
+proc end_point {object} {
+  if {[string match *dbNet* $object]} {
+    set driver [driver_of $object]
+    if {$driver ne ""} { return [inst_centre [$driver getInst]] }
+    set object [lindex [$object getBTerms] 0]
+  }
+  if {[string match *dbITerm* $object]} { return [inst_centre [$object getInst]] }
+  box_centre [$object getBBox]
+}
+
+proc item_branch {item} {
+  element_branch [lindex $item 3 0 0]
+}
+
+# A chain enters and leaves a block at its scan pins
+proc item_entry {item} {
+  set member [lindex $item 3 0]
+  if {[llength $member] == 3} { return [box_centre [[[lindex $member 0] findITerm [lindex $member 1]] getBBox]] }
+  lrange $item 0 1
+}
+
+proc item_exit {item} {
+  set member [lindex $item 3 end]
+  if {[llength $member] == 3} { return [box_centre [[[lindex $member 0] findITerm [lindex $member 2]] getBBox]] }
+  lrange $item 0 1
+}
+
+# Serpentines from each of the four corners
+proc serpentines {items strip_height} {
+  set orders {}
+  foreach strip_order {-increasing -decreasing} {
+    foreach direction {-increasing -decreasing} {
+      lappend orders [serpentine $items $strip_height $strip_order $direction]
+    }
+  }
+  return $orders
+}
+
+# Wire added by a run of items between two points, of which the second may
+# be left empty at a chain's open end
+proc added_wire {from order to} {
+  set wire [distance $from [item_entry [lindex $order 0]]]
+  if {$to ne ""} {
+    incr wire [expr {[distance [item_exit [lindex $order end]] $to] - [distance $from $to]}]
+  }
+  return $wire
+}
+
+# Cheapest place for a group among a chain's segments {key weight order},
+# at or after the given position, as {wire position order}
+proc best_place {segments head first orders} {
+  set best {}
+  for {set position $first} {$position <= [llength $segments]} {incr position} {
+    if {$position == 0} {
+      set from $head
+    } else {
+      set from [item_exit [lindex $segments $position-1 2 end]]
+    }
+    set to ""
+    if {$position < [llength $segments]} { set to [item_entry [lindex $segments $position 2 0]] }
+    foreach order $orders {
+      set wire [added_wire $from $order $to]
+      if {$best eq "" || $wire < [lindex $best 0]} { set best [list $wire $position $order] }
+    }
+  }
+  return $best
+}
+
+# Splits the items into one ordered list for each head and tail pair. Items
+# are grouped by clock branch and shift edge, and each group runs as one
+# serpentine, so that a chain changes branch only from one group to the next.
+proc plan_chains {items strip_height ends} {
+  set count [expr {[llength $ends] / 2}]
+
+  # Groups
+  set groups {}
+  foreach item $items {
+    dict lappend groups [list [item_falls $item] [item_branch $item]] $item
+  }
+  set total 0
+  set weights {}
+  dict for {key members} $groups {
+    set weight 0
+    foreach item $members { incr weight [lindex $item 2] }
+    dict set weights $key $weight
+    incr total $weight
+  }
+  set share [expr {double($total) / $count}]
+
+  # The heaviest rising-edge group comes last in every chain and fills each
+  # to an equal share
+  set trunk ""
+  dict for {key weight} $weights {
+    if {[lindex $key 0]} continue
+    if {$trunk eq "" || $weight > [dict get $weights $trunk]} { set trunk $key }
+  }
+  if {$trunk eq ""} { error "no rising-edge group to fill the scan chains" }
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set head($chain)     [end_point [lindex $ends [expr {2 * $chain}]]]
+    set tail($chain)     [end_point [lindex $ends [expr {2 * $chain + 1}]]]
+    set segments($chain) {}
+    set load($chain)     0
+  }
+
+  # Falling-edge groups
+  # They lead their chains, for the reason given at order_chain_items. Each
+  # goes, heaviest first, to the chain with the least load, so that two of
+  # them meet in one chain, with a latch between, only where they outnumber
+  # the chains.
+  set falling {}
+  dict for {key weight} $weights {
+    if {[lindex $key 0]} { lappend falling [list $key $weight] }
+  }
+  foreach entry [lsort -integer -decreasing -index 1 $falling] {
+    lassign $entry key weight
+    set chain 0
+    for {set other 1} {$other < $count} {incr other} {
+      if {$load($other) < $load($chain)} { set chain $other }
+    }
+    lassign [best_place $segments($chain) $head($chain) 0 [serpentines [dict get $groups $key] $strip_height]] \
+      wire position order
+    set segments($chain) [linsert $segments($chain) $position [list $key $weight $order]]
+    incr load($chain) $weight
+  }
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set rising_from($chain) [llength $segments($chain)]
+  }
+
+  # Other rising-edge groups
+  # Each step puts in the group that adds the least wire, in a chain with
+  # room for it. Only when no chain has room does one go past its share.
+  set pending {}
+  dict for {key weight} $weights {
+    if {![lindex $key 0] && $key ne $trunk} {
+      dict set pending $key [serpentines [dict get $groups $key] $strip_height]
+    }
+  }
+  while {[dict size $pending]} {
+    set best {}
+    foreach past_share {0 1} {
+      dict for {key orders} $pending {
+        set weight [dict get $weights $key]
+        for {set chain 0} {$chain < $count} {incr chain} {
+          if {!$past_share && $load($chain) + $weight > $share} continue
+          set place [best_place $segments($chain) $head($chain) $rising_from($chain) $orders]
+          if {$best eq "" || [lindex $place 0] < [lindex $best 0]} { set best [list {*}$place $key $chain] }
+        }
+      }
+      if {[llength $best]} break
+    }
+    lassign $best wire position order key chain
+    set weight [dict get $weights $key]
+    set segments($chain) [linsert $segments($chain) $position [list $key $weight $order]]
+    incr load($chain) $weight
+    dict unset pending $key
+  }
+
+  # Trunk
+  # Its serpentine is cut into shares, which the chains take in the order in
+  # which their ends lie along it. Each share runs in the direction that
+  # leaves less wire to the chain's end and on to its tail, and of the four
+  # corners to start from, the one with the least wire in all is kept.
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set at($chain) $head($chain)
+    if {[llength $segments($chain)]} { set at($chain) [item_exit [lindex $segments($chain) end 2 end]] }
+  }
+  set best {}
+  foreach order [serpentines [dict get $groups $trunk] $strip_height] {
+    set places {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set nearest 0
+      set shortest ""
+      set index 0
+      foreach item $order {
+        set gap [distance $at($chain) [lrange $item 0 1]]
+        if {$shortest eq "" || $gap < $shortest} {
+          set shortest $gap
+          set nearest $index
+        }
+        incr index
+      }
+      lappend places [list $chain $nearest]
+    }
+
+    set wire 0
+    set cuts {}
+    set goal 0.0
+    set filled 0
+    set start 0
+    set turn 0
+    foreach place [lsort -integer -index 1 $places] {
+      set chain [lindex $place 0]
+      set goal [expr {$goal + max(0.0, $share - $load($chain))}]
+      set end $start
+      if {[incr turn] == $count} {
+        set end [llength $order]
+      } else {
+        while {$end < [llength $order] && $filled < $goal} {
+          incr filled [lindex $order $end 2]
+          incr end
+        }
+      }
+      set cut [lrange $order $start [expr {$end - 1}]]
+      set start $end
+      if {![llength $cut]} {
+        incr wire [distance $at($chain) $tail($chain)]
+        dict set cuts $chain {}
+        continue
+      }
+      set first [item_entry [lindex $cut 0]]
+      set last  [item_exit [lindex $cut end]]
+      set forward [expr {[distance $at($chain) $first] + [distance $last $tail($chain)]}]
+      set reverse [expr {[distance $at($chain) $last] + [distance $first $tail($chain)]}]
+      if {$reverse < $forward} {
+        set cut [lreverse $cut]
+        set forward $reverse
+      }
+      incr wire $forward
+      dict set cuts $chain $cut
+    }
+    if {$best eq "" || $wire < [lindex $best 0]} { set best [list $wire $cuts] }
+  }
+  dict for {chain cut} [lindex $best 1] {
+    if {![llength $cut]} continue
+    set weight 0
+    foreach item $cut { incr weight [lindex $item 2] }
+    lappend segments($chain) [list $trunk $weight $cut]
+    incr load($chain) $weight
+  }
+
+  set planned {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set parts {}
+    set route {}
+    foreach segment $segments($chain) {
+      lassign $segment key weight order
+      lappend parts {*}$order
+      lappend route "[lindex $key 1] [expr {[lindex $key 0] ? "falling" : "rising"}] $weight"
+    }
+    puts [format "chain %d, %d long: %s" $chain $load($chain) [join $route ", "]]
+    lappend planned $parts
+  }
+  return $planned
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
 
 proc new_chain_net {name} {
   set block [ord::get_db_block]
@@ -285,6 +584,11 @@ proc stitch_chains {prefix items ends} {
     }
   }
   lappend parts $part
+  stitch_parts $prefix $parts $ends
+}
+
+# Stitches one chain of items for each head net and tail pair
+proc stitch_parts {prefix parts ends} {
   set chain 0
   set lengths {}
   foreach {head tail} $ends part $parts {
