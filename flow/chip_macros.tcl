@@ -54,15 +54,16 @@ proc place_at {inst x y orient} {
 set bank_width 784.48
 
 # Band        height (um). The hub band takes what the others leave of the
-# core's height.
+# core's height. At 150 um the horizontal channels overflowed where the
+# inner vertical channels open into them, and the hub band held few cells.
 set bands {
-  lane        450.0
+  lane        530.0
   D           627.0
-  channel_C   150.0
+  channel_C   250.0
   C           627.0
   hub         0.0
   B           627.0
-  channel_A   150.0
+  channel_A   250.0
   A           627.0
 }
 set core_height [expr {double([$core dy]) / $dbu}]
@@ -118,13 +119,16 @@ dict for {index inst} $banks {
 # ----------------------------------------------------------------------------
 
 # Each lane is centred under a vertical channel, which carries its stream to
-# the hub, but kept 20 um inside the core. Its top edge stays 40 um under row
-# D, and the sample ports take the room between the lanes.
+# the hub, but kept 20 um inside the core. Its top edge stays 120 um under
+# row D, and the sample ports take the room between the lanes. With 40 um
+# there, every net between the lane band and an inner channel squeezed past
+# the lane's corner, and the router led them far round.
 set lanes [numbered scn_lane lane]
 set lane_master [[ord::get_db] findMaster scn_lane]
 set lane_width  [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
-set lane_y [expr {$band(D) - 40.0 - $lane_height}]
+set lane_gap 120.0
+set lane_y [expr {$band(D) - $lane_gap - $lane_height}]
 set lane_edge 20.0
 
 dict for {index inst} $lanes {
@@ -141,7 +145,7 @@ dict for {index inst} $lanes {
 # cells may use the room too. Logic that synthesis flattened carries no
 # module name and follows its registers by wire length. A region is one box,
 # less the spans of x given as gaps.
-proc hold_in_region {name pattern x0 y0 x1 y1 {gaps {}}} {
+proc hold_in_region {name patterns x0 y0 x1 y1 {gaps {}}} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
   set spans {}
@@ -160,10 +164,13 @@ proc hold_in_region {name pattern x0 y0 x1 y1 {gaps {}}} {
   }
   set count 0
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    if {[string match $pattern [$inst getName]]} {
-      $region addInst $inst
-      incr count
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr count
+        break
+      }
     }
   }
   puts [format "%-18s %5d cells in (%.1f %.1f) (%.1f %.1f)" $name $count $x0 $y0 $x1 $y1]
@@ -182,10 +189,26 @@ proc pad_span {ports} {
   return [list $low $high]
 }
 
-# Each sample port stays in the lane band under its own pads, so that its
-# DCLK-domain capture is next to them. The lanes' columns are left out: the
-# rows above and below a lane are about 30 um tall and carry its stream and
-# control pins, and port logic placed there overflowed beside the lanes.
+# The DCLK side of each sample port, capture and FIFO words included, takes
+# the rows along the core's south edge under its own pads, beneath the
+# lanes too. Data and DCLK then reach their registers over short wires, and
+# the DCLK tree spans only that strip.
+set lane_bottom 1e9
+dict for {index inst} $lanes {
+  set lane_bottom [expr {min($lane_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+}
+foreach port {0 1} {
+  set pins [list rx${port}_dclk rx${port}_frame]
+  for {set bit 0} {$bit < 12} {incr bit} { lappend pins "rx${port}_data\[$bit\]" }
+  lassign [pad_span $pins] low high
+  set side {capture_* have_i* memory* write_binary* write_gray* dropped* u_read_pointer_sync.* u_dclk_reset.* u_clock_mux.*}
+  hold_in_region u_port${port}_dclk_region [lmap item $side { string cat u_port${port}. $item }] \
+    $low $core_bottom $high [expr {$lane_bottom - 2.0}]
+}
+
+# The rest of each sample port stays in the lane band under its own pads.
+# The lanes' columns are left out, since the rows beside a lane carry its
+# stream and control pins, and port logic placed there overflowed.
 set lane_band_top [expr {$core_bottom + $band(D) - 10.0}]
 set lane_columns {}
 dict for {index inst} $lanes {
@@ -201,7 +224,7 @@ foreach port {0 1} {
 
 # A bank's request and read registers take its half of the channel that its
 # pins face, 10 um clear of the bank
-set half_channel 75.0
+set half_channel 125.0
 dict for {index inst} $banks {
   set box [$inst getBBox]
   set x0 [expr {double([$box xMin]) / $dbu}]
@@ -217,13 +240,10 @@ dict for {index inst} $banks {
   hold_in_region ${wrapper}_region "${wrapper}.*" $x0 $y0 $x1 $y1
 }
 
-# The crossbar is centred in the hub band and spans both inner channels, so
-# that its nets leave north and south through them
-set hub_x0 [expr {$core_left + $column_x(1) - $inner_channel}]
-set hub_x1 [expr {$core_left + $column_x(2)}]
-set hub_y0 [expr {$core_bottom + $band(hub) + 10.0}]
-set hub_y1 [expr {$core_bottom + $band(B) - 10.0}]
-hold_in_region u_crossbar_region "u_crossbar.*" $hub_x0 $hub_y0 $hub_x1 $hub_y1
+# The crossbar has no region of its own. Cells outside a region keep out of
+# it, and a region over the hub band left that band empty, so that the
+# hub's logic spread along the inner channels and crossed between them
+# through the horizontal channels.
 
 # ----------------------------------------------------------------------------
 # Placement blockages

@@ -306,7 +306,7 @@ if {$level eq "scn_lane"} {
   array set row_orient {A R0 B MX C R0 D MX}
   # Rows D and C from the south, rows B and A from the north edge of the core
   set core_height [um [$core dy]]
-  array set row_base [list D 450.0 C 1227.0 B [expr {$core_height - 1404.0}] A [expr {$core_height - 627.0}]]
+  array set row_base [list D 530.0 C 1407.0 B [expr {$core_height - 1504.0}] A [expr {$core_height - 627.0}]]
   set bad 0
   set seen 0
   set lane_top 0.0
@@ -325,7 +325,13 @@ if {$level eq "scn_lane"} {
       }
     } elseif {[regexp {lane} $name]} {
       set top [expr {[um [$box yMax]] - [um [$core yMin]]}]
-      if {[$macro getOrient] ne "R0" || $top > $row_base(D)} { incr bad }
+      # The room above each lane carries the nets between the lane band
+      # and the inner channels
+      if {[$macro getOrient] ne "R0" || $top > $row_base(D) - 115.0} {
+        puts [format "       %s: %s with its top %.1f um under row D, wanted R0 and 115 um or more" \
+          $name [$macro getOrient] [expr {$row_base(D) - $top}]]
+        incr bad
+      }
     }
   }
   verdict macro_orientation [expr {$bad == 0 && $seen == 12}] "$bad of [llength $macros] macros misplaced or turned, $seen banks found"
