@@ -183,14 +183,18 @@ foreach pad_name $all_pads {
   }
 }
 
-# One pin of the package on each bond pad's top metal. They are made in the
-# reverse order so that a supply port lists its pins as place_bondpad did.
-set bond_layer [[ord::get_db_tech] findLayer TopMetal2]
+# One pin of the package on each bond pad. They are made in the reverse
+# order so that a supply port lists its pins as place_bondpad did. A signal
+# pin stands on the bond pad's Metal5, the top signal routing layer, and a
+# supply pin on its top metal.
+set signal_layer [[ord::get_db_tech] findLayer Metal5]
+set supply_layer [[ord::get_db_tech] findLayer TopMetal2]
 foreach bond [lreverse $bonds] {
   set net [[$bond findITerm pad] getNet]
   set pin [odb::dbBPin_create [$net get1stBTerm]]
   set box [$bond getBBox]
-  odb::dbBox_create $pin $bond_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set layer [expr {[$net getSigType] in {POWER GROUND} ? $supply_layer : $signal_layer}]
+  odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   $pin setPlacementStatus FIRM
 }
 

@@ -16,6 +16,18 @@ write_verilog $build/scn_lane.v
 write_def $build/scn_lane.def
 write_abstract_lef -bloat_occupied_layers $build/scn_lane.lef
 
+# The abstract gives each input's gate area on the layer where the lane's
+# own wire first reaches a gate. Sign-off counts that gate at the pin on
+# every layer, so the top's antenna check and repair are given it so too.
+set lef [open $build/scn_lane.lef]
+set text [read $lef]
+close $lef
+set moved [regsub -all {(ANTENNAGATEAREA [0-9.]+) LAYER \S+ ;} $text {\1 ;} text]
+set lef [open $build/scn_lane.lef w]
+puts -nonewline $lef $text
+close $lef
+puts "gate areas stated for every layer: $moved"
+
 # ----------------------------------------------------------------------------
 # Extraction and timing
 # ----------------------------------------------------------------------------
