@@ -33,6 +33,10 @@ CHIP_ENV     = LEVEL=scn_chip BUILD_DIR=$(CHIP_DIR) THREADS=$(THREADS) SDC_FILE=
                NETLIST=$(CHIP_DIR)/synth.v LANE_LEF=$(LANE_DIR)/scn_lane.lef \
                LANE_LIB=$(LANE_DIR)/scn_lane_slow_1p08V_125C.lib
 CHIP_LATE_ENV = $(CHIP_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_chip.shift.sdc
+CHIP_ELECTRICAL_ENV = $(CHIP_ENV) CORNERS="slow typ fast" SHIFT_SDC_FILE=constraints/scn_chip.shift.sdc
+
+# The routed chip's netlist is the last ECO stage's
+EQUIV_CHIP_STAGE ?= chip_11_electrical
 
 include tools/equiv.mk
 include tools/gate_sim.mk
@@ -138,7 +142,7 @@ views-lane: $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS)
 floorplan-chip: $(CHIP_DIR)/chip_1_floorplan.odb
 place-chip: $(CHIP_DIR)/chip_7_place.odb
 cts-chip: $(CHIP_DIR)/chip_8_cts.odb
-route-chip: $(CHIP_DIR)/chip_10_eco.odb
+route-chip: $(CHIP_DIR)/chip_11_electrical.odb
 
 $(CHIP_DIR)/chip_1_floorplan.sha: $(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS) FORCE
 	$(call digest,$(CHIP_DIR)/synth.v $(LANE_DIR)/scn_lane.lef $(LANE_VIEWS) $(CHIP_SDC) flow/chip_floorplan.tcl $(FLOW_COMMON))
@@ -155,13 +159,14 @@ $(eval $(call stage,$(CHIP_DIR),chip_4_tapcell,chip_3_macros,flow/chip_tapcell.t
 $(eval $(call stage,$(CHIP_DIR),chip_5_scan,chip_4_tapcell,flow/chip_scan.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_6_grid,chip_5_scan,flow/chip_grid.tcl,CHIP_ENV,$(CHIP_SDC) $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl $(LANE_DIR)/scan_chains.rpt $(LANE_HANDOFF)))
-$(eval $(call stage,$(CHIP_DIR),chip_8_cts,chip_7_place,flow/chip_cts.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/scan.tcl flow/buffer_tree.tcl flow/lockup.tcl $(LANE_HANDOFF)))
-$(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_8_cts,chip_7_place,flow/chip_cts.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/scan.tcl flow/buffer_tree.tcl flow/lockup.tcl flow/eco.tcl $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl flow/eco.tcl $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_10_eco,chip_9_route,flow/chip_eco.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_11_electrical,chip_10_eco,flow/chip_electrical.tcl,CHIP_ELECTRICAL_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl $(LANE_HANDOFF)))
 
 # Netlist, DEF and parasitics of the routed chip
-$(CHIP_DIR)/chip_final.sha: $(CHIP_DIR)/chip_10_eco.odb FORCE
-	$(call digest,$(CHIP_DIR)/chip_10_eco.def $(LANE_HANDOFF) flow/chip_final.tcl $(CHIP_SDC) constraints/scn_chip.shift.sdc $(FLOW_COMMON))
+$(CHIP_DIR)/chip_final.sha: $(CHIP_DIR)/chip_11_electrical.odb FORCE
+	$(call digest,$(CHIP_DIR)/chip_11_electrical.def $(LANE_HANDOFF) flow/chip_final.tcl $(CHIP_SDC) constraints/scn_chip.shift.sdc $(FLOW_COMMON))
 
 $(CHIP_DIR)/scn_chip.spef: $(CHIP_DIR)/chip_final.sha
 	$(CHIP_LATE_ENV) $(call run_pnr,flow/chip_final.tcl,$(CHIP_DIR)/chip_final.log)

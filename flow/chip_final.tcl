@@ -4,7 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-read_db $build/chip_10_eco.odb
+read_db $build/chip_11_electrical.odb
 set ::clock_tree_built 1
 read_modes
 

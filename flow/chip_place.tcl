@@ -151,7 +151,25 @@ set index 0
 foreach root [reset_roots 64] {
   build_buffer_tree $root reset_tree_[incr index]
 }
-build_buffer_tree [[pad_pin scan_en p2c] getNet] scan_enable_tree
+
+# The scan enable pad drove the tops of its tree across the core, slower
+# than its own limit, so a buffer beside the pad takes that load
+set enable_pin [pad_pin scan_en p2c]
+set enable_net [$enable_pin getNet]
+set enable_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_driver]
+set enable_tree [odb::dbNet_create $block scan_enable_driver_net]
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  $iterm disconnect
+  $iterm connect $enable_tree
+}
+[$enable_driver findITerm A] connect $enable_net
+[$enable_driver findITerm X] connect $enable_tree
+set box [$enable_pin getBBox]
+$enable_driver setLocation [$box xMin] [$box yMin]
+$enable_driver setPlacementStatus PLACED
+$enable_driver setDoNotTouch 1
+build_buffer_tree $enable_tree scan_enable_tree
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation

@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/buffer_tree.tcl
+source [file dirname [info script]]/eco.tcl
 read_db $build/chip_8_cts.odb
 set ::clock_tree_built 1
 read_modes
@@ -42,8 +43,24 @@ foreach lane [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [$box xMin] [expr {[[$lane getBBox] yMax] + round(2.0 * $dbu)}]
+      # The diode stands just outside the edge that holds the pin, so that
+      # it joins the pin's own wire on the lowest layers
+      set box   [$iterm getBBox]
+      set edge  [$lane getBBox]
+      set clear [expr {round(2.0 * $dbu)}]
+      set room  [expr {round(6.0 * $dbu)}]
+      set x [$box xMin]
+      set y [$box yMin]
+      if {[$box yMin] - [$edge yMin] < $clear} {
+        set y [expr {[$edge yMin] - $room}]
+      } elseif {[$edge yMax] - [$box yMax] < $clear} {
+        set y [expr {[$edge yMax] + $clear}]
+      } elseif {[$box xMin] - [$edge xMin] < $clear} {
+        set x [expr {[$edge xMin] - $room}]
+      } else {
+        set x [expr {[$edge xMax] + $clear}]
+      }
+      add_diode $net $x $y
     } else {
       foreach load [$net getITerms] {
         if {[$load isOutputSignal] || [[$load getInst] getMaster] eq [$lane getMaster]} continue
@@ -68,7 +85,7 @@ global_route -congestion_report_file $build/chip_route.congestion.rpt -allow_con
 estimate_parasitics -global_routing
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -skip_pin_swap -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
+repair_hold_but_sample_pins 0.1
 detailed_placement
 
 global_route -guide_file $build/chip_9_route.guide -congestion_report_file $build/chip_route.congestion.rpt \

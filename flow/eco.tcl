@@ -69,3 +69,109 @@ proc repair_routed {rules hold_margin setup_margin} {
   repair_antennas sg13g2_antennanp -ratio_margin 20
   detailed_placement
 }
+
+# ----------------------------------------------------------------------------
+# Electrical repair on routed wires
+# ----------------------------------------------------------------------------
+
+# Slew, load and fanout misses in every scene, from the extracted wires. The
+# output pads' pad pins, which drive the 10 pF board load, the SRAM data
+# outputs and the chip's ports, which the board drives, are held to other
+# limits at sign-off, so they are left out.
+proc electrical_misses {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set count 0
+  set kept {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^u_pad_\S+/pad |/A_DOUT|^[^/ ]+ } $line]} continue
+    if {[string match "*(VIOLATED)*" $line]} { incr count }
+    lappend kept $line
+  }
+  return [list $count [join $kept "\n"]]
+}
+
+# One round: repair on the extracted wires, legalise the new and resized
+# cells around the others, and route again only the nets whose pins
+# changed or moved
+proc repair_electrical_round {rules margin} {
+  set block [ord::get_db_block]
+  remove_fillers
+  global_route -start_incremental
+  set before [layout_state]
+
+  repair_design -slew_margin $margin -cap_margin $margin
+
+  set after [layout_state]
+  set locked {}
+  dict for {name item} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $item} {
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Nets of every cell that the repair added, resized or moved
+  set touched {}
+  dict for {name item} [layout_state] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $item} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "electrical round: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  return [dict size $touched]
+}
+
+# ----------------------------------------------------------------------------
+# Sample pins
+# ----------------------------------------------------------------------------
+
+# Nets from each sample pad to its port registers, through plain buffers
+proc sample_nets {} {
+  set nets {}
+  foreach port {rx0 rx1} {
+    set pins [list ${port}_frame]
+    for {set bit 0} {$bit < 12} {incr bit} { lappend pins "${port}_data\[$bit\]" }
+    foreach pin $pins {
+      set pending [list [[pad_pin $pin p2c] getNet]]
+      while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[is_plain_buffer $inst] || [is_inverter $inst]} {
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} { set output [$inst findITerm Y] }
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Hold repair that leaves the sample pins alone. In shift mode their hold
+# into the port registers binds, and the estimates ahead of detailed routing
+# put those registers' clock late, so that the pins were padded by 2 to 3 ns
+# more than the routed chip needs, out of the functional capture window.
+# Their hold is repaired on the routed wires only.
+proc repair_hold_but_sample_pins {margin} {
+  set nets [lmap net [sample_nets] { if {[$net isDoNotTouch]} continue; set net }]
+  foreach net $nets { $net setDoNotTouch 1 }
+  repair_timing -hold -hold_margin $margin
+  foreach net $nets { $net setDoNotTouch 0 }
+}
