@@ -325,17 +325,69 @@ unit: $(addprefix $(UNIT_DIR)/,$(UNIT_BENCHES))
 SIGNOFF      = signoff run
 SIGNOFF_JOBS ?= 8
 
+.PHONY: equiv-placed signoff signoff-build signoff-lane signoff-chip
+
+# The chip goes through placement only. Its floorplan reads the routed
+# lane's abstract and timing views, so the lane is still routed here.
 ci:
-	$(SIGNOFF) signoff/scn_chip.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	$(SIGNOFF) signoff/scn_chip.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) -j 3 unit
 	$(MAKE) place
 	$(MAKE) gate
 	$(MAKE) check
-	$(MAKE) final
-	$(MAKE) equiv
-	$(MAKE) -k -j 3 flat-timing gate-sim gds
+	$(MAKE) equiv-placed
 	$(SIGNOFF) signoff/scn_lane.toml --early $(LANE_DIR)/lane_5_place.def --out build/signoff/ci_early_lane
 	$(SIGNOFF) signoff/scn_chip.toml --early $(CHIP_DIR)/chip_7_place.def --out build/signoff/ci_early_chip
+
+# Equivalence of the placed netlists, kept apart from that of the routed ones
+equiv-placed: $(LANE_DIR)/lane_5_place.odb $(CHIP_DIR)/chip_7_place.odb
+	$(MAKE) equiv EQUIV_LANE_NETLIST=$(LANE_DIR)/lane_5_place.v EQUIV_CHIP_STAGE=chip_7_place \
+	  EQUIV_DIR=$(shell readlink -f build)/equiv_placed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_DIR   = build/signoff
+
+# A dry run (make -n) lists every part and writes no summary
+SIGNOFF_SUMMARY = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,$(SIGNOFF_DIR)/summary.txt)
+
+# The layouts are built first. The two sign-off runs and the project's own
+# scripts then run side by side, since the chip's run alone takes over two
+# hours, and each runs even after another has missed. The target fails at
+# the end if any part did. The bank table reads the reports of the flat
+# timing, so it follows it.
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@: > $(SIGNOFF_SUMMARY); \
+	part() { start=$$(date +%s); \
+	  if $(MAKE) -k "$$@" > $(SIGNOFF_DIR)/$$1.make.log 2>&1; then result=passed; else result=missed; fi; \
+	  printf '%-16s %-7s %6d s\n' "$$*" $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); }; \
+	part signoff-build; \
+	part signoff-lane & part signoff-chip & part gate-sim & part flat-timing bank-table clock-report & wait; \
+	missed=$$(awk '$$(NF-2) == "missed" { $$(NF-2) = ""; $$(NF-1) = ""; $$NF = ""; printf " %s", $$0 }' $(SIGNOFF_SUMMARY)); \
+	echo "missed:$${missed:- none}" >> $(SIGNOFF_SUMMARY); \
+	cat $(SIGNOFF_SUMMARY); \
+	test -z "$$missed"
+
+# Both levels through the last chip stage, with their GDS
+signoff-build: final gds
+
+# signoff_level LEVEL
+# OPEN and PARTIAL verdicts exit 0 as well, so the run passes only on exit 0
+# with SIGNOFF PASS on its last line
+signoff_level = @mkdir -p $(SIGNOFF_DIR); \
+                $(SIGNOFF) signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+                status=$$?; verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$(1).log); \
+                echo "$$verdict (exit $$status)"; \
+                test $$status -eq 0 && echo "$$verdict" | grep -Eq '^SIGNOFF PASS $(1)(:|$$)'
+
+signoff-lane:
+	$(call signoff_level,scn_lane)
+
+signoff-chip:
+	$(call signoff_level,scn_chip)
 
 versions:
 	@$(TOOL_VERSIONS)
