@@ -414,13 +414,57 @@ Every output is a 16 mA pad, which takes 4.6 ns into 10 pF.
 Port timing is taken at the pins. Sample data and strobes need 8 ns of setup
 and 5 ns of hold around both DCLK edges. Against each edge of the 130.2 ns
 clock, a half period of 65.1 ns less the 8 ns setup gives an input delay of
-57.1 ns (max), and the hold gives 5 ns (min). ``spi_mosi`` and ``spi_cs_n``
-are sampled on the rising SCLK edge with 10 ns setup and 5 ns hold, which
-gives 40 ns (max) and 5 ns (min) in the 50 ns period. ``spi_miso`` is launched
-on the falling edge and must be valid 20 ns later, which leaves an output
-delay of 5 ns against the next rising edge. The asynchronous pins are bounded
-by one core period. In ``shift`` mode every input has 2 ns (min) and 10 ns
-(max), and every output 10 ns.
+57.1 ns (max), and the hold gives 5 ns (min). ``spi_mosi`` is sampled on the
+rising SCLK edge with 10 ns setup and 5 ns hold, which gives 40 ns (max) and
+5 ns (min) in the 50 ns period. ``spi_miso`` is launched on the falling edge
+and must be valid 20 ns later, which leaves an output delay of 5 ns against
+the next rising edge. The asynchronous pins are bounded by one core period.
+In ``shift`` mode every input has 2 ns (min) and 10 ns (max), and every
+output 10 ns.
+
+``spi_cs_n`` has no SCLK budget. It enters ``clk`` through a two-flop
+synchronizer and resets the SPI bit counter, shift registers, MISO register
+and write flag asynchronously, so it is timed as an asynchronous pin. Its
+paths from the pin to the synchronizer and to those reset pins are bounded
+by one core period, 11.428 ns, with no hold check. The host keeps the pin
+clear of SCLK by a CS setup of 15 ns from the falling edge of ``spi_cs_n``
+to the first rising SCLK edge, and a CS hold of 5 ns from the last rising
+SCLK edge to its rising edge. SCLK must also have been low for 10 ns when
+``spi_cs_n`` falls.
+
+The SPI registers are ``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2`` cells in
+the layout and ``sg13g2_dfrbpq_1`` cells in the synthesized netlist. The
+largest recovery and removal times of their reset pin, and the largest hold
+time of their data pin, over all slews of the kit's Liberty tables are
+listed below.
+
+====================== ============ ============ ============
+Corner                 Recovery     Removal      Hold
+====================== ============ ============ ============
+slow, 1.08 V, 125 C    1.513 ns     0.029 ns     0.148 ns
+fast, 1.32 V, -40 C    1.302 ns     0.034 ns     0.096 ns
+====================== ============ ============ ============
+
+The falling edge of ``spi_cs_n`` releases the reset. The timer already
+subtracts the recovery time from the bound, but even with the largest
+recovery time added to it, 11.428 + 1.513 = 12.941 ns, the release is
+complete 2.059 ns before the first rising SCLK edge reaches the pin. SCLK
+reaches the registers later than its pin, which adds to this margin, and
+the falling-edge MISO register takes its first edge half a period later.
+
+Removal is counted from the last SCLK edge before the release, the last
+falling edge. On the routed chip that edge reaches the MISO register at most
+3.12 ns after the pin at the slow corner, so 3.12 + 0.034 = 3.154 ns of the
+10 ns of low SCLK is used even if the release took no time. At the 50 ns
+period the last falling edge comes 25 ns after the last rising edge, and
+``spi_cs_n`` rises at least 5 ns after that rising edge and then stays high
+for 50 ns, so SCLK has been low for at least 5 + 50 - 25 = 30 ns.
+
+The rising edge of ``spi_cs_n`` clears the frame registers, whose outputs
+the hand-off registers take at the last rising edge. On the routed chip
+that edge reaches the SPI registers at most 1.36 ns after the pin at the
+slow corner, so 1.36 + 0.148 = 1.508 ns of the 5 ns CS hold is used even if
+the clear took no time, which leaves 3.492 ns.
 
 8.3 Floorplan
 -------------
@@ -452,18 +496,18 @@ Die outline                     4,472.4 um       core plus about 350 um a side: 
 Each SRAM is 784.48 um wide and 626.7 um tall. The banks are placed in three
 columns and four rows, and every bank faces its pins to a horizontal
 channel. The bands are listed below from south to north. The hub band takes
-the height that the others leave, 514.44 um.
+the height that the others leave, 234.44 um.
 
 ========================== ======= =================================================
 Band, south to north       Height  Contents
 ========================== ======= =================================================
-Lane band                  450 um  lanes in a row under the sample pads, ports at pads
+Lane band                  530 um  lanes in a row under the sample pads, ports at pads
 Bank row D, pins up (MX)   627 um  banks 9 to 11
-Channel C                  150 um  request and read registers of rows C and D
+Channel C                  250 um  request and read registers of rows C and D
 Bank row C, pins down (R0) 627 um  banks 6 to 8
-Hub band                   514 um  hub, accumulator, correlator, host, BIST
+Hub band                   234 um  hub, accumulator, correlator, host, BIST
 Bank row B, pins up (MX)   627 um  banks 3 to 5
-Channel A                  150 um  request and read registers of rows A and B
+Channel A                  250 um  request and read registers of rows A and B
 Bank row A, pins down (R0) 627 um  banks 0 to 2
 ========================== ======= =================================================
 
@@ -476,10 +520,25 @@ cells, are 500 um wide, and the outer ones 209 um, so that the array of
 vertical in those channels, and 400 um still left 20,344. The outer channels
 carry no cells.
 The banks block Metal1 to Metal4 over their whole area, and Metal5 runs
-horizontally, so nets cross a bank row only in the vertical channels. The hub
-is centred on the hub band and spans both inner vertical channels, so that
-its nets leave north and south. The farthest bank is a corner bank of row A
-or D, at about 2.5 mm of route.
+horizontally, so nets cross a bank row only in the vertical channels. The
+hub's logic fills the hub band and the inner channels beside it, and holds
+no region of its own, since cells outside a region keep out of it. The
+farthest bank is a corner bank of row A or D, at about 2.5 mm of route.
+
+Each bank's request and read registers stand in the half of its channel
+that its pins face, from 10 um off the bank. Channels of 150 um overflowed
+global routing where the inner vertical channels open into them, and
+250 um leaves the hub band enough height for its logic
+(runs/floorplan_3.rst).
+
+Each lane is centred under a vertical channel, the first kept 20 um inside
+the core, with its top 120 um under row D. The nets between the lane band
+and the inner channels pass through that room. With 40 um there, the router
+led them far round the lane's corner, past the slew and load limits. The
+DCLK side of each sample port, capture and FIFO registers with the DCLK
+tree, stands in the rows between the core's south edge and the lanes, under
+its own pads, and the rest of the port stays in the lane band beside the
+lanes.
 
 8.4 Power
 ---------
