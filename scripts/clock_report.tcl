@@ -17,6 +17,23 @@ foreach lef $lefs {
 set fanout_limit 64
 if {[info exists ::env(CLOCK_FANOUT_LIMIT)]} { set fanout_limit $::env(CLOCK_FANOUT_LIMIT) }
 
+# Skew budget of clk: the spread of late latency over its registers of one
+# edge, the lanes' registers included, in every corner. A path between the
+# two edges has half a period in hand, so each edge is judged alone. Shift
+# mode takes sign-off's port-skew bound, 3% of its 40 ns period.
+set budget_clock clk
+set skew_budgets {func 0.75 shift 1.20}
+if {![dict exists $skew_budgets $mode]} { stop "no skew budget for mode $mode" }
+set skew_budget [dict get $skew_budgets $mode]
+if {[info exists ::env(CLOCK_SKEW_BUDGET)]} { set skew_budget $::env(CLOCK_SKEW_BUDGET) }
+
+# The SRAM clock pins lead the mean of their read registers by a planned
+# 0.5 ns, held to 0.2 ns either way at the slow corner. They are no
+# registers, so the spread leaves them out.
+set sram_master         RM_IHPSG13_1P_2048x64_c2_bm_bist
+set sram_lead           0.5
+set sram_lead_tolerance 0.2
+
 note "Clocks and utilization of scn_chip"
 note $header
 
@@ -25,14 +42,16 @@ note $header
 # ----------------------------------------------------------------------------
 
 # Returns {pin {early late}} of the flops on one edge of a clock, macros
-# left out. The latency is the arrival at the pin less the source edge.
+# and SRAMs left out. The latency is the arrival at the pin less the source
+# edge.
 proc sink_latencies {clock edge} {
   set mark [expr {$edge eq "rise" ? "^" : "v"}]
   set at   [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
   set head "([get_name $clock] $mark) "
   set found {}
   foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell ref_name] eq $::sram_master} continue
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     foreach line [split $text "\n"] {
       if {![string match "$head*" $line]} continue
@@ -44,6 +63,30 @@ proc sink_latencies {clock edge} {
     }
   }
   return $found
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+# Late latency of a pin's rise from the rise of clk, or "" where none
+proc rise_latency {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { return $late }
+  return ""
+}
+
+# Clock pins of the registers whose data pin an SRAM's outputs drive
+proc read_register_clocks {sram} {
+  set clocks {}
+  foreach output [get_pins -quiet [get_full_name $sram]/A_DOUT*] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[get_property $load lib_pin_name] ne "D"} continue
+      set clock [get_pins -quiet [get_full_name [$load instance]]/CLK]
+      if {$clock ne ""} { lappend clocks $clock }
+    }
+  }
+  return $clocks
 }
 
 proc largest_fanout {pins} {
@@ -64,6 +107,7 @@ proc largest_fanout {pins} {
 
 title "Clocks"
 set untreed {}
+set failures {}
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 if {!$tree_built} {
   note "ideal: the netlist has no clock tree, so every register sees the"
@@ -76,12 +120,14 @@ if {!$tree_built} {
       [llength [all_registers -clock $clock -clock_pins]]]
   }
 } else {
-  note "Latency is the arrival at a register clock pin less the source edge, early"
-  note "and late with the derates. Spread is the late latency of the last sink less"
-  note "that of the first, so that it holds no early-late derate, unlike the skew"
-  note "that report_clock_skew gives for the worst launch and capture pair."
+  note "Latency, the insertion delay, is the arrival at a register clock pin less"
+  note "the source edge: min is the earliest with the early derate, mean and max"
+  note "are late. Spread is the late latency of the last sink less that of the"
+  note "first, so that it holds no early-late derate, unlike the skew that"
+  note "report_clock_skew gives for the worst launch and capture pair. The row"
+  note "\"both\" takes the registers of both edges, each from its own edge."
   note ""
-  note [format "%-10s %6s %7s %9s %9s %9s %9s  %s" clock edge sinks "min ns" "max ns" "spread" "skew" "largest clock net"]
+  note [format "%-10s %6s %7s %9s %9s %9s %9s %9s  %s" clock edge sinks "min ns" "mean ns" "max ns" "spread" "skew" "largest clock net"]
   # report_clock_skew -clocks fails in this OpenSTA, so the skew of every
   # clock is read from one report
   with_output_to_variable skew_text {report_clock_skew -setup -digits 3}
@@ -95,30 +141,71 @@ if {!$tree_built} {
     set clock [get_clocks $name]
     if {[$clock is_virtual]} continue
     set skew [expr {[dict exists $skews $name] ? [dict get $skews $name] : "-"}]
+    set both {}
+    set edges 0
+    set widest {0.0 0 ""}
     foreach edge {rise fall} {
       set sinks [sink_latencies $clock $edge]
       if {![dict size $sinks]} continue
+      incr edges
+      set both [dict merge $both $sinks]
       set early [lmap item [dict values $sinks] {lindex $item 0}]
       set late  [lmap item [dict values $sinks] {lindex $item 1}]
       lassign [largest_fanout [dict keys $sinks]] net fanout
-      note [format "%-10s %6s %7d %9.3f %9.3f %9.3f %9s  %s (%d)" $name $edge [dict size $sinks] \
-        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
-        [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] $skew $net $fanout]
+      set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+      if {$spread >= [lindex $widest 0]} { set widest [list $spread [dict size $sinks] $edge] }
+      note [format "%-10s %6s %7d %9.3f %9.3f %9.3f %9.3f %9s  %s (%d)" $name $edge [dict size $sinks] \
+        [tcl::mathfunc::min {*}$early] [mean $late] [tcl::mathfunc::max {*}$late] $spread $skew $net $fanout]
       if {$fanout > $fanout_limit} { lappend untreed "$name $net ($fanout)" }
+    }
+    if {![dict size $both]} continue
+    set early [lmap item [dict values $both] {lindex $item 0}]
+    set late  [lmap item [dict values $both] {lindex $item 1}]
+    set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+    if {$edges > 1} {
+      note [format "%-10s %6s %7d %9.3f %9.3f %9.3f %9.3f %9s" $name both [dict size $both] \
+        [tcl::mathfunc::min {*}$early] [mean $late] [tcl::mathfunc::max {*}$late] $spread $skew]
+    }
+    if {$name eq $budget_clock} { set budget_spread $widest }
+  }
+
+  note ""
+  if {![info exists budget_spread]} {
+    lappend failures "$budget_clock reaches no register"
+  } else {
+    lassign $budget_spread spread count edge
+    set state [expr {$spread <= $skew_budget ? "within" : "over"}]
+    note [format "Skew budget of %s in %s mode: spread %.3f ns over %d registers (%s), %s the budget of %.3f ns" \
+      $budget_clock $mode $spread $count $edge $state $skew_budget]
+    if {$spread > $skew_budget} {
+      lappend failures [format "%s spread %.3f ns (%s) over the skew budget of %.3f ns" $budget_clock $spread $edge $skew_budget]
     }
   }
 
   # The banks' clock is planned ahead of the read registers, so the SRAM
-  # clock pins are listed apart from the flops above
+  # clock pins are listed apart from the flops above. Their lead is held to
+  # its tolerance at the slow corner, where the read path binds.
   title "Bank clock pins (clk rise)"
-  note [format "%-30s %9s %9s" pin "min ns" "max ns"]
-  set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist" *]
+  set judged [string match slow_* $corner]
+  note "Lead is the mean late latency of a bank's read registers less that of its"
+  note [format "clock pin: planned %.2f ns, held to %.2f ns either way at the slow corner." $sram_lead $sram_lead_tolerance]
+  note ""
+  note [format "%-30s %9s %9s %9s %9s" pin "min ns" "max ns" "reads ns" "lead ns"]
+  set srams [get_cells -hierarchical -filter "ref_name == $sram_master" *]
   foreach name [lsort [lmap sram $srams {get_full_name $sram}]] {
     with_output_to_variable text [list report_arrival -digits 3 [get_pins $name/A_CLK]]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      note [format "%-30s %9.3f %9.3f" $name/A_CLK $early $late]
-    } else {
-      note [format "%-30s %9s %9s" $name/A_CLK - -]
+    set reads [lmap clock [read_register_clocks [get_cells $name]] { rise_latency $clock }]
+    set reads [lsearch -all -inline -not -exact $reads ""]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] || ![llength $reads]} {
+      note [format "%-30s %9s %9s %9s %9s" $name/A_CLK - - - -]
+      lappend failures "$name/A_CLK has no clk latency or no read register"
+      continue
+    }
+    set lead [expr {[mean $reads] - $late}]
+    note [format "%-30s %9.3f %9.3f %9.3f %9.3f" $name/A_CLK $early $late [mean $reads] $lead]
+    if {$judged && abs($lead - $sram_lead) > $sram_lead_tolerance} {
+      lappend failures [format "%s leads its read registers by %.3f ns, not %.2f +- %.2f ns" \
+        $name/A_CLK $lead $sram_lead $sram_lead_tolerance]
     }
   }
 
@@ -220,6 +307,9 @@ note "in neither. From [file tail $chip_def] and [file tail $lane_def]."
 title "Verdict"
 if {[llength $untreed]} {
   stop "clocks marked as built reach more than $fanout_limit sinks from one net: [join $untreed {, }]"
+}
+if {[llength $failures]} {
+  stop [join $failures {; }]
 }
 set line "VERDICT PASS clock report scn_chip $mode $corner ($clock_state clocks, [elapsed])"
 note $line

@@ -88,11 +88,14 @@ define bank_table
 endef
 
 .PHONY: flat-timing bank-table clock-report placed-views flat-timing-placed bank-table-placed \
-        clock-report-placed timing-bad-inputs
+        clock-report-placed timing-bad-inputs clock-report-bad-inputs
 
 flat-timing:
 	$(call sessions,scripts/flat_timing.tcl,flat,$(TIMING_DIR),$(FINAL_ENV))
 
+# The clock report also covers the typical corner, where sign-off judges
+# port skew as well
+clock-report: TIMING_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 clock-report:
 	$(call sessions,scripts/clock_report.tcl,clock,$(TIMING_DIR),$(FINAL_ENV) $(FINAL_UTIL))
 
@@ -149,3 +152,12 @@ timing-bad-inputs: placed-views
 	  UTIL_LEFS="$(call util_lefs,$(PLACED_LANE_LEF))" REPORT=$(BAD_DIR)/untreed.rpt \
 	  $(STA) scripts/clock_report.tcl > $(BAD_DIR)/untreed.log 2>&1
 	grep '^VERDICT' $(BAD_DIR)/untreed.rpt
+
+# The clock report of the routed chip must fail with its skew budget cut to
+# 10 ps
+clock-report-bad-inputs:
+	@mkdir -p $(BAD_DIR)
+	! CORNER=slow_1p08V_125C MODE=func SDC_FILE=constraints/scn_chip.func.sdc \
+	  $(subst %,slow_1p08V_125C,$(FINAL_ENV) $(FINAL_UTIL)) CLOCK_SKEW_BUDGET=0.01 REPORT=$(BAD_DIR)/cut_budget.rpt \
+	  $(STA) scripts/clock_report.tcl > $(BAD_DIR)/cut_budget.log 2>&1
+	grep '^VERDICT' $(BAD_DIR)/cut_budget.rpt
