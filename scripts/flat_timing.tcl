@@ -74,6 +74,22 @@ foreach name [lsort [lmap sram $srams {get_full_name $sram}]] {
 }
 
 # ----------------------------------------------------------------------------
+# Sample pins
+# ----------------------------------------------------------------------------
+
+# Each sample pin's capture, rising and falling edges together
+title "Sample pins (worst slack in ns)"
+note [format "%-14s %10s %10s" pin setup hold]
+foreach port {rx0 rx1} {
+  set pins [concat [list ${port}_frame] [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} { string cat ${port}_data\[ $bit \] }]]
+  foreach pin $pins {
+    set found [get_ports -quiet $pin]
+    if {$found eq ""} { stop "no port $pin" }
+    note [format "%-14s %10s %10s" $pin [worst_slack max -from $found] [worst_slack min -from $found]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
 

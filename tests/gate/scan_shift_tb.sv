@@ -24,16 +24,23 @@ module scan_shift_tb;
   wire  [1:0]        irq;
   wire               frame_out;
 
+  // The sample pins change in every shift cycle, which must not disturb
+  // the chains
+  logic [11:0]       rx0_data = '0;
+  logic [11:0]       rx1_data = '0;
+  logic              rx0_frame = 1'b0;
+  logic              rx1_frame = 1'b0;
+
   scn_chip dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .gps_pps   (1'b0),
     .rx0_dclk  (1'b0),
-    .rx0_data  (12'd0),
-    .rx0_frame (1'b0),
+    .rx0_data  (rx0_data),
+    .rx0_frame (rx0_frame),
     .rx1_dclk  (1'b0),
-    .rx1_data  (12'd0),
-    .rx1_frame (1'b0),
+    .rx1_data  (rx1_data),
+    .rx1_frame (rx1_frame),
     .spi_sclk  (1'b0),
     .spi_cs_n  (1'b1),
     .spi_mosi  (1'b0),
@@ -179,6 +186,7 @@ module scan_shift_tb;
         observed[c][cycle] = scan_out[c];
         scan_in[c]         = pattern[c][cycle];
       end
+      {rx0_frame, rx0_data, rx1_frame, rx1_data} = $urandom;
       -> strobe;
     end
 
