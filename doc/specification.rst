@@ -572,8 +572,26 @@ The DCLK and SPI trees grow from their clock muxes, beside their pads. In
 test mode each mux takes ``clk`` on a buffer of its own from a net higher
 on the tree, by the delay of the mux and its branch (about 1.1 ns), so that
 in shift mode the branch's registers at the ports and in the chains stand
-near the mean arrival of the tree. The inverted clocks of the falling-edge
-registers get trees of their own.
+near the mean arrival of the tree. Where no tree net is early enough, the
+test input is fed by a chain of placed buffers from the trunk, matched to
+the core tree at the slow corner. Each inverter of a falling-edge branch
+hangs on its mux's output, beside the upright tree.
+
+The skew budget of ``clk`` bounds the spread of late clock latency over its
+registers of one edge, lanes included, at every corner. Paths between the
+two edges have half a period in hand, so each edge is judged alone. The
+budgets are listed below. The SRAM clock pins stand apart from them, 0.5 ns
+ahead of the mean of their read registers, within 0.2 ns either way at the
+slow corner. The clock report (``make clock-report``) fails on a spread
+over the budget and gives the insertion delay of every clock.
+
+======= ======== ===================================================================
+Mode    Budget   Derivation
+======= ======== ===================================================================
+func    0.75 ns  6.6% of the 11.428 ns period, twice the 350 ps of setup
+                 uncertainty, which covers jitter and not skew
+shift   1.20 ns  the sign-off bound on port registers, 3% of the 40 ns shift period
+======= ======== ===================================================================
 
 9. Test
 =======
