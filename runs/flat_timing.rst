@@ -258,3 +258,89 @@ The clock report passes in all four runs. At the slow corner in functional
 mode the 13,431 clk sinks arrive between 4.733 and 7.138 ns, with a spread
 of 1.850 ns as the report measures it. The sinks of each DCLK edge and of
 the SPI clock spread by 0.134 ns at most.
+
+
+8. Layout of the opened floorplan
+=================================
+
+The routed levels of the working tree on top of commit ``f3c5d1a``, run
+chip_final_5: the floorplan of runs/floorplan_3.rst, chains ordered by clock
+branch, the balanced clock tree, the electrical stage, and hold repair ahead
+of detailed routing that leaves the sample pins alone. All four runs pass.
+
+======== ================= ============ ===========
+Mode     Corner            Setup (ns)   Hold (ns)
+======== ================= ============ ===========
+func     slow_1p08V_125C   +0.489       +0.034
+func     fast_1p32V_m40C   +3.881       +0.026
+shift    slow_1p08V_125C   +0.679       +0.210
+shift    fast_1p32V_m40C   +5.644       +0.026
+======== ================= ============ ===========
+
+The sample pins' worst slack in functional mode is listed below, rising and
+falling DCLK edges together. Each DCLK side now stands in the rows under its
+pads, and the hold repair of the earlier stages no longer pads the pins:
+their inputs carried about 6 ns of delay cells at the slow corner, which
+left rx1_data[6] +0.136 ns of setup (run chip_final_4). Now the least setup
+slack is +1.318 ns (rx0_data[1]) and the least hold slack +2.507 ns. The
+routed ECO still adds some delay to each pin, because its hold in shift
+mode, against clk at the port registers, binds.
+
+============== ========== ========== ========== ==========
+Pin            Slow setup  Slow hold Fast setup  Fast hold
+============== ========== ========== ========== ==========
+rx0_frame          +3.903     +5.603     +6.120     +5.231
+rx0_data[0]        +1.425     +2.531     +5.064     +3.903
+rx0_data[1]        +1.318     +2.507     +5.031     +3.888
+rx0_data[2]        +2.795     +2.599     +5.624     +3.949
+rx0_data[3]        +2.927     +2.570     +5.709     +3.933
+rx0_data[4]        +3.767     +2.853     +6.080     +4.068
+rx0_data[5]        +3.924     +2.752     +6.121     +4.013
+rx0_data[6]        +3.099     +3.092     +5.731     +4.236
+rx0_data[7]        +3.748     +3.034     +6.053     +4.200
+rx0_data[8]        +2.948     +3.658     +5.729     +4.457
+rx0_data[9]        +3.944     +2.761     +6.129     +4.019
+rx0_data[10]       +3.611     +2.997     +5.988     +4.151
+rx0_data[11]       +4.003     +2.838     +6.180     +4.085
+rx1_frame          +3.760     +5.790     +6.062     +5.311
+rx1_data[0]        +3.465     +2.853     +5.917     +4.055
+rx1_data[1]        +3.674     +3.102     +6.010     +4.200
+rx1_data[2]        +3.980     +2.940     +6.108     +4.109
+rx1_data[3]        +3.024     +3.203     +5.716     +4.231
+rx1_data[4]        +3.487     +3.185     +5.960     +4.250
+rx1_data[5]        +2.758     +3.770     +5.524     +4.462
+rx1_data[6]        +2.890     +2.786     +5.692     +4.047
+rx1_data[7]        +2.565     +3.846     +5.573     +4.518
+rx1_data[8]        +2.724     +2.721     +5.636     +4.015
+rx1_data[9]        +2.693     +3.090     +5.607     +4.163
+rx1_data[10]       +2.472     +2.779     +5.535     +4.034
+rx1_data[11]       +2.652     +2.749     +5.599     +4.019
+============== ========== ========== ========== ==========
+
+The bank table of this layout (``make bank-table``) is listed below.
+
+============ ========== ========== ========== ========== ============== ============== ============== ============== ================
+Bank         Request    Request    Return     Return     Request        Request        Return         Return
+             setup ns   hold ns    setup ns   hold ns    sum um         longest um     sum um         longest um     Note
+============ ========== ========== ========== ========== ============== ============== ============== ============== ================
+u_bank_00    +8.677     +0.171     +1.583     +2.786     31887          936            1394           27
+u_bank_01    +7.731     +0.157     +1.713     +2.798     32342          549            1395           29
+u_bank_02    +8.553     +0.153     +1.591     +2.777     36528          547            1396           28
+u_bank_03    +8.672     +0.155     +1.718     +2.805     37542          584            1443           27
+u_bank_04    +8.370     +0.127     +1.539     +2.896     38068          612            1447           28
+u_bank_05    +7.821     +0.155     +1.660     +2.795     37502          571            1442           27
+u_bank_06    +7.312     +0.164     +1.669     +2.809     38693          614            1391           26
+u_bank_07    +7.333     +0.121     +1.741     +2.849     39163          598            1395           28             farthest
+u_bank_08    +8.321     +0.140     +1.680     +2.773     36387          655            1391           27
+u_bank_09    +7.493     +0.050     +1.649     +2.844     33072          942            1441           27             worst
+u_bank_10    +7.948     +0.089     +1.718     +2.830     33060          488            1445           31
+u_bank_11    +8.530     +0.102     +1.414     +2.936     34913          539            1440           28
+============ ========== ========== ========== ========== ============== ============== ============== ============== ================
+
+The clock report passes in func mode at all three corners and in shift mode
+at the typical and fast corners. In shift mode at the slow corner it fails:
+the 450 falling-edge clk registers (the sample ports' FIFO words and the
+SPI's falling-edge registers, in test mode) spread by 1.534 ns, against the
+budget of 1.2 ns. In func mode at the
+slow corner the 13,419 clk registers arrive between 5.068 and 6.186 ns,
+mean 5.827 ns, a spread of 0.527 ns against 1.850 ns before.

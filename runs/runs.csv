@@ -15,3 +15,13 @@ chip_cts_3,scn_chip,clock tree,,,,,,,"trunk, gate and SRAM taps: trunk end 2.27 
 chip_final_1,scn_chip,detailed route,+1.205,0.000,+0.081,,0,,"first clean run on own extraction, 3.7 mm core (commit 09f437a)"
 chip_final_3,scn_chip,GDS,+1.681,0.000,+0.073,16952,0,7707080,"frozen outline 3772 um core (commit 181e9c7); own extraction; overflow of the last global route, closed by detailed routing"
 chip_final_4,scn_chip,GDS,+0.136,0.000,+0.050,,0,,"bond pads in the netlist, widest fill cells first, bar fill (commit be6ba4f); own extraction, flat timing; CI rebuilt the same DEF"
+chip_route_3a,scn_chip,global route,+0.908,0.000,-0.099,4396,,,"channels 200 um, 120 um above the lanes, DCLK strips (runs/floorplan_3.rst)"
+chip_route_3b,scn_chip,global route,+1.410,0.000,-0.031,2326,,,"3a without the crossbar region"
+chip_route_3c,scn_chip,global route,+1.470,0.000,-0.002,2650,,,"channels 250 um, 90 um above the lanes"
+chip_route_3d,scn_chip,global route,+1.377,0.000,-0.069,1480,,,"channels 250 um, 120 um above the lanes, hub 234 um; kept"
+chip_route_3e,scn_chip,placement,,,,,,,"3d with 60 um register strips and lanes 16 um lower; DPL-0036"
+chip_route_3f,scn_chip,global route,+1.422,0.000,+0.034,9217,,,"3d with 60 um register strips"
+chip_route_3g,scn_chip,global route,+1.290,0.000,-0.124,1534,,,"lane band 560 um, channels 240 um"
+chip_route_3h,scn_chip,global route,+1.395,0.000,+0.015,2172,,,"channel C 280 um, channel A 200 um"
+chip_route_3i,scn_chip,global route,+1.201,0.000,-0.023,1228,,,"3d with Metal3 adjustment 0.40; comparison only"
+chip_final_5,scn_chip,GDS,+0.489,0.000,+0.026,1499,0,7707700,"floorplan 3d, chains by branch, balanced tree, electrical stage (working tree on top of f3c5d1a); flat timing; overflow of the route stage's global route"
