@@ -254,6 +254,14 @@ picture-congestion: $(CHIP_DIR)/chip_9_route.odb
 	python3 scripts/congestion_map.py --def $(CHIP_DIR)/chip_9_route.def --guides $(CHIP_DIR)/chip_9_route.guide \
 	  --report $(CHIP_DIR)/chip_route.congestion.rpt --lef $(CHIP_LEFS) --png doc/images/scn_chip_congestion.png
 
+# Bonding list of the routed chip
+BONDING_DEF ?= $(CHIP_DIR)/scn_chip.def
+
+.PHONY: bonding
+bonding: $(BONDING_DEF)
+	$(PYTHON) scripts/bonding_list.py --def $(BONDING_DEF) --lef $(PLATFORM_LEF)/sg13g2_io.lef \
+	  $(PLATFORM_LEF)/bondpad_70x70.lef --out doc/bonding.rst
+
 check: $(LANE_DIR)/lane_5_place.odb $(CHIP_DIR)/chip_7_place.odb
 	CHECK_LEVEL=scn_lane CHECK_DEF=$(LANE_DIR)/lane_5_place.def CHECK_LEFS= \
 	  CHECK_FLOORPLAN_SCRIPT=flow/lane_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
