@@ -137,6 +137,15 @@ scheme = "reset"
 from   = ["rst_n"]
 reason = "asserted asynchronously and released through a reset synchronizer in clk, rx0_dclk and rx1_dclk"
 
+# In functional mode scan_en is low, and a lane reads its scan input only
+# while scan_en is high
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["lockup_*"]
+to     = ["g_lane[*].u_lane.scan_in"]
+reason = "scan path into a lane, unread while scan_en is low"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["gps_pps"]
