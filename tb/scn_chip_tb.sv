@@ -411,6 +411,11 @@ module scn_chip_tb;
     #(spi_gap);
   endtask
 
+  // From the falling to the rising edge of spi_cs_n, for a frame that is not cut
+  function automatic real spi_frame_ns(input int bits);
+    return spi_lead + (2 * bits - 1) * spi_half + spi_cs_lag;
+  endfunction
+
   task automatic reg_write(input logic [9:0] address, input logic [31:0] data);
     logic [63:0] rx;
     spi_frame(48, {16'd0, 1'b1, 5'd0, address, data}, rx);
@@ -974,12 +979,14 @@ module scn_chip_tb;
     check(seen, $sformatf("%s: interrupt bit %0d not raised within %0d cycles", name, irq_bit, limit));
   endtask
 
-  // Shortest CONTROL pulse: both writes at 50 MHz SCLK, about 1 us between commits
-  task automatic control_pulse(input logic [31:0] bits, input logic [31:0] rest);
+  // Shortest CONTROL pulse: both writes at 50 MHz SCLK, about 1 us between commits.
+  // A first_rise above 0 is the time at which spi_cs_n ends the first write.
+  task automatic control_pulse(input logic [31:0] bits, input logic [31:0] rest, input realtime first_rise = 0.0);
     real half;
     real lead;
     real lag;
     real gap;
+    realtime start;
     half = spi_half;
     lead = spi_lead;
     lag = spi_cs_lag;
@@ -988,6 +995,12 @@ module scn_chip_tb;
     spi_lead = 10.0;
     spi_cs_lag = 5.0;
     spi_gap = 50.0;
+    if (first_rise > 0.0) begin
+      start = first_rise - spi_frame_ns(48);
+      check(start >= $realtime, $sformatf("CONTROL write placed %0.1f ns in the past", $realtime - start));
+      if (start > $realtime)
+        #(start - $realtime);
+    end
     reg_write(CONTROL, bits | rest);
     reg_write(CONTROL, rest);
     spi_half = half;
@@ -1430,6 +1443,11 @@ module scn_chip_tb;
     logic [31:0] stamp_release;
     logic [31:0] stamp_later;
 
+    // Power-on reset, cut frames and rst_n through the SPI hand-off
+    power_on_values();
+    cut_frames();
+    spi_transfer_resets();
+
     // Mid-traffic start
     traffic_begin();
     expect_job(0, ST_RUN, "traffic");
@@ -1488,8 +1506,8 @@ module scn_chip_tb;
     reg_write(REF_TAG, 10'h333);
     reg_expect(REF_TAG, 10'h333, 32'hFFFFFFFF, "full write after cut frames");
 
-    // rst_n during every data bit of a write
-    for (int b = 16; b < 48; b++) begin
+    // rst_n during every bit of a write
+    for (int b = 1; b <= 48; b++) begin
       fork
         reg_write(REF_TAG, 10'h155 ^ b);
         begin
@@ -1614,6 +1632,16 @@ module scn_chip_tb;
     check_eq("PPS_TIME of a gps_pps edge in reset, against one in the cycle after the release",
              stamp_in_reset, stamp_release);
     check_eq("PPS_TIME of a gps_pps edge one cycle after that", stamp_later, stamp_release + 1);
+
+    // Strobes met by rst_n and by port soft resets, at the specified DCLK
+    stream_begin(0, 130.2, -1);
+    stream_begin(1, 130.2, -1);
+    wait_sample(0, 20);
+    wait_sample(1, 20);
+    for (int p = 0; p < 2; p++)
+      sample_transfer_rst_n(p);
+    for (int p = 0; p < 2; p++)
+      sample_transfer_soft_reset(p);
   endtask
 
   // The core leaves reset on the second clk edge after rst_n rises, so the
@@ -1655,6 +1683,145 @@ module scn_chip_tb;
     wait_sample(p, n + 10);
     wait_port_ready(p, name);
     expect_frame_count(p, 1, {name, ", strobes on the first two edges not counted"});
+  endtask
+
+  // ==========================================================================
+  // Resets at their minimum length, placed bit by bit and cycle by cycle
+  // ==========================================================================
+
+  // Every register after the power-on reset, which this run holds for 1 us
+  task automatic power_on_values();
+    build_register_table();
+    expect_outputs_known("after a 1 us rst_n");
+    check_eq("irq after a 1 us rst_n", irq, 0);
+    check_eq("frame_out after a 1 us rst_n", frame_out, 0);
+    expect_reset_values("1 us rst_n");
+  endtask
+
+  // spi_cs_n high for 50 ns after a frame cut at each bit, then a full read
+  task automatic cut_frames();
+    logic [63:0] rx;
+    logic [31:0] data;
+    real         gap;
+    gap = spi_gap;
+    reg_write(REF_TAG, 10'h0C3);
+    spi_gap = 50.0;
+    for (int b = 1; b < 48; b++) begin
+      spi_frame(48, {16'd0, 1'b1, 5'd0, REF_TAG, 32'h13C ^ b}, rx, b);
+      reg_read(REF_TAG, data);
+      check_eq($sformatf("REF_TAG after a write cut at bit %0d and 50 ns of spi_cs_n high", b), data, 10'h0C3);
+    end
+    for (int b = 1; b < 56; b++) begin
+      spi_frame(56, {8'd0, 1'b0, 5'd0, ID, 8'd0, 32'd0}, rx, b);
+      reg_read(REF_TAG, data);
+      check_eq($sformatf("REF_TAG after a read cut at bit %0d and 50 ns of spi_cs_n high", b), data, 10'h0C3);
+    end
+    spi_gap = gap;
+  endtask
+
+  // A whole frame with rst_n low for 1 us from bit b on
+  task automatic frame_with_reset(input int bits, input logic [63:0] tx, input int b);
+    logic [63:0] rx;
+    spi_bits_sent = 0;
+    fork
+      spi_frame(bits, tx, rx);
+      begin
+        wait (spi_bits_sent == b);
+        #(spi_half / 2.0);
+        rst_n = 1'b0;
+        #(1000.0);
+        rst_n = 1'b1;
+      end
+    join
+    wait_cycles(4);
+  endtask
+
+  // rst_n in each SCLK cycle of a read, and in each core cycle after
+  // spi_cs_n has ended a write
+  task automatic spi_transfer_resets();
+    for (int b = 1; b <= 56; b++) begin
+      frame_with_reset(56, {8'd0, 1'b0, 5'd0, ID, 8'd0, 32'd0}, b);
+      reg_expect(ID, ID_VALUE, 32'hFFFFFFFF, $sformatf("ID read after rst_n from bit %0d of a read", b));
+    end
+    for (int k = 0; k < 8; k++) begin
+      @(posedge clk);
+      fork
+        reg_write(REF_TAG, 32'h1E1 ^ k);
+        begin
+          wait (spi_cs_n === 1'b0);
+          wait (spi_cs_n === 1'b1);
+          #((k + 0.5) * clk_period);
+          rst_n = 1'b0;
+          #(1000.0);
+          rst_n = 1'b1;
+        end
+      join
+      wait_cycles(20);
+      reg_expect(REF_TAG, 32'h0, 32'hFFFFFFFF, $sformatf("REF_TAG with rst_n %0d cycles after spi_cs_n ended its write", k));
+      reg_write(REF_TAG, 32'h0F0 ^ k);
+      reg_expect(REF_TAG, 32'h0F0 ^ k, 32'hFFFFFFFF, $sformatf("write after rst_n %0d cycles past spi_cs_n", k));
+    end
+  endtask
+
+  // Time of the rising DCLK edge of sample n of a running port
+  task automatic dclk_rise_time(input int p, input int n, output realtime at);
+    wait (port_dclk[p] === 1'b0);
+    wait (port_dclk[p] === 1'b1);
+    at = $realtime + (n - port_next[p]) * port_period[p];
+  endtask
+
+  // rst_n of 1 us from k core cycles after the rising DCLK edge of a strobe.
+  // Both ports run, so that both leave reset.
+  task automatic sample_transfer_rst_n(input int p);
+    logic [31:0] data;
+    realtime     at;
+    int          n;
+    int          pulses;
+    string       name;
+    for (int k = 0; k < 16; k++) begin
+      name = $sformatf("rst_n %0d cycles into a port %0d strobe", k, p);
+      n = port_next[p] + 4;
+      port_strobe_extra[p].push_back(n);
+      dclk_rise_time(p, n, at);
+      #(at + k * clk_period - $realtime);
+      rst_n = 1'b0;
+      #(1000.0);
+      rst_n = 1'b1;
+      pulses = frame_out_pulses;
+      wait_sample(p, port_next[p] + 10);
+      reg_read(PORT_STATUS, data);
+      check_eq({name, ": PORT_STATUS"}, data & 32'h7733, 0);
+      check_eq({name, ": frame_out pulses after the release"}, frame_out_pulses - pulses, 0);
+      strobe_now(p, 6);
+      expect_frame_count(p, 1, {name, ", next strobe"});
+    end
+  endtask
+
+  // Port soft reset at its minimum, its first write ending from 6 core cycles
+  // before to 15 after the rising DCLK edge of a strobe
+  task automatic sample_transfer_soft_reset(input int p);
+    logic [31:0] data;
+    realtime     at;
+    int          n;
+    int          pulses;
+    string       name;
+    reg_write(FRAME_SEL, p);
+    for (int k = -6; k < 16; k++) begin
+      name = $sformatf("port %0d soft reset %0d cycles from a strobe", p, k);
+      n = port_next[p] + 12;
+      port_strobe_extra[p].push_back(n);
+      dclk_rise_time(p, n, at);
+      control_pulse(32'h1 << p, 32'h0, at + k * clk_period);
+      pulses = frame_out_pulses;
+      wait_port_ready(p, name);
+      reg_read(PORT_STATUS, data);
+      check_eq({name, ": frame count"}, p == 0 ? data[10:8] : data[14:12], 0);
+      check_eq({name, ": overflow"}, data[4 + p], 0);
+      check_eq({name, ": frame_out ended"}, frame_out, 0);
+      strobe_now(p, 6);
+      expect_frame_count(p, 1, {name, ", next strobe"});
+      check_eq({name, ": frame_out pulses after the release"}, frame_out_pulses - pulses, 1);
+    end
   endtask
 
   // ==========================================================================
@@ -2392,7 +2559,7 @@ module scn_chip_tb;
 
     case (test_name)
       "workload":      watchdog_cycles = longint'(1_200_000 * workload_dclk / 46.0);
-      "resets":        watchdog_cycles = 200_000;
+      "resets":        watchdog_cycles = 500_000;
       "fifo_reset":    watchdog_cycles = 300_000;
       "measure":       watchdog_cycles = 700_000;
       "stream_errors": watchdog_cycles = 1_100_000;
@@ -2402,7 +2569,7 @@ module scn_chip_tb;
 
     $display("run %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period);
     #(100.0);
-    reset_chip(1200.0);
+    reset_chip(test_name == "resets" ? 1000.0 : 1200.0);
     wait_cycles(50);
     if (test_name != "registers" && test_name != "xstate") begin
       port_pause(0);
