@@ -949,6 +949,50 @@ estimate_parasitics -placement
 retune_taps
 
 # ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# A tap adds a load to a tree net, and a net at the tree's top had 9 loads
+# against the Liberty limit of 8. Its taps, and then its last loads, move
+# onto a buffer of their own beside the driver.
+set split 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![regexp {clk|clock|tap} $name]} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || !([is_plain_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} continue
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {[llength $loads] <= 8} continue
+  set tapped [lmap iterm $loads { if {![regexp {tap|sram_clock} [[$iterm getInst] getName]]} continue; set iterm }]
+  set others [lmap iterm $loads { if {[regexp {tap|sram_clock} [[$iterm getInst] getName]]} continue; set iterm }]
+  set moved [lrange [concat $tapped [lreverse $others]] 0 [expr {[llength $loads] - 8}]]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set fanout_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_fanout_[incr split]]
+  set below  [odb::dbNet_create $block clock_fanout_${split}_net]
+  [$fanout_buffer findITerm A] connect $net
+  [$fanout_buffer findITerm X] connect $below
+  foreach iterm $moved {
+    set load [$iterm getInst]
+    set load_kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $below
+    $load setDoNotTouch $load_kept
+  }
+  $net setDoNotTouch $kept
+  lassign [[$driver getInst] getLocation] x y
+  $fanout_buffer setLocation $x $y
+  $fanout_buffer setPlacementStatus PLACED
+  $fanout_buffer setDoNotTouch 1
+  $below setDoNotTouch 1
+}
+puts "clock nets split for fanout: $split"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

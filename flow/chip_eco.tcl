@@ -14,8 +14,10 @@ source [file dirname [info script]]/route_capacity.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # The SRAM inputs ask 0.4 ns of hold at the fast corner, and placement
-# estimates come out short of the extracted wires there
-repair_routed $platform/rcx_patterns.rules 0.05 0.0
+# estimates come out short of the extracted wires there. The electrical
+# stage after this one reroutes some nets, which took 24 ps of hold from a
+# path that had 50 ps here.
+repair_routed $platform/rcx_patterns.rules 0.1 0.0
 
 # Plain fill only, since decap cells leave the router thousands of Metal1
 # violations. The wider fill cells come first: with fill_2 alone the empty

@@ -152,24 +152,31 @@ foreach root [reset_roots 64] {
   build_buffer_tree $root reset_tree_[incr index]
 }
 
-# The scan enable pad drove the tops of its tree across the core, slower
-# than its own limit, so a buffer beside the pad takes that load
-set enable_pin [pad_pin scan_en p2c]
-set enable_net [$enable_pin getNet]
-set enable_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_driver]
-set enable_tree [odb::dbNet_create $block scan_enable_driver_net]
-foreach iterm [$enable_net getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  $iterm disconnect
-  $iterm connect $enable_tree
+# A pad drives its net through a buffer beside it, which takes the net's
+# wire. The scan enable pad drove the tops of its tree across the core,
+# slower than its own limit, and repair strung some 40 buffers along the
+# rst_n pad's net, 5.6 ns of the reset's way to the sample ports.
+proc drive_from_pad {port name} {
+  set pin [pad_pin $port p2c]
+  set net [$pin getNet]
+  set driver [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set driven [odb::dbNet_create $::block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $driven
+  set box [$pin getBBox]
+  $driver setLocation [$box xMin] [$box yMin]
+  $driver setPlacementStatus PLACED
+  $driver setDoNotTouch 1
+  return $driven
 }
-[$enable_driver findITerm A] connect $enable_net
-[$enable_driver findITerm X] connect $enable_tree
-set box [$enable_pin getBBox]
-$enable_driver setLocation [$box xMin] [$box yMin]
-$enable_driver setPlacementStatus PLACED
-$enable_driver setDoNotTouch 1
-build_buffer_tree $enable_tree scan_enable_tree
+
+build_buffer_tree [drive_from_pad scan_en scan_enable_driver] scan_enable_tree
+build_buffer_tree [drive_from_pad rst_n reset_pin_driver] reset_pin_tree
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation

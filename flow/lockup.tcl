@@ -70,7 +70,9 @@ proc insert_lockups {} {
     incr count
     dict incr ::lockup_pairs "$from -> $to"
     set name    lockup_$count
-    lassign [$sink getLocation] x y
+    # Beside a launching flop, so that its clock leaf takes no long wire
+    set near [expr {[is_scan_flop $source] ? $source : $sink}]
+    lassign [$near getLocation] x y
     set latch [odb::dbInst_create $block $master $name]
     set high  [odb::dbInst_create $block $tie ${name}_tie]
     set net   [$input getNet]
@@ -83,9 +85,13 @@ proc insert_lockups {} {
     [$latch findITerm GATE_N] connect [element_clock $source]
     [$high findITerm [lindex $::tie_high 1]] connect $reset
     [$latch findITerm RESET_B] connect $reset
+    # A latch joins the placement region of the flop it stands beside, so
+    # that legalisation keeps it there
+    set region [$near getRegion]
     foreach inst [list $latch $high] {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      if {$region ne "NULL"} { $region addInst $inst }
     }
   }
   puts "lockup latches: $count"
