@@ -55,9 +55,11 @@ proc sink_latencies {clock edge} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     foreach line [split $text "\n"] {
       if {![string match "$head*" $line]} continue
-      # A pin that the edge does not reach reads "-"
-      if {[regexp {r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line -> early late] ||
-          [regexp {f (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line -> early late]} {
+      # Every flop of the kit takes the rise at its clock pin. A pin that the
+      # edge does not reach as a rise reads "-", and a fall that the edge
+      # brings there, as through the unselected input of a clock mux, is
+      # no clock edge.
+      if {[regexp {r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line -> early late]} {
         dict set found $pin [list [expr {$early - $at}] [expr {$late - $at}]]
       }
     }
