@@ -553,45 +553,80 @@ the top and 0.5% inside a lane, because the drops of the two levels add.
 8.5 Clock structure
 -------------------
 
-The ``clk`` pad sits on the west side. A trunk of nine placed
-``sg13g2_buf_16`` cells, 350 um apart, runs east from the pad into the west
-outer channel, north in it to the middle of the hub band, and east along the
-band to the centre of the core. The tree of every ``clk`` register, lane
-clock pin and clock gate grows from the trunk's end. Each lane's clock pin
-latency comes from its timing view, and the tree balances the lane's
-registers with the top's.
+The ``clk`` pad sits on the west side. A trunk of placed ``sg13g2_buf_16``
+cells, 350 um apart, runs east from the pad into the west outer channel,
+north in it to the middle of the hub band, and east along the band to the
+centre of the core. The tree of every ``clk`` register grows from the
+trunk's end.
 
-A clock gate's branch is built below the gate and is not balanced against
-the rest of the tree. Each bank's read gate is therefore moved up the tree,
-onto a buffer of its own, by the delay of the gate and its branch. Each
-SRAM clock pin is then taken from the tree on a buffer of its own, so that it
-comes about 0.5 ns before its read registers. This is the planned useful
-skew of the read path, and it leaves the SRAM inputs more hold margin.
+Every other sink of ``clk`` hangs on a tap: a chain of ``sg13g2_buf_16``
+cells, 350 um apart, from a net of the tree or the trunk to the sink's pin,
+with ``sg13g2_buf_2`` trim cells ahead of its stages. After the tree is
+built, each tap's net and trims are chosen from the latency that the
+extraction rules of the kit foretell at the slow corner, and trimmed until
+the tap meets its goal. A tap never starts from a net that already has the
+8 loads of the Liberty fanout limit. The ungated mean is the mean latency of
+the registers that the tree reaches without a gate. The taps are listed
+below.
 
-The DCLK and SPI trees grow from their clock muxes, beside their pads. In
-test mode each mux takes ``clk`` on a buffer of its own from a net higher
-on the tree, by the delay of the mux and its branch (about 1.1 ns), so that
-in shift mode the branch's registers at the ports and in the chains stand
-near the mean arrival of the tree. Where no tree net is early enough, the
-test input is fed by a chain of placed buffers from the trunk, matched to
-the core tree at the slow corner. Each inverter of a falling-edge branch
-hangs on its mux's output, beside the upright tree.
+============================== ============================================== ===========
+Tap                            Goal at the slow corner                        Tolerance
+============================== ============================================== ===========
+Lane clock pin                 pin latency plus the mean of the shortest and  0.15 ns
+                               longest clock tree path of the lane's timing
+                               view, at the ungated mean
+Bank read gate, clock pin      mean of the gated registers at the ungated     0.15 ns
+                               mean
+SRAM clock pin                 0.5 ns ahead of the mean of the bank's read    0.2 ns
+                               registers
+Clock mux test input           in ``shift`` mode, mean of the registers       0.15 ns
+                               behind the mux at the ungated mean
+============================== ============================================== ===========
 
-The skew budget of ``clk`` bounds the spread of late clock latency over its
-registers of one edge, lanes included, at every corner. Paths between the
+The SRAM lead is the planned useful skew of the read path (5.3). Within its
+tolerance the read path keeps over 1 ns of setup slack at the slow corner,
+and the SRAM inputs need at most one more delay cell of hold. The goals of
+the other taps are the tree's mean, so that their registers fall within the
+skew budget below. A mux test input that no net on the way from the trunk
+reaches in time starts from the trunk's first buffer, and its registers come
+late by what is left.
+
+The DCLK and SPI trees grow from their clock muxes, beside their pads. Where
+a placement region holds a sample port's DCLK side, the cells of its trees
+and its lockup latches join that region, so that the trees stay in the
+strip under the lanes. The inverter of the falling-edge port registers
+stands beside its mux and hangs on the mux output, beside the upright tree
+and not below it. A chain of ``sg13g2_buf_2`` cells ahead of the upright
+tree then matches the inverter, the inverted tree and the pad's slower
+falling edge, so that in ``shift`` mode the port's registers on the two
+edges come within 0.2 ns of each other at the slow corner. The test input
+of the MISO register's mux hangs on the SPI mux output in the same way,
+which changes nothing in the functional mode.
+
+The skew budget of ``clk`` bounds the spread of late clock latency, from
+the earliest register to the latest, over its registers of one edge, lanes
+included and SRAM clock pins left out, at every corner. Paths between the
 two edges have half a period in hand, so each edge is judged alone. The
-budgets are listed below. The SRAM clock pins stand apart from them, 0.5 ns
-ahead of the mean of their read registers, within 0.2 ns either way at the
-slow corner. The clock report (``make clock-report``) fails on a spread
-over the budget and gives the insertion delay of every clock.
+budgets are listed below.
 
-======= ======== ===================================================================
+======= ======== =====================================================================
 Mode    Budget   Derivation
-======= ======== ===================================================================
-func    0.75 ns  6.6% of the 11.428 ns period, twice the 350 ps of setup
-                 uncertainty, which covers jitter and not skew
-shift   1.20 ns  the sign-off bound on port registers, 3% of the 40 ns shift period
-======= ======== ===================================================================
+======= ======== =====================================================================
+func    0.75 ns  10% of the 11.428 ns period for clock effects, less the 0.35 ns of
+                 setup uncertainty, 0.79 ns, rounded down
+shift   1.20 ns  sign-off's bound on port registers, 3% of the 40 ns shift period
+======= ======== =====================================================================
+
+The functional budget also sets the hold that repair must add. The latency
+at the fast corner is about 0.43 times that at the slow corner, so the
+budget becomes about 0.32 ns there. A register that feeds another directly,
+as along a scan chain or in a synchronizer, launches at least 0.12 ns after
+its clock at the fast corner. With the 0.05 ns of hold uncertainty and a
+hold time of up to 0.10 ns, a pair at the two ends of the spread needs
+0.32 + 0.05 + 0.10 - 0.12 = 0.35 ns of added delay, about two delay cells,
+and only on such direct paths. The clock report (``make clock-report``)
+fails on a spread over the budget or an SRAM lead outside its tolerance,
+and gives the insertion delay of every clock.
 
 9. Test
 =======
