@@ -701,6 +701,9 @@ set tap_rounds    4
 set tap_tolerance 0.05
 set taps {}
 
+# A tap never starts from a net at the Liberty fanout limit of 8
+set tap_fanout 8
+
 proc build_tap {name} {
   set tap [dict get $::taps $name]
   dict with tap {}
@@ -710,6 +713,7 @@ proc build_tap {name} {
   set earliest ""
   foreach item [tree_above $reference $scene] {
     lassign $item net latency
+    if {[llength [$net getITerms]] > $::tap_fanout} continue
     set stages [llength [chain_points [inst_centre [[driver_of $net] getInst]] $pin]]
     set reached [expr {$latency + $stages * $stage + $bias}]
     if {$earliest eq "" || $reached < [lindex $earliest 1]} { set earliest [list $net $reached 0] }
@@ -717,6 +721,7 @@ proc build_tap {name} {
     set cells [expr {$stages + int(floor(($target - $reached) / $trim + 0.5))}]
     if {$best eq "" || $cells < [lindex $best 2]} { set best [list $net $reached $cells] }
   }
+  if {$earliest eq ""} { error "$name: every tree net above it is at the fanout limit" }
   dict set ::taps $name earliest [expr {$best eq ""}]
   if {$best eq ""} { set best $earliest }
   lassign $best head reached
