@@ -3,9 +3,9 @@
 .. Slew and load repair on the routed chip's final wires
 .. ============================================================================
 
-=====================================
+=======================================
 Electrical 1: repair on the final wires
-=====================================
+=======================================
 
 The whole sign-off run of commit ``be6ba4f`` found 23 pins over the slew
 limit and 11 over the load limit at the slow corner (runs/signoff_chip_2.rst).
@@ -18,7 +18,7 @@ Three changes followed. The floorplan opened the channels and the room above
 the lanes (runs/floorplan_3.rst). A new stage, chip_11_electrical, follows the
 routed repair: it extracts the final wires with the kit's own rules and via
 resistances, the ones sign-off uses, repairs slew and load with a margin of
-15% for sign-off's slow-corner wires, legalises only the new and resized
+30% for sign-off's slow-corner wires, legalises only the new and resized
 cells, and routes again only the nets whose pins changed, until a round finds
 nothing within the margin (at most four rounds). The scan enable pad, which
 drove the tops of its tree across the core, got a buffer beside it.
@@ -44,9 +44,9 @@ next_se2         stage 11, first version        1 slew (scan_en pad, 1.24 ns for
 The first version of the stage judged its rounds by the limits themselves,
 so that a net within 5% of its limit on its own extraction passed there and
 missed at sign-off's slow corner. Its rounds now stop only when the repair,
-which works to the margin, finds nothing. The result of that version is
-recorded with the whole sign-off run of the release candidate in the
-README's table.
+which works to the margin, finds nothing. With that and a margin of 30%, sign-off's
+electrical check passed 19 of 19 on every later layout (runs/signoff_chip_3.rst,
+out folders fix4_se and fix5_se).
 
 2. Left open
 ============

@@ -3,9 +3,9 @@
 .. Channel heights, lane room and hub region against global route overflow
 .. ============================================================================
 
-============================
+=============================
 Floorplan 3: routing channels
-============================
+=============================
 
 The chip of commit ``be6ba4f`` (run chip_final_4) ended its last global route
 with 16,091 tracks of overflow, and its detailed route closed only by leading
@@ -36,24 +36,24 @@ channels crossed column 1 through channels A and C.
 Each trial ran the chip from its floorplan through the clock tree and both
 global routes of the route stage (a copy of its first half), with the same
 netlist and settings otherwise. Overflow is that of the second global route,
-after repair. Slack is the flow's own at that point (slow corner for setup,
-both corners for hold), before extraction.
+after repair, in tracks. Heights are in um. Slack is the flow's own at that
+point in ns (slow corner for setup, both corners for hold), before
+extraction.
 
-========= ======== ========= ======= ======= ============ ========== =========
-Run       Lane     Channels  Hub     Lane    Overflow     Setup (ns) Hold (ns)
-          band um  A / C um  band um room um tracks
-========= ======== ========= ======= ======= ============ ========== =========
-chip_9    450      150 / 150 514     40      16,091       (routed chip_final_4)
-route 3a  530      200 / 200 334     120     4,396        +0.908     -0.099
-route 3b  530      200 / 200 334     120     2,326        +1.410     -0.031
-route 3c  500      250 / 250 264     90      2,650        +1.470     -0.002
-route 3d  530      250 / 250 234     120     1,480        +1.377     -0.069
-route 3e  530      250 / 250 234     136     placement failed (DPL-0036)
-route 3f  530      250 / 250 234     120     9,217        +1.422     +0.034
-route 3g  560      240 / 240 224     150     1,534        +1.290     -0.124
-route 3h  560      200 / 280 224     150     2,172        +1.395     +0.015
-route 3i  530      250 / 250 234     120     1,228        +1.201     -0.023
-========= ======== ========= ======= ======= ============ ========== =========
+========= ========== ========== ========= ========= ================ ========= =====================
+Run       Lane band  A / C      Hub band  Lane room Overflow         Setup     Hold
+========= ========== ========== ========= ========= ================ ========= =====================
+chip_9    450        150 / 150  514       40        16,091                     (routed chip_final_4)
+route 3a  530        200 / 200  334       120       4,396            +0.908    -0.099
+route 3b  530        200 / 200  334       120       2,326            +1.410    -0.031
+route 3c  500        250 / 250  264       90        2,650            +1.470    -0.002
+route 3d  530        250 / 250  234       120       1,480            +1.377    -0.069
+route 3e  530        250 / 250  234       136       placement failed
+route 3f  530        250 / 250  234       120       9,217            +1.422    +0.034
+route 3g  560        240 / 240  224       150       1,534            +1.290    -0.124
+route 3h  560        200 / 280  224       150       2,172            +1.395    +0.015
+route 3i  530        250 / 250  234       120       1,228            +1.201    -0.023
+========= ========== ========== ========= ========= ================ ========= =====================
 
 - 3a: taller channels and 120 um above the lanes, a DCLK strip for each
   sample port along the core's south edge. The lane corner fell from 842 to
