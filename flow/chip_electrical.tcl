@@ -29,6 +29,8 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 set max_rounds 4
+set hold_margin 0.05
+set block [ord::get_db_block]
 set report [open $build/chip_electrical.rpt w]
 for {set round 1} {$round <= $max_rounds} {incr round} {
   extract_parasitics -for_timing -ext_model_file $rules
@@ -38,7 +40,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "electrical misses before round $round: $misses"
 
   # A round that finds nothing within the margin ends the repair
-  set routed [repair_electrical_round $rules $margin]
+  set routed [repair_electrical_round $rules $margin $hold_margin]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
@@ -46,12 +48,35 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   detailed_route -output_drc $build/chip_electrical.drc.rpt -verbose 1
 }
 
+# ----------------------------------------------------------------------------
+# Antenna margin
+# ----------------------------------------------------------------------------
+
+# The router cures antenna violations by its own count, which leaves out the
+# Metal2 inside an SRAM's input pin: on the layout of commit 203bd89 it
+# counted 184.6 at u_bank_10 A_ADDR[2], where sign-off's check counts 220.6
+# against the rule's 200. Diodes go on every net within 20% of the rule by
+# the router's count, and the diodes' nets are routed again.
+remove_fillers
+set diodes_before [llength [lsearch -all -inline [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+repair_antennas sg13g2_antennanp -ratio_margin 20 -diode_only
+detailed_placement
+set diodes_after [llength [lsearch -all -inline [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+puts "antenna margin: [expr {$diodes_after - $diodes_before}] diodes added"
+puts $report "Antenna margin: [expr {$diodes_after - $diodes_before}] diodes added on nets within 20% of the rule"
+detailed_route -output_drc $build/chip_electrical.drc.rpt -verbose 1
+
 # The final wires, judged at the limits themselves
 extract_parasitics -for_timing -ext_model_file $rules
 lassign [electrical_misses] misses text
 puts $report "Final: $misses slew, load and fanout misses on the extracted wires"
 puts $report $text
 puts "electrical misses at the end: $misses"
+puts $report "Worst hold slack on the final wires: [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+puts $report "Worst setup slack on the final wires: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
 close $report
 
 check_antennas -report_file $build/chip_electrical.antenna.rpt

@@ -93,13 +93,19 @@ proc electrical_misses {} {
 # One round: repair on the extracted wires, legalise the new and resized
 # cells around the others, and route again only the nets whose pins
 # changed or moved
-proc repair_electrical_round {rules margin} {
+proc repair_electrical_round {rules margin hold_margin} {
   set block [ord::get_db_block]
   remove_fillers
   global_route -start_incremental
   set before [layout_state]
 
   repair_design -slew_margin $margin -cap_margin $margin
+
+  # The rerouted nets and the new load buffers change hold too: on the
+  # layout of commit 203bd89 a buffer that this repair put ahead of three
+  # SRAM data inputs took them 4.7 ps under the SRAM's hold time at the
+  # fast corner. Hold is repaired in the same round, on the same wires.
+  repair_timing -hold -hold_margin $hold_margin
 
   set after [layout_state]
   set locked {}
