@@ -50,6 +50,7 @@ all: place
 FINAL_CHIP_SPEF ?= $(CHIP_DIR)/scn_chip.spef
 FINAL_LANE_SPEF ?= $(LANE_DIR)/scn_lane.spef
 include scripts/timing.mk
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps

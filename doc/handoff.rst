@@ -1,0 +1,175 @@
+.. ============================================================================
+.. handoff.rst
+.. Hand-off views of the lane and the chip
+.. ============================================================================
+
+================================
+Olavarria-SCN Hand-off Views
+================================
+
+1. Design
+=========
+
+Olavarria-SCN is built at two levels: the lane ``scn_lane``, a hardened
+partition placed three times, and the chip ``scn_chip`` with its pad ring.
+``make handoff`` writes the views of both routed levels into one folder,
+``build/handoff`` unless ``HANDOFF_DIR`` names another. None of these files
+is committed.
+
+The hand-off reads the last stage of each level (``lane_7_route`` and
+``chip_11_electrical``), the lane's abstract and timing views, and both GDS
+files. It never starts the flow. Any of these inputs that is missing or empty
+makes it fail with the list of missing files, and ``make final gds
+views-lane`` builds them. The target also fails if any view below was not
+written, and ends by writing ``SHA256SUMS`` over them.
+
+The three corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and the two modes are ``func`` and ``shift``.
+
+2. Files
+========
+
+Each file of the hand-off is listed below with the stage or script that
+writes it. ``CORNER`` and ``MODE`` stand for each corner and mode above, and
+``LEVEL`` for ``scn_lane`` and ``scn_chip``.
+
+=========================== ============================================================= ===============================================
+File                        Contents                                                      Written by
+=========================== ============================================================= ===============================================
+``scn_chip.gds``            chip with pad ring, seal ring and fill                        ``make gds``, copied
+``scn_lane.gds``            lane, filled up to TopMetal1                                  ``make gds``, copied
+``scn_chip.lef``            abstract of the chip, every used layer blocked                ``flow/handoff.tcl``, layout step
+``scn_lane.lef``            abstract of the lane with its pins' antenna areas             ``flow/lane_final.tcl``, then
+                                                                                          ``scripts/lane_antenna.py``
+``scn_chip_CORNER.lib``     functional timing model of the chip                           ``flow/handoff.tcl``, corner step
+``scn_lane_CORNER.lib``     timing model of the lane for both modes                       ``flow/lane_views.tcl``, copied
+``LEVEL.v``                 netlist without physical cells or supply pins                 ``flow/handoff.tcl``, layout step
+``LEVEL_physical.v``        netlist of every cell, with supply connections                ``flow/handoff.tcl``, layout step
+``LEVEL_CORNER.spef``       parasitics of the routed wires                                ``flow/handoff.tcl``, layout step
+``LEVEL.MODE.sdc``          constraints of the mode as read on the routed layout          ``flow/handoff.tcl``, mode step
+``SHA256SUMS``              checksums of the files above                                  ``make handoff``
+``logs/``                   session logs, the lane's antenna table, filtered SDC copies   ``make handoff``
+=========================== ============================================================= ===============================================
+
+Physical cells are those of the LEF classes CORE SPACER (fill and decap),
+CORE ANTENNACELL (diodes), CORE WELLTAP and PAD SPACER (pad fillers and
+corner cells). The kit's cells need no taps, so the layout has none. The pad
+cells, the supply pads and the bond pads are instantiated in the RTL and stay
+in both netlists.
+
+3. Parasitics
+=============
+
+The kit's reference extraction rules hold a single model, which is nominal.
+Both levels are extracted once with them and with the via resistances that
+sign-off sets (22 ohm on Cont, 20 ohm on Via1 to Via4, 4 ohm on TopVia1 and
+2.2 ohm on TopVia2). That extraction is the typical SPEF. The slow and fast
+SPEFs are copies of it whose capacitance unit is 1.12 pF and 0.88 pF in
+place of 1 pF, and no other line differs. Resistance is the same at every
+corner.
+
+This is how sign-off makes its own corner SPEFs from the same rules, so a
+hand-off SPEF and the one that sign-off timed differ only as the two
+extractors do. The factors match the spread of the kit's minimum and maximum
+rule sets, which are written for another extractor. On the routed lane the
+maximum set gives 11.7% more total capacitance and the minimum set 12.5% less
+than their nominal set, and resistance moves by 1.6% either way. Those sets
+are not used here, because their nominal set gives 2.4 times the capacitance
+of the reference rules on the same layout.
+
+4. Lane antenna data
+====================
+
+The lane's abstract states, for each pin, the gate and diffusion area that
+the lane's own wiring joins to it. ``scripts/lane_antenna.py`` works these
+out again from the routed DEF and the kit's cell LEF, and writes them into
+the hand-off copy in LEF 5.8 syntax under ``ANTENNAMODEL OXIDE1``:
+
+- ``ANTENNAGATEAREA`` is the sum of the gate areas of every cell input on the
+  pin's net inside the lane. It is stated for every layer, because sign-off
+  counts it at the pin on every layer of the top.
+- ``ANTENNADIFFAREA`` is the diffusion area of the pin's driver, together
+  with any diode on the net. It keeps the layer that the flow's abstract
+  gives, the layer at which the lane's wire reaches the driver, since the
+  top's lower wires are etched before that connection exists. Without one
+  it holds for every layer.
+
+The partial metal areas and cumulative ratios are kept from the flow's
+abstract. The script fails if a signal pin has no net or an output has no
+driver, and lists each pin with both values in ``logs/scn_lane_antenna.rpt``.
+On the current routed lane all 184 signal pins match the flow's
+abstract. ``test_mode`` joins no cell inside the lane and has no gate area.
+
+5. Timing views
+===============
+
+The chip's Liberty is written in one session per corner, because with
+several corners loaded the fast view takes the slow clock-to-output. Each
+session reads the functional SDC without ``set_driving_cell``, since the
+board-side driver would otherwise be counted into every arc, and the SPEF of
+its corner. The view therefore covers the functional mode only, with
+``test_mode`` and ``scan_en`` held low. The model writer leaves out path
+exceptions with ``-through`` or ``-to``, so the view can be tighter than the
+chip.
+
+The lane's Liberty files are the views that the chip was built and signed off
+with. They were written from the flow's own extraction of the lane, which is
+nominal at every corner, and from an SDC that leaves ``scan_en`` free, so one
+view times the top in both modes.
+
+6. Constraints
+==============
+
+Each mode's SDC is the committed file as the layout tool reads it on the
+routed layout, with clocks propagated and the typical SPEF, and written back
+with six digits. The lane's port delays are taken from the mean clock arrival
+of its tree, and the written file gives them against the clock pin of the
+register nearest that mean (``-reference_pin``), so it needs none of the
+commands that the committed file sources.
+
+Read back on the current routed layout at the typical corner, each written
+SDC gave the same worst slacks as its committed source, as listed below.
+
+========== ====== =============== ==============
+Level      Mode   Setup (ns)      Hold (ns)
+========== ====== =============== ==============
+scn_lane   func   3.261           0.201
+scn_lane   shift  28.690          0.201
+scn_chip   func   3.249           0.051
+scn_chip   shift  4.543           0.068
+========== ====== =============== ==============
+
+7. Fill density and seal ring
+=============================
+
+``make handoff-density`` reads the density deck's report from the chip's
+sign-off folder (``build/signoff/scn_chip`` unless ``HANDOFF_SIGNOFF`` names
+another) and writes the table below. It fails if the report is missing or
+unfinished, if a layer is outside its limits or has markers, or if the seal
+ring is not found. It is run once more on the final sign-off run.
+
+.. density table start
+
+The densities below are those that the kit's density deck reported in the
+sign-off run ``build/signoff/whole_chip_3``, over the whole die. A marker is a
+window or plate of the deck's own rules that failed on that layer.
+
+========= =========== ======= ======= ======= ======
+Layer     Density (%) Min (%) Max (%) Markers Result
+========= =========== ======= ======= ======= ======
+Activ     39.60       35.00   55.00   0       met
+GatPoly   21.78       15.00   -       0       met
+Metal1    42.22       35.00   60.00   0       met
+Metal2    41.08       35.00   60.00   0       met
+Metal3    48.20       35.00   60.00   0       met
+Metal4    51.10       35.00   60.00   0       met
+Metal5    57.89       35.00   60.00   0       met
+TopMetal1 51.36       25.00   70.00   0       met
+TopMetal2 46.62       25.00   70.00   0       met
+LBE       0.00        -       20.00   0       met
+========= =========== ======= ======= ======= ======
+
+The seal ring is present: the run found 1 EdgeSeal boundary polygon and 1
+drawn EdgeSeal shape.
+
+.. density table end
