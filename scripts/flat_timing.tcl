@@ -74,6 +74,99 @@ foreach name [lsort [lmap sram $srams {get_full_name $sram}]] {
 }
 
 # ----------------------------------------------------------------------------
+# Bank read path
+# ----------------------------------------------------------------------------
+
+# Registers of each requester as synthesis names them: request, hub return
+# and data. The update ports' write sides never read, so they have no
+# return registers. The host shares its requester with the BIST, whose read
+# check (bist_fail) is also loaded at edge 5.
+set requesters {
+  U0R {{u_accumulator.g_port[0].u_port.rd_req_valid$* u_accumulator.g_port[0].u_port.row_stage[0]*}
+       {u_crossbar.gen_return[0].gen_reader.return_register*}
+       {u_accumulator.g_port[0].u_port.data_register*}}
+  U0W {{u_accumulator.g_port[0].u_port.wr_req_* u_accumulator.g_port[0].u_port.row_stage[7]*} {} {}}
+  U1R {{u_accumulator.g_port[1].u_port.rd_req_valid$* u_accumulator.g_port[1].u_port.row_stage[0]*}
+       {u_crossbar.gen_return[3].gen_reader.return_register*}
+       {u_accumulator.g_port[1].u_port.data_register*}}
+  U1W {{u_accumulator.g_port[1].u_port.wr_req_* u_accumulator.g_port[1].u_port.row_stage[7]*} {} {}}
+  COR {{u_correlator.u_control.req_valid$* u_correlator.u_control.req_row*}
+       {u_crossbar.gen_return[1].gen_reader.return_register*}
+       {u_correlator.read_data*}}
+  HST {{u_bist.req_valid$* u_bist.req_write$* u_bist.req_row* u_bist.req_wdata*}
+       {u_crossbar.gen_return[4].gen_reader.return_register*}
+       {u_bist.mem_rdata* u_bist.bist_fail*}}
+}
+
+# A pattern that matches nothing empties the group, so that the stage times
+# nothing rather than part of the requester
+proc registers {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    set found [get_cells -quiet $pattern]
+    if {![llength $found]} { return {} }
+    lappend cells {*}$found
+  }
+  return $cells
+}
+
+# Worst setup and hold slack from one register group to the next, and the
+# nets of the worst setup path. An empty group or a stage without a path
+# gives none. The nets are read before the hold search, because each search
+# frees the paths of the one before.
+proc stage {from to} {
+  if {![llength $from] || ![llength $to]} { return {none none {}} }
+  set ends [find_timing_paths -from $from -to $to -path_delay max -sort_by_slack -group_path_count 1]
+  if {![llength $ends]} { return {none none {}} }
+  set setup [format "%+.3f" [get_property [lindex $ends 0] slack]]
+  set nets {}
+  foreach point [get_property [lindex $ends 0] points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_hierarchical]} {
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+
+  set ends [find_timing_paths -from $from -to $to -path_delay min -sort_by_slack -group_path_count 1]
+  if {![llength $ends]} { return {none none {}} }
+  list $setup [format "%+.3f" [get_property [lindex $ends 0] slack]] $nets
+}
+
+proc stage_row {bank requester name result} {
+  lassign $result setup hold nets
+  note [format "%-10s %-4s %-8s %8s %8s %s" $bank $requester $name $setup $hold [join $nets]]
+}
+
+# Request side: requester to bank request register, then on to the SRAM.
+# Return side: DOUT to bank read register, hub return register, then the
+# requester's data register. Only the functional reports feed the bank
+# table, so shift mode skips this section.
+if {$mode eq "func"} {
+  title "Bank read path legs (worst slack in ns, nets of the worst setup path)"
+  note [format "%-10s %-4s %-8s %8s %8s %s" bank req stage setup hold nets]
+  foreach name [lsort [lmap sram $srams {get_full_name $sram}]] {
+    if {![regexp {^(u_bank_[0-9]+)} $name -> bank]} continue
+    set sram [get_cells $name]
+    set request_registers [registers $bank.request_*]
+    set read_registers    [registers $bank.rdata*]
+    set sram_pins [get_pins [lmap pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {string cat $name / $pin}]]
+    foreach {requester groups} $requesters {
+      stage_row $bank $requester request [stage [registers [lindex $groups 0]] $request_registers]
+    }
+    stage_row $bank - sram [stage $request_registers $sram_pins]
+    stage_row $bank - read [stage $sram $read_registers]
+    foreach {requester groups} $requesters {
+      if {![llength [lindex $groups 1]]} continue
+      stage_row $bank $requester return [stage $read_registers [registers [lindex $groups 1]]]
+    }
+  }
+  foreach {requester groups} $requesters {
+    if {![llength [lindex $groups 1]]} continue
+    stage_row - $requester data [stage [registers [lindex $groups 1]] [registers [lindex $groups 2]]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Sample pins
 # ----------------------------------------------------------------------------
 

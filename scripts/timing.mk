@@ -130,8 +130,10 @@ bank-table-placed:
 
 # Each run below must fail: the shift clock cut from 40 to 20 ns at the
 # fast corner, which passes at 40 ns, a lane SPEF that does not exist, a
-# bank table without its fast report, and a clock report that takes the
-# untreed placed netlist for a built tree.
+# bank table without its fast report, a bank table whose slow report times
+# no request from the correlator to u_bank_03 (as an empty requester
+# pattern leaves it), and a clock report that takes the untreed placed
+# netlist for a built tree.
 BAD_DIR = $(TIMING_DIR)/bad
 BAD_RUN = CORNER=slow_1p08V_125C MODE=func SDC_FILE=constraints/scn_chip.func.sdc $(PLACED_ENV)
 
@@ -148,6 +150,12 @@ timing-bad-inputs: placed-views
 	  BANK_DEF=$(PLACED_CHIP_DEF) BANK_LEFS="$(call chip_lefs,$(PLACED_LANE_LEF))" TABLE=$(BAD_DIR)/bank_table.rst \
 	  $(OPENROAD) scripts/bank_table.tcl > $(BAD_DIR)/bank_table.log 2>&1
 	tail -1 $(BAD_DIR)/bank_table.log
+	sed -E 's/^(u_bank_03 +COR +request) .*/\1 none none/' $(PLACED_DIR)/flat_func_slow_1p08V_125C.rpt \
+	  > $(BAD_DIR)/no_leg.rpt
+	! SETUP_REPORT=$(BAD_DIR)/no_leg.rpt HOLD_REPORT=$(PLACED_DIR)/flat_func_fast_1p32V_m40C.rpt \
+	  BANK_DEF=$(PLACED_CHIP_DEF) BANK_LEFS="$(call chip_lefs,$(PLACED_LANE_LEF))" TABLE=$(BAD_DIR)/no_leg.rst \
+	  $(OPENROAD) scripts/bank_table.tcl > $(BAD_DIR)/no_leg.log 2>&1
+	tail -1 $(BAD_DIR)/no_leg.log
 	! $(BAD_RUN) CLOCK_TREE_BUILT=1 CHIP_DEF=$(PLACED_CHIP_DEF) LANE_DEF=$(PLACED_LANE_DEF) \
 	  UTIL_LEFS="$(call util_lefs,$(PLACED_LANE_LEF))" REPORT=$(BAD_DIR)/untreed.rpt \
 	  $(STA) scripts/clock_report.tcl > $(BAD_DIR)/untreed.log 2>&1
