@@ -334,6 +334,9 @@ unit: $(addprefix $(UNIT_DIR)/,$(UNIT_BENCHES))
 SIGNOFF      = signoff run
 SIGNOFF_JOBS ?= 8
 
+# A release run gives --release to both levels' sign-off
+SIGNOFF_FLAGS ?=
+
 .PHONY: equiv-placed signoff signoff-build signoff-lane signoff-chip
 
 # The chip goes through placement only. Its floorplan reads the routed
@@ -362,11 +365,13 @@ SIGNOFF_DIR   = build/signoff
 # A dry run (make -n) lists every part and writes no summary
 SIGNOFF_SUMMARY = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,$(SIGNOFF_DIR)/summary.txt)
 
-# The layouts are built first. The two sign-off runs and the project's own
-# scripts then run side by side, since the chip's run alone takes over two
-# hours, and each runs even after another has missed. The target fails at
-# the end if any part did. The bank table reads the reports of the flat
-# timing, so it follows it.
+# The layouts are built first. The lane's sign-off and the project's own
+# scripts then run side by side, and the chip's sign-off after them, alone,
+# since it takes over two hours and up to 24 GB, and one run beside other
+# sign-offs was stopped by the system for want of memory. Each part runs
+# even after another has missed, and the target fails at the end if any
+# did. The bank table reads the reports of the flat timing, so it follows it,
+# and the hand-off's density table reads the chip's sign-off run.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@: > $(SIGNOFF_SUMMARY); \
@@ -374,7 +379,9 @@ signoff:
 	  if $(MAKE) -k "$$@" > $(SIGNOFF_DIR)/$$1.make.log 2>&1; then result=passed; else result=missed; fi; \
 	  printf '%-16s %-7s %6d s\n' "$$*" $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); }; \
 	part signoff-build; \
-	part signoff-lane & part signoff-chip & part gate-sim & part flat-timing bank-table clock-report & wait; \
+	part signoff-lane & part gate-sim & part flat-timing bank-table clock-report & part handoff & wait; \
+	part signoff-chip; \
+	part handoff-density; \
 	missed=$$(awk '$$(NF-2) == "missed" { $$(NF-2) = ""; $$(NF-1) = ""; $$NF = ""; printf " %s", $$0 }' $(SIGNOFF_SUMMARY)); \
 	echo "missed:$${missed:- none}" >> $(SIGNOFF_SUMMARY); \
 	cat $(SIGNOFF_SUMMARY); \
@@ -387,7 +394,7 @@ signoff-build: final gds
 # OPEN and PARTIAL verdicts exit 0 as well, so the run passes only on exit 0
 # with SIGNOFF PASS on its last line
 signoff_level = @mkdir -p $(SIGNOFF_DIR); \
-                $(SIGNOFF) signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+                $(SIGNOFF) signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
                 status=$$?; verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$(1).log); \
                 echo "$$verdict (exit $$status)"; \
                 test $$status -eq 0 && echo "$$verdict" | grep -Eq '^SIGNOFF PASS $(1)(:|$$)'

@@ -27,3 +27,4 @@ chip_route_3i,scn_chip,global route,+1.201,0.000,-0.023,1228,,,"3d with Metal3 a
 chip_final_5,scn_chip,GDS,+0.489,0.000,+0.026,1499,0,7707700,"floorplan 3d, chains by branch, balanced tree, electrical stage (working tree on top of f3c5d1a); flat timing; overflow of the route stage's global route"
 chip_final_6,scn_chip,detailed route,+0.397,0.000,+0.027,,0,,"rst_n driven from its pad, lockups by their launching flops, clock fanout split, routed hold margin 0.1 (commit 52248d2); flat timing; sign-off --only slack: recovery -0.809 in shift (fix4_se)"
 chip_final_7,scn_chip,detailed route,,,,,0,,"no tap from a full tree net (commit 203bd89); sign-off --only: recovery passes, 3 SRAM inputs -0.005 hold, 2 antenna nets (fix5_se)"
+chip_final_8,scn_chip,GDS,,,+0.049,1041,0,,"hold repair in every electrical round, diodes within 20% of the antenna rule (commit 884e006); sign-off --only: antenna, slack 49/49, electrical, clocks, routing, power 76.67 mW pass (a_rec)"

@@ -1,19 +1,19 @@
 name,figure,value
 scn_chip,bench_sweep_cycles,2467
-scn_chip,cell_area_um2,1.17986e+06
+scn_chip,cell_area_um2,1.18197e+06
 scn_chip,core_area_um2,1.42309e+07
 scn_chip,die_area_um2,2.00024e+07
-scn_chip,excepted_endpoints,1585
-scn_chip,exceptions,19
-scn_chip,hold_slack_ns,0.017921
+scn_chip,excepted_endpoints,1266
+scn_chip,exceptions,17
+scn_chip,hold_slack_ns,0.049481
 scn_chip,max_delays_ns,11.428
 scn_chip,multicycles,3
 scn_chip,period_ns,11.428
-scn_chip,power_mw,74.7137
-scn_chip,setup_slack_ns,0.879788
-scn_chip,synth_cells,50217
-scn_chip,timed_endpoints,61469
-scn_chip,wire_length_um,9.68219e+06
+scn_chip,power_mw,76.6678
+scn_chip,setup_slack_ns,0.46472
+scn_chip,synth_cells,50668
+scn_chip,timed_endpoints,61204
+scn_chip,wire_length_um,9.81441e+06
 scn_lane,bench_sweep_cycles,2467
 scn_lane,cell_area_um2,135973
 scn_lane,core_area_um2,190566
