@@ -31,6 +31,37 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 set max_rounds 4
 set hold_margin 0.05
 set block [ord::get_db_block]
+
+# The trunk of rst_n, from its pad through the buffer and delay chains to
+# the reset muxes and on to the roots of the reset trees, has about 0.5 ns
+# of recovery margin into the sample ports' FIFO registers in shift mode.
+# On one layout a round buffered a long wire of it again, 16 buffers in a
+# row, and the margin fell to -1.16 ns. The routed repair leaves it with no
+# slew or load miss, so the rounds leave its nets alone.
+set trunk {}
+set pending [list [[[$block findBTerm rst_n] getNet] getName]]
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+  set p2c [[$iterm getInst] findITerm p2c]
+  if {$p2c ne "NULL"} { set pending [list [[$p2c getNet] getName]] }
+}
+while {[llength $pending]} {
+  set net [$block findNet [lindex $pending end]]
+  set pending [lrange $pending 0 end-1]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {[llength $loads] > 2 || [dict exists $trunk [$net getName]]} continue
+  dict set trunk [$net getName] $net
+  foreach load $loads {
+    set inst [$load getInst]
+    if {![regexp {^sg13g2_(buf|dlygate|mux2)} [[$inst getMaster] getName]]} continue
+    if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && ![string match *reset_mux* [$inst getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [[$output getNet] getName] }
+    }
+  }
+}
+set trunk [lmap net [dict values $trunk] { if {[$net isDoNotTouch]} continue; set net }]
+foreach net $trunk { $net setDoNotTouch 1 }
+puts "rst_n trunk nets held: [llength $trunk]"
 set report [open $build/chip_electrical.rpt w]
 for {set round 1} {$round <= $max_rounds} {incr round} {
   extract_parasitics -for_timing -ext_model_file $rules
@@ -47,6 +78,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$routed == 0} break
   detailed_route -output_drc $build/chip_electrical.drc.rpt -verbose 1
 }
+
+foreach net $trunk { $net setDoNotTouch 0 }
 
 # ----------------------------------------------------------------------------
 # Antenna margin

@@ -70,6 +70,18 @@ proc repair_routed {rules hold_margin setup_margin} {
   detailed_placement
 }
 
+# Instance pins of every signal net
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
 # ----------------------------------------------------------------------------
 # Electrical repair on routed wires
 # ----------------------------------------------------------------------------
@@ -98,6 +110,7 @@ proc repair_electrical_round {rules margin hold_margin} {
   remove_fillers
   global_route -start_incremental
   set before [layout_state]
+  set nets_before [net_pins]
 
   repair_design -slew_margin $margin -cap_margin $margin
 
@@ -107,10 +120,11 @@ proc repair_electrical_round {rules margin hold_margin} {
   # fast corner. Hold is repaired in the same round, on the same wires.
   repair_timing -hold -hold_margin $hold_margin
 
+  # Cells that kept their place and size stay where they are
   set after [layout_state]
   set locked {}
   dict for {name item} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $item} {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $item 0 2]} {
       set inst [$block findInst $name]
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -121,10 +135,18 @@ proc repair_electrical_round {rules margin hold_margin} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
-  # Nets of every cell that the repair added, resized or moved
+  # Nets whose pins changed, and every net of a cell that was added, resized
+  # or moved. A register that only got a buffer on its output keeps its
+  # clock wire: rerouted on its own through the finished wiring, the leaf
+  # net of u_bank_10's request registers came out 39 ps later and took the
+  # clock spread over its budget.
   set touched {}
+  dict for {name pins} [net_pins] {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    dict set touched $name [$block findNet $name]
+  }
   dict for {name item} [layout_state] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $item} continue
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $item 0 2]} continue
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
