@@ -28,3 +28,5 @@ chip_final_5,scn_chip,GDS,+0.489,0.000,+0.026,1499,0,7707700,"floorplan 3d, chai
 chip_final_6,scn_chip,detailed route,+0.397,0.000,+0.027,,0,,"rst_n driven from its pad, lockups by their launching flops, clock fanout split, routed hold margin 0.1 (commit 52248d2); flat timing; sign-off --only slack: recovery -0.809 in shift (fix4_se)"
 chip_final_7,scn_chip,detailed route,,,,,0,,"no tap from a full tree net (commit 203bd89); sign-off --only: recovery passes, 3 SRAM inputs -0.005 hold, 2 antenna nets (fix5_se)"
 chip_final_8,scn_chip,GDS,,,+0.049,1041,0,,"hold repair in every electrical round, diodes within 20% of the antenna rule (commit 884e006); sign-off --only: antenna, slack 49/49, electrical, clocks, routing, power 76.67 mW pass (a_rec)"
+chip_final_9,scn_chip,GDS,,,+0.055,1041,0,,"electrical rounds reroute only nets whose pins changed (f48ed60 without the rst_n hold); clock spread 0.717; recovery -1.162 in shift (b_rec)"
+chip_final_10,scn_chip,GDS,+0.386,0.000,+0.052,1041,0,,"rst_n trunk held out of the electrical rounds (commit f48ed60); sign-off --only slack, antenna, electrical, clocks pass (c_se); the release run rebuilds this layout"
