@@ -26,7 +26,7 @@ Target                      Output
 ``bank-table``              ``build/timing/bank_table.rst`` from the func reports
 ``clock-report``            ``build/timing/clock_MODE_CORNER.rpt``
 ``*-placed``                the same from the placed layouts, in ``build/timing/placed``
-``timing-bad-inputs``       the four bad-input runs of section 4, in ``build/timing/bad``
+``timing-bad-inputs``       the five bad-input runs of section 4, in ``build/timing/bad``
 =========================== ======================================================
 
 A flat timing run fails when setup or hold misses at its corner, when an
@@ -132,7 +132,7 @@ clock report took 62 to 74 s a run.
 ======================
 
 Each check was run once on a bad input with ``make -f scripts/timing.mk
-timing-bad-inputs``, which passes only when all four runs fail.
+timing-bad-inputs``, which passes only when all five runs fail.
 
 ============================================ =================================================
 Bad input                                    Result
@@ -141,6 +141,8 @@ Shift SDC with the period cut from 40 to     VERDICT FAIL, setup -5.106 ns (+4.8
 20 ns, fast corner                           exit 1
 Lane SPEF path to a file that does not exist VERDICT FAIL LANE_SPEF: no file ..., exit 1
 Bank table without its fast report           BANK TABLE FAIL HOLD_REPORT: no file ..., exit 1
+Bank table whose slow report times no        BANK TABLE FAIL ... times no request path for
+request from the correlator to u_bank_03     u_bank_03 COR, exit 1
 Clock report on the placed netlist with      VERDICT FAIL, clk net ``_000983_`` drives 8,595
 CLOCK_TREE_BUILT=1                           sinks, exit 1
 ============================================ =================================================
@@ -344,3 +346,43 @@ SPI's falling-edge registers, in test mode) spread by 1.534 ns, against the
 budget of 1.2 ns. In func mode at the
 slow corner the 13,419 clk registers arrive between 5.068 and 6.186 ns,
 mean 5.827 ns, a spread of 0.527 ns against 1.850 ns before.
+
+9. Whole read path by bank
+==========================
+
+The release run of commit ``f48ed60`` wrote the bank table over the whole
+read path with ``make bank-table`` (section 4 lists its bad input). Each
+requester's request leg runs from its request register through the hub to
+the bank request register and the SRAM pins, and each reader's return leg
+from ``A_DOUT`` through the bank read register and the hub return register
+to its data register. Setup is taken at the slow corner and hold at the
+fast one, in functional mode, and lengths are the routed nets of each
+stage's worst setup path. The summary by bank is copied below, and the
+table by requester stays in ``build/timing/bank_table.rst``.
+
+============ ========== ========== ========== ========== ========== ========== ========== ==================== ==========
+Bank         Request    Request    Request    Return     Return     Return     Round      Worst requester
+             setup ns   hold ns    um         setup ns   hold ns    um         trip um    and hub slack ns     Note
+============ ========== ========== ========== ========== ========== ========== ========== ==================== ==========
+u_bank_00    +4.769     +0.247     4932       +1.610     +0.167     5398       10329      COR hold +0.547
+u_bank_01    +6.155     +0.233     4689       +1.572     +0.167     4468       8378       HST hold +0.304
+u_bank_02    +5.930     +0.195     3864       +1.575     +0.167     5543       8755       HST hold +0.472
+u_bank_03    +4.173     +0.223     5608       +1.676     +0.167     5422       10095      COR hold +0.570
+u_bank_04    +5.746     +0.232     4697       +1.642     +0.167     4537       8213       COR hold +0.378
+u_bank_05    +4.982     +0.243     5576       +1.678     +0.167     4896       10436      U1W hold +0.495
+u_bank_06    +5.311     +0.225     5651       +1.654     +0.167     6085       11620      U1W hold +0.528      farthest
+u_bank_07    +5.860     +0.124     4769       +1.604     +0.167     4776       9544       COR hold +0.407
+u_bank_08    +5.655     +0.085     4177       +1.670     +0.167     4971       9148       U0R hold +0.538      worst
+u_bank_09    +5.373     +0.166     5444       +1.572     +0.167     6121       10837      U1R hold +0.584
+u_bank_10    +6.477     +0.115     4359       +1.537     +0.167     4193       8552       U1R hold +0.472
+u_bank_11    +6.279     +0.158     4079       +1.580     +0.167     4822       8901       U0R hold +0.519
+============ ========== ========== ========== ========== ========== ========== ========== ==================== ==========
+
+Every leg passes. The return setup is the binding figure of every bank
+(+1.537 to +1.678 ns, the SRAM's read time into the bank read register),
+and the request hold the least (+0.085 ns at ``u_bank_08``, at its SRAM
+inputs). ``u_bank_06`` is the farthest bank, 11,620 um from the host's
+request register to the bank and back. The host's leg is the longest
+because its return ends at the BIST's check register as well as at the
+host's read data. The lengths count each stage's worst setup path, so a
+hold path may run elsewhere.
