@@ -154,12 +154,10 @@ spi_sclk  58   20 MHz max   50 ns min SPI host, mode 0               SPI shift r
 The ``clk`` pad feeds a trunk of ``sg13g2_buf_16`` cells that runs to the
 centre of the core, and the register tree grows from its end (the
 specification, section 8.5). At the slow corner in the functional mode the
-13,419 ``clk`` registers see the pin's edge 5.068 to 6.186 ns later, with a
-mean of 5.827 ns (run chip_final_5, Flat timing of the chip and lanes,
-section 8). The clock report of run chip_final_6 (commit 52248d2) measured
-a spread of 0.729 ns in the functional mode and 0.800 ns in shift mode at
-the slow corner, against budgets of 0.75 and 1.20 ns (the project README,
-section 1). The DCLK and SPI trees
+13,419 ``clk`` registers see the pin's edge 5.297 to 6.630 ns later, with a
+mean of 6.230 ns, a spread of 0.717 ns against the budget of 0.75 ns. In
+shift mode the spread of the rising-edge registers is 0.770 ns against
+1.20 ns (clock report of the release run, commit f48ed60). The DCLK and SPI trees
 grow from clock multiplexers beside their own pads.
 
 The specifications give no frequency tolerance, jitter or duty cycle for
@@ -203,27 +201,26 @@ Setup before each DCLK edge          8 ns      57.1 ns (max), half of 130.2 ns l
 Hold after each DCLK edge            5 ns      5.0 ns (min)
 ==================================== ========= ============================================
 
-The least margins of the latest recorded layout, run chip_final_5 (commit
-a430e3f), are listed below by port, for rising and falling edges together
-(Flat timing of the chip and lanes, section 8). Every sample pin passes at
-both corners.
+The least margins of the released layout (commit f48ed60) are listed below
+for all 26 sample pins, rising and falling edges together, from the flat
+timing of the release run in the functional mode. Every sample pin passes
+at both corners.
 
-====== ============== =============== ============== ===============
-Port   Slow setup     Slow hold       Fast setup     Fast hold
-====== ============== =============== ============== ===============
-rx0    +1.318 ns      +2.507 ns       +5.031 ns      +3.888 ns
-       (rx0_data[1])  (rx0_data[1])   (rx0_data[1])  (rx0_data[1])
-rx1    +2.472 ns      +2.721 ns       +5.524 ns      +4.015 ns
-       (rx1_data[10]) (rx1_data[8])   (rx1_data[5])  (rx1_data[8])
-====== ============== =============== ============== ===============
+================ ============== ===============
+Corner           Least setup    Least hold
+================ ============== ===============
+slow             +0.951 ns      +2.489 ns
+                 (rx0_data[0])  (rx0_data[3])
+fast             +4.890 ns      +3.899 ns
+                 (rx0_data[0])  (rx0_data[3])
+================ ============== ===============
 
-The frame pins have more room, with at least +3.760 ns of setup and
-+5.603 ns of hold at the slow corner. The setup margin depends on how much
+The frame pins have more room, with at least +2.967 ns of setup and
++5.974 ns of hold at the slow corner. The setup margin depends on how much
 delay the hold repair puts on each pin. On the layout of commit be6ba4f
 (run chip_final_4) about 6 ns of delay cells on the sample inputs left
 ``rx1_data[6]`` only +0.136 ns, and the DCLK side of each port has stood in
-the rows under its own pads since then. These figures will be replaced by
-those of the final sign-off run.
+the rows under its own pads since then.
 
 5.2 SPI
 -------
@@ -287,11 +284,9 @@ The outputs come from registers, so they do not glitch, but they change at
 any time relative to the board's clocks and must be synchronized there.
 ``gps_pps`` passes a synchronizer in ``clk``, so its high and low phases
 must each last longer than a core period to be seen. The specifications
-give no minimum pulse width for it. In run chip_final_5 sign-off's
-``slack`` check passed every row but the shift-mode recovery row of
-section 7.3, and its ``constrained`` check found every path of these pins
-bounded (19 of 19 items, Third whole sign-off run of the routed chip,
-section 2).
+give no minimum pulse width for it. In the release run sign-off's
+``slack`` check passed every row, and its ``constrained`` check found every
+path of these pins bounded (19 of 19 items).
 
 6. Resets
 =========
@@ -390,46 +385,46 @@ latches in place of 139 (the project README, section 1).
 ====== ============ ============== ============= ==============================
 Chain  Input        Output         Length        Run
 ====== ============ ============== ============= ==============================
-0      scan_in[0],  scan_out[0],   6,999 cycles  chip_final_4, SCAN PASS
+0      scan_in[0],  scan_out[0],   6,999 cycles  release run, SCAN PASS
        pad 41       pad 43
-1      scan_in[1],  scan_out[1],   7,000 cycles  chip_final_4, SCAN PASS
+1      scan_in[1],  scan_out[1],   7,000 cycles  release run, SCAN PASS
        pad 42       pad 44
 ====== ============ ============== ============= ==============================
 
 The 13,999 cycles hold the 9,931 registers of the top and 1,356 in each of
 the three lanes (Scan shift and four-state runs of layout netlists,
 section 7, and Bond pads moved into the pad wrappers, section 3). The
-commit that ordered the chains by clock branch counted the same lengths at
-the clock tree stage, and the README gives them for the shift simulation
-of the final netlists without naming its run. The chain report of each
-layout gives the order and the position of each lane.
+release run's shift simulation of the final netlist (commit f48ed60) passed
+both chains with 7 lockup latches and the three lanes of 1,356 registers.
+The chain report of each layout gives the order and the position of each
+lane.
 
 7.3 Shift timing
 ----------------
 
-The shift-mode timing of the latest layouts is listed below. Setup and
-hold are the flat timing of the routed levels, and recovery is sign-off's
-check from ``rst_n`` to the sample ports' FIFO registers.
+The shift-mode timing of the released layout (commit f48ed60) is listed
+below. Setup and hold are the flat timing of the routed levels in the
+release run, and recovery is sign-off's check from ``rst_n`` to the sample
+ports' FIFO registers.
 
 ============================ ============================= ===================================
-Check                        Result                        Run and layout
+Check                        Result                        Run
 ============================ ============================= ===================================
-Setup, slow corner           +0.679 ns                     chip_final_5, commit a430e3f
-Hold, slow corner            +0.210 ns                     chip_final_5
-Setup, fast corner           +5.644 ns                     chip_final_5
-Hold, fast corner            +0.026 ns                     chip_final_5
-Recovery from rst_n, slow    -0.638 ns                     chip_final_5
-Recovery from rst_n, slow    -0.809 ns                     chip_final_6 (fix4_se), 52248d2
-Recovery from rst_n, slow    passes                        chip_final_7 (fix5_se), 203bd89
-Clock spread, slow corner    0.800 ns for 1.20 ns          chip_final_6, 52248d2
+Setup, slow corner           +1.709 ns                     release run, flat timing
+Hold, slow corner            +0.298 ns                     release run, flat timing
+Setup, fast corner           +6.110 ns                     release run, flat timing
+Hold, fast corner            +0.072 ns                     release run, flat timing
+Recovery from rst_n, slow    +0.386 ns                     sign-off with ``--only`` on the same
+                                                           layout (out folder c_se)
+Clock spread, slow corner    0.770 ns for 1.20 ns          release run, clock report
 ============================ ============================= ===================================
 
 The recovery path runs from the ``rst_n`` pin through the reset tree to
-falling-edge registers, which leaves it half a shift period. It has missed
-on two layouts and passed on the third. The scan simulation releases
-``rst_n`` two cycles before it starts to shift, so a register that leaves
-reset one edge late loses no chain data, and a tester should keep that
-gap until the final sign-off run has confirmed the path.
+falling-edge registers, which leaves it half a shift period. It missed by
+up to 1.16 ns on earlier layouts (Electrical 2: hold and antenna after the
+reroute, section 4). The scan simulation releases ``rst_n`` two cycles
+before it starts to shift, so a register that leaves reset one edge late
+loses no chain data, and a tester should keep that gap.
 
 8. BIST
 =======
