@@ -7,7 +7,6 @@ scn_chip,excepted_endpoints,1266
 scn_chip,exceptions,17
 scn_chip,hold_slack_ns,0.049481
 scn_chip,max_delays_ns,11.428
-scn_chip,multicycles,3
 scn_chip,period_ns,11.428
 scn_chip,power_mw,76.6678
 scn_chip,setup_slack_ns,0.46472
