@@ -19,9 +19,8 @@ clock. Every signal pin is a kit I/O cell, and the ring carries the core
 supply (VDD, VSS) and the I/O supply (IOVDD, IOVSS) on pads of their own.
 
 The requirements given here are the specification's. Measured margins come
-from the layout runs listed in section 11. The chip has not yet passed a
-whole sign-off run, so every measured figure names the run and layout that
-gave it, and the figures of the final sign-off run will replace them.
+from the layout runs listed in section 11, most of them from the release
+run of release 1.0 (commit f48ed60), and each figure names its run.
 
 2. Pads and supplies
 ====================
@@ -118,8 +117,8 @@ West  13   6           279        70
 ===== ==== =========== ========== ==================
 
 The centre of every bond pad, measured from the die's south-west corner, is
-given in the bonding list, section 2, which was written from the routed
-layout of run chip_final_5 (commit 3397f72).
+given in the bonding list, section 2. ``make bonding`` on the released
+layout (commit f48ed60) writes it unchanged.
 
 Before a package substrate or board is reused, the following must be
 checked against it (the bonding list, section 4):
@@ -480,20 +479,20 @@ specification, section 8.4). The figures are listed below.
 =============================== ================ ============ =============================
 Figure                          Value            Limit        Run and layout
 =============================== ================ ============ =============================
-Chip power, workload            74.71 mW         none         chip_final_4, commit be6ba4f
-of which the twelve banks       19.83 mW                      chip_final_4
-Chip static IR drop             0.485% (5.8 mV)  2.5%         chip_final_4
-Lane power, lane 0, typical     5.29 mW          none         lane_route_3, commit 333c465
-Lane static IR drop             0.019% (0.22 mV) 0.5%         lane_route_3
+Chip power, workload            76.68 mW         none         release run, commit f48ed60
+of which the twelve banks       19.83 mW                      release run
+of which the clock network      19.50 mW                      release run
+of which the pads               0.04 mW                       release run
+Chip static IR drop             0.460% (5.52 mV) 2.5%         release run
+Lane power, lane 0, typical     5.29 mW          none         release run (lane unchanged
+                                                              since commit 333c465)
+Lane static IR drop             0.019% (0.22 mV) 0.5%         lane_route_3, commit 333c465
 =============================== ================ ============ =============================
 
-The latest chip layout, run chip_final_5, passed sign-off's power and IR
-checks (6 and 2 items), but the figures were lost when the run was killed.
-The chip figures above are therefore those of the layout before it and will
-be replaced by the final sign-off run. The lane signed off again on its new
-fill at commit be6ba4f with the same figures. The record of the chip does
-not state the corner of its power figure, nor whether it counts the lanes
-and the pads, and it gives no split between the core and I/O supplies.
+Sign-off counts each lane with the 5.29 mW of its own run inside the chip's
+figure. The records give no split between the core and I/O supplies, and
+the pads' figure covers their internal power at the workload's toggling,
+not the board's 10 pF loads.
 
 10. Open items and estimates
 ============================
@@ -503,18 +502,13 @@ The items below were not checked or rest on an estimate.
 ================================== ================================================================
 Item                               State
 ================================== ================================================================
-Whole sign-off of the chip         not passed. DRC, LVS and the mutants were not judged on run
-                                   chip_final_5, whose run was killed. The last results are DRC
-                                   and density with no marker and LVS 25 of 25, on chip_final_4.
-Antenna                            two nets into SRAM address pins break the ratio (220.6 and
-                                   233.7 for 200) on commit 203bd89 (fix5_se). Open.
-Hold, fast corner                  three SRAM data inputs miss by up to 4.7 ps on commit 203bd89
-                                   (fix5_se). Open.
-Shift recovery from rst_n          passes only on commit 203bd89 (section 7.3)
-Sample pin margins                 from chip_final_5. Later layouts have not tabulated them.
-Power and IR drop                  from chip_final_4, at one workload, static IR drop only. No
-                                   dynamic drop or switching noise of the 16 mA outputs is in the
-                                   records.
+Decoupling                         the chip holds no decap cells. A trial placed 6.2 nF in the
+                                   empty channels and routed clean, but has not been signed off
+                                   (Decap 1: decap cells in the outer channels).
+Shift recovery from rst_n          +0.386 ns on the released layout, and it missed on earlier
+                                   layouts (section 7.3)
+Power and IR drop                  at one workload, static IR drop only. No dynamic drop or
+                                   switching noise of the 16 mA outputs is in the records.
 SPI margins of section 5.2         derived from clock arrivals of a routed layout that the
                                    specification does not name
 Output load and input drive        10 pF on every output and a ``sg13g2_buf_4`` drive on every
@@ -538,11 +532,16 @@ assignment, bond wire lengths, and any board's trace lengths or loads.
 ========
 
 The runs cited in these notes are listed below with their layouts and the
-records that hold their figures.
+records that hold their figures. The release run's figures stand for
+release 1.0.
 
 ====================== ============================= =================================================
 Run                    Layout                        Record
 ====================== ============================= =================================================
+release run            commit f48ed60, rebuilt from  Release 1.0 sign-off runs of both levels, and
+                       a clean clone                 Flat timing of the chip and lanes, section 9
+c_se                   commit f48ed60                Electrical 2: hold and antenna after the
+                                                     reroute, section 4
 chip_final_4           commit be6ba4f                Second whole sign-off run of the routed chip,
                                                      Flat timing of the chip and lanes, section 7,
                                                      and Scan shift and four-state runs of layout
