@@ -173,3 +173,27 @@ The seal ring is present: the run found 1 EdgeSeal boundary polygon and 1
 drawn EdgeSeal shape.
 
 .. density table end
+
+8. Read path by bank
+====================
+
+``make bank-table`` times every bank's whole read path on the final layout,
+each requester's request leg and each reader's return leg, with the worst
+requester of each bank, the farthest bank and the worst one. Its table from
+the release run of commit ``f48ed60`` is given in the flat timing record
+(Flat timing of the chip and lanes, section 9). Every leg passes, the least
+slack being +0.085 ns of hold at ``u_bank_08``'s SRAM inputs, and the
+farthest bank is ``u_bank_06``, 11,620 um from the host's request register
+to the bank and back.
+
+9. Decoupling
+=============
+
+The chip holds no decap cells, so its on-die decoupling is that of the
+cells, wells and grid alone. Decap as general fill left the router with
+thousands of violations. A trial that placed 174,109 decap cells (about
+6.2 nF at the typical corner) only in the outer channels and the lane
+band's gaps routed with no violation and passed the density deck and the
+Metal1 and front-end tables of the DRC deck (Decap 1: decap cells in the
+outer channels), but it has had no LVS or whole sign-off run, so release
+1.0 does not carry it.
