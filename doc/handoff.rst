@@ -151,19 +151,19 @@ ring is not found. It is run once more on the final sign-off run.
 .. density table start
 
 The densities below are those that the kit's density deck reported in the
-sign-off run ``build/signoff/whole_chip_3``, over the whole die. A marker is a
+sign-off run ``build/signoff/scn_chip``, over the whole die. A marker is a
 window or plate of the deck's own rules that failed on that layer.
 
 ========= =========== ======= ======= ======= ======
 Layer     Density (%) Min (%) Max (%) Markers Result
 ========= =========== ======= ======= ======= ======
-Activ     39.60       35.00   55.00   0       met
+Activ     39.61       35.00   55.00   0       met
 GatPoly   21.78       15.00   -       0       met
-Metal1    42.22       35.00   60.00   0       met
-Metal2    41.08       35.00   60.00   0       met
-Metal3    48.20       35.00   60.00   0       met
-Metal4    51.10       35.00   60.00   0       met
-Metal5    57.89       35.00   60.00   0       met
+Metal1    42.20       35.00   60.00   0       met
+Metal2    41.04       35.00   60.00   0       met
+Metal3    48.10       35.00   60.00   0       met
+Metal4    51.12       35.00   60.00   0       met
+Metal5    58.11       35.00   60.00   0       met
 TopMetal1 51.36       25.00   70.00   0       met
 TopMetal2 46.62       25.00   70.00   0       met
 LBE       0.00        -       20.00   0       met

@@ -30,3 +30,4 @@ chip_final_7,scn_chip,detailed route,,,,,0,,"no tap from a full tree net (commit
 chip_final_8,scn_chip,GDS,,,+0.049,1041,0,,"hold repair in every electrical round, diodes within 20% of the antenna rule (commit 884e006); sign-off --only: antenna, slack 49/49, electrical, clocks, routing, power 76.67 mW pass (a_rec)"
 chip_final_9,scn_chip,GDS,,,+0.055,1041,0,,"electrical rounds reroute only nets whose pins changed (f48ed60 without the rst_n hold); clock spread 0.717; recovery -1.162 in shift (b_rec)"
 chip_final_10,scn_chip,GDS,+0.386,0.000,+0.052,1041,0,,"rst_n trunk held out of the electrical rounds (commit f48ed60); sign-off --only slack, antenna, electrical, clocks pass (c_se); the release run rebuilds this layout"
+release_2,scn_chip,GDS,+0.386,0.000,+0.052,1041,0,1181296,"make signoff --release on a clean clone of 044309d (layout of f48ed60): SIGNOFF PASS scn_chip and scn_lane, own scripts pass; release 1.0"
