@@ -255,6 +255,11 @@ picture-congestion: $(CHIP_DIR)/chip_9_route.odb
 	python3 scripts/congestion_map.py --def $(CHIP_DIR)/chip_9_route.def --guides $(CHIP_DIR)/chip_9_route.guide \
 	  --report $(CHIP_DIR)/chip_route.congestion.rpt --lef $(CHIP_LEFS) --png doc/images/scn_chip_congestion.png
 
+# Overflow per layer of the route stage's last global route
+.PHONY: route-overflow
+route-overflow:
+	$(PYTHON) scripts/route_overflow.py --zero --csv $(CHIP_DIR)/chip_route.overflow.csv $(CHIP_DIR)/chip_9_route.log
+
 # Bonding list of the routed chip
 BONDING_DEF ?= $(CHIP_DIR)/scn_chip.def
 

@@ -545,7 +545,10 @@ lanes.
 
 Signals use Metal1 to Metal5. TopMetal1 and TopMetal2 carry a power mesh fed
 from the core supply pads on the west, east and north sides. Metal5 straps
-over each bank join its Metal4 supply pins to the mesh. The lane carries its
+over each bank join its Metal4 supply pins to the mesh. Each Metal1 rail
+joins the TopMetal1 straps through via stacks of four cuts a layer. Stacks
+as wide as the straps took every vertical track under them on Metal2 and
+Metal4, a tenth of the core's vertical routing (runs/overflow_2.rst). The lane carries its
 own grid to TopMetal1, routes signals on Metal1 to Metal4, and is joined from
 TopMetal2. The static IR drop limit of 3% per rail is shared out as 2.5% at
 the top and 0.5% inside a lane, because the drops of the two levels add.

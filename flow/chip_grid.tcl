@@ -38,7 +38,10 @@ add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 10.0 -pitch 100.0 -offset 25.0 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 25.0 -extend_to_core_ring
 
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Four cuts a layer carry a row's current many times over. A stack as wide
+# as the strap took every vertical track under it on Metal2 and Metal4, a
+# tenth of the core's vertical routing.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

@@ -197,18 +197,23 @@ set lane_bottom 1e9
 dict for {index inst} $lanes {
   set lane_bottom [expr {min($lane_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
 }
+set strip_top [expr {$lane_bottom - 2.0}]
 foreach port {0 1} {
   set pins [list rx${port}_dclk rx${port}_frame]
   for {set bit 0} {$bit < 12} {incr bit} { lappend pins "rx${port}_data\[$bit\]" }
   lassign [pad_span $pins] low high
   set side {capture_* have_i* memory* write_binary* write_gray* dropped* u_read_pointer_sync.* u_dclk_reset.* u_clock_mux.*}
   hold_in_region u_port${port}_dclk_region [lmap item $side { string cat u_port${port}. $item }] \
-    $low $core_bottom $high [expr {$lane_bottom - 2.0}]
+    $low $core_bottom $high $strip_top
 }
 
 # The rest of each sample port stays in the lane band under its own pads.
 # The lanes' columns are left out, since the rows beside a lane carry its
-# stream and control pins, and port logic placed there overflowed.
+# stream and control pins, and port logic placed there overflowed. The
+# region starts above the DCLK strip, because the legalizer keeps a region's
+# cells out of every other region. Where the two overlapped, the DCLK cells
+# had only the strip's part under the lanes, and port 1 packed its FIFO
+# words at lane 2's east corner.
 set lane_band_top [expr {$core_bottom + $band(D) - 10.0}]
 set lane_columns {}
 dict for {index inst} $lanes {
@@ -219,7 +224,7 @@ foreach port {0 1} {
   set pins [list rx${port}_dclk rx${port}_frame]
   for {set bit 0} {$bit < 12} {incr bit} { lappend pins "rx${port}_data\[$bit\]" }
   lassign [pad_span $pins] low high
-  hold_in_region u_port${port}_region "u_port${port}.*" $low $core_bottom $high $lane_band_top $lane_columns
+  hold_in_region u_port${port}_region "u_port${port}.*" $low $strip_top $high $lane_band_top $lane_columns
 }
 
 # A bank's request and read registers take its half of the channel that its

@@ -184,6 +184,51 @@ build_buffer_tree [drive_from_pad rst_n reset_pin_driver] reset_pin_tree
 
 estimate_parasitics -placement
 repair_design
+
+# ----------------------------------------------------------------------------
+# Bank ties
+# ----------------------------------------------------------------------------
+
+# Repair gives each tied SRAM pin a tie cell of its own, about 210 a bank.
+# Left outside the bank's region, they gathered at its two ends and ran up to
+# 400 um along the channel to their pins, through the mouths of the inner
+# channels. Each tie joins the bank's region and starts four rows under its
+# pin, beyond the read registers. It is kept from repair, which otherwise
+# replaces every tie with a new one outside the region.
+set tied 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst getRegion] ne "NULL"} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst} { lappend loads $load }
+    }
+  }
+  if {[llength $loads] != 1} continue
+  set sram [[lindex $loads 0] getInst]
+  if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_2048x64_c2_bm_bist"} continue
+  regexp {u_bank_([0-9]+)} [$sram getName] -> index
+  [$block findRegion u_bank_${index}_region] addInst $inst
+
+  set box [$sram getBBox]
+  set pin [[lindex $loads 0] getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_y [[$block getCoreArea] yMin]
+  if {[$sram getOrient] eq "R0"} {
+    set y [expr {$core_y + (([$box yMin] - $keep_out - $core_y) / $row_height - 4) * $row_height}]
+  } else {
+    set y [expr {$core_y + (([$box yMax] + $keep_out - $core_y + $row_height - 1) / $row_height + 3) * $row_height}]
+  }
+  set x [expr {([$pin xMin] + [$pin xMax] - [[$inst getMaster] getWidth]) / 2}]
+  set row [row_at $x $y]
+  if {$row ne ""} { $inst setOrient [$row getOrient] }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  incr tied
+}
+puts "bank ties held under their pins: $tied"
 detailed_placement
 
 # Setup only, since hold waits for the clock tree. Logic and pin order stay
