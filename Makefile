@@ -109,7 +109,7 @@ $(LANE_DIR)/lane_1_floorplan.odb: $(LANE_DIR)/lane_1_floorplan.sha
 $(eval $(call stage,$(LANE_DIR),lane_2_pins,lane_1_floorplan,flow/lane_pins.tcl,LANE_ENV,$(LANE_SDC)))
 $(eval $(call stage,$(LANE_DIR),lane_3_scan,lane_2_pins,flow/lane_scan.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl))
 $(eval $(call stage,$(LANE_DIR),lane_4_grid,lane_3_scan,flow/lane_grid.tcl,LANE_ENV,$(LANE_SDC)))
-$(eval $(call stage,$(LANE_DIR),lane_5_place,lane_4_grid,flow/lane_place.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl flow/buffer_tree.tcl))
+$(eval $(call stage,$(LANE_DIR),lane_5_place,lane_4_grid,flow/lane_place.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl flow/buffer_tree.tcl flow/spares.tcl))
 $(eval $(call stage,$(LANE_DIR),lane_6_cts,lane_5_place,flow/lane_cts.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc))
 $(eval $(call stage,$(LANE_DIR),lane_7_route,lane_6_cts,flow/lane_route.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc flow/route_capacity.tcl))
 
@@ -159,7 +159,7 @@ $(eval $(call stage,$(CHIP_DIR),chip_3_macros,chip_2_pads,flow/chip_macros.tcl,C
 $(eval $(call stage,$(CHIP_DIR),chip_4_tapcell,chip_3_macros,flow/chip_tapcell.tcl,CHIP_ENV,$(CHIP_SDC) $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_5_scan,chip_4_tapcell,flow/chip_scan.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_6_grid,chip_5_scan,flow/chip_grid.tcl,CHIP_ENV,$(CHIP_SDC) $(LANE_HANDOFF)))
-$(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl $(LANE_DIR)/scan_chains.rpt $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl flow/spares.tcl $(LANE_DIR)/scan_chains.rpt $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_8_cts,chip_7_place,flow/chip_cts.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/scan.tcl flow/buffer_tree.tcl flow/lockup.tcl flow/eco.tcl $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl flow/eco.tcl $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_10_eco,chip_9_route,flow/chip_eco.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl $(LANE_HANDOFF)))

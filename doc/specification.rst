@@ -631,6 +631,129 @@ and only on such direct paths. The clock report (``make clock-report``)
 fails on a spread over the budget or an SRAM lead outside its tolerance,
 and gives the insertion delay of every clock.
 
+8.6 Spare cells
+---------------
+
+Both levels carry spare cells, so that a functional fix can be made on the
+next base layers by a change of the metal layers alone. The spares are
+added after the first global placement and the stitching of the scan
+chains, in clusters on a grid over each logic area, and are legalised with
+the other cells by the detailed placement of the same stage. Every spare is
+named ``spare_<area>_<cluster>_<cell>`` and every tie
+``spare_tie_<area>_<cluster>_...``, which the checks and the hand-off list
+look for.
+
+Each cluster contains the cells below.
+
+=================== ===== ======================================================
+Cell                Count Use
+=================== ===== ======================================================
+``sg13g2_sdfrbp_1`` 2     register, the scan flop of the design
+``sg13g2_nand2_1``  2     gate
+``sg13g2_nor2_1``   2     gate
+``sg13g2_inv_1``    2     inverter
+``sg13g2_buf_2``    2     buffer or repeater
+``sg13g2_mux2_1``   1     select
+``sg13g2_xor2_1``   1     compare, parity
+``sg13g2_a21oi_1``  1     complex gate
+``sg13g2_o21ai_1``  1     complex gate
+``sg13g2_tielo``    5     ties of the cluster's inputs
+=================== ===== ======================================================
+
+Every input of a spare is tied low by a ``sg13g2_tielo`` cell of its own
+cluster, with at most 8 loads a tie, the Liberty fanout limit. Each spare
+flop has a tie for its CLK, RESET_B, SCE, SCD and D pins, so that it is held
+in reset with its clock low, and the 23 inputs of the other spares share
+three ties. No pin needs a high tie. Every output is left open, so an ECO
+takes a spare by moving its input pins from the tie net to the logic and
+connecting its output.
+
+The areas are found from the floorplan: the banks' boxes give the hub band
+and the inner channels, the SPI pads the host's corner, and the sample
+ports' placement regions their areas in the lane band. No spare stands in a
+bank's register region or in a sample port's DCLK strip. The spares of a
+sample port join the port's own region, since the legalizer keeps every
+cell out of a region that it does not belong to. The shares of the areas and
+their reasons are listed below. The counts are those of the release 1.1
+layout, at the end of placement and again, unchanged, in the final DEF of
+each level.
+
+=============== ================= ======== ====== ==================================================
+Area            Grid pitch (um)   Clusters Spares Reason
+=============== ================= ======== ====== ==================================================
+Inner channels  250 x 251 and     40       560    about 71% of the top's cells outside regions and
+                250 x 219                         5,800 of its 7,700 such flops: correlator,
+                                                  accumulator and host registers
+Hub band        255 x 118         14       196    crossbar, host, BIST and the ends of the engines,
+                                                  about 18% of the cells and 1,550 flops
+Host corner     331 x 118         6        84     the free rows beside the SPI pads, for fixes of
+                                                  the SPI and host interface
+Sample port 0   333 and 314 x 233 4        56     port control beside the DCLK strip, which takes
+                                                  no spares, one column in each box of its region
+Sample port 1   332 and 341 x 233 6        84     as sample port 0, with two columns in the wider
+                                                  box of its region
+Lane            187 x 170         6        84     the whole core of the lane
+=============== ================= ======== ====== ==================================================
+
+The SPI slave is placed in the west inner channel beside channel C, more
+than 1 mm from its pads, so the inner channels' grid covers it and the host
+corner's spares serve the pad-side logic only. The host corner and the sample ports hold more spares than their share of
+the logic, because interface logic is where fixes most often fall and a
+spare far from it cannot meet the pads' timing. Note that the placer puts
+the SPI slave itself in the west inner channel beside channel C, more than
+1 mm from its pads, where the inner channel grid serves it. The totals are
+listed below.
+
+========= ================== ====== ====== ===== =========
+Level     Cells at placement Spares Share  Ties  Flops
+========= ================== ====== ====== ===== =========
+scn_chip  60,820             980    1.61%  350   140
+scn_lane  6,035              84     1.39%  30    12
+========= ================== ====== ====== ===== =========
+
+The cells at placement exclude the spares, their ties and the pad ring, and
+the placed levels contain no fill, decap or diode cells yet.
+
+
+The spares are added after the chains are stitched, so no spare flop is on
+a chain and the chain lengths are those of a layout without spares. A spare
+flop's clock pin is tied low, so it is no sink of any clock tree, and the
+lockup latch pass passes over it because its scan input is driven by a tie.
+
+The combinational spares, every tie and every tie net are marked
+do-not-touch, so that repair neither merges the ties nor buffers their nets.
+The spare flops are not marked, because the clock tree builder stops on a
+kept flop (ODB-0370). Every spare was found with its own cell and tie nets
+at every later stage, from the clock tree to the final DEF. Only their
+places changed, by later legalisation, for 45 spares of the chip and 4 of
+the lane.
+
+In four-state simulation a spare flop is held in reset from power-up, so its
+Q is 0 and its clock pin never carries an X.
+
+
+The project's checks treat the spares as listed below. A spare is told by
+its ``spare_`` name together with its open outputs, so that a spare put to
+use by an ECO is checked like any other cell.
+
+======================= ==================================================================
+Check                   Treatment of the spares
+======================= ==================================================================
+Floorplan and scan      Spare flops are counted apart from the chains. The check fails if
+(``make check``)        a spare drives a net, has an input off its own ties, lies in a
+                        region that does not hold it, is on a chain, or if a tie has more
+                        than 8 loads or a level has no spare.
+Constraint gate         The clock pins of spare flops with all outputs open are excused
+(``make gate``)         as unclocked and counted in the report. Every other unclocked pin
+                        or unconstrained endpoint still fails the gate.
+Equivalence             No setting. The spares drive no output, so they take no part in
+                        the proof.
+Gate-level simulation   No setting. The spares are in the simulated netlist.
+Hand-off list           ``make spare-list``, part of ``make handoff``, writes each spare
+(``make spare-list``)   with its cell, place and tie nets, and fails if a level has no
+                        spare or a spare drives a net.
+======================= ==================================================================
+
 9. Test
 =======
 

@@ -25,12 +25,49 @@ foreach line [split $sdc_messages "\n"] {
 set_wire_values
 estimate_parasitics -placement
 
+# A spare flop holds its clock pin low, so that pin is unclocked. It is
+# excused by the spare_ name, and only while every output of the cell is
+# open, so a spare that an ECO puts to use is checked like any other cell.
+proc idle_spare {pin} {
+  set name [lindex [split $pin /] 0]
+  if {![string match spare_* $name] || [string match spare_tie_* $name]} { return 0 }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+  }
+  return 1
+}
+
 sta::with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
+
+# Each warning heads the objects it lists, and is dropped when spares are
+# all it lists
+set sections {}
 foreach line [split $setup_report "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend failures "timing: [string trim $line]"
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[regexp {^(Warning|Error)} $line] || ![llength $sections]} {
+    lappend sections [list $line {} 0]
+    continue
+  }
+  lassign [lindex $sections end] head items excused
+  if {[idle_spare $line]} {
+    incr excused
+  } else {
+    lappend items $line
+  }
+  lset sections end [list $head $items $excused]
+}
+set spare_pins 0
+foreach section $sections {
+  lassign $section head items excused
+  incr spare_pins $excused
+  if {$excused && ![llength $items]} continue
+  foreach line [concat [list $head] $items] {
+    lappend failures "timing: $line"
   }
 }
 
@@ -103,7 +140,7 @@ set report [open $build/$stage.gate.rpt w]
 foreach failure $failures {
   puts $report $failure
 }
-puts $report "[llength $failures] failures, [llength $macros] macros"
+puts $report "[llength $failures] failures, [llength $macros] macros, $spare_pins clock pins of idle spare flops excused"
 close $report
 
 if {[llength $failures]} {
@@ -113,4 +150,4 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "GATE PASS $stage: [llength $macros] macros"
+puts "GATE PASS $stage: [llength $macros] macros, $spare_pins clock pins of idle spare flops excused"

@@ -140,6 +140,9 @@ set report [open $build/scan_chains.rpt w]
 puts $report "chains [llength $lengths] flops [tcl::mathop::+ {*}$lengths] lengths $lengths"
 close $report
 
+# Spare cells, added once the chains are stitched
+source [file dirname [info script]]/spares.tcl
+
 # ----------------------------------------------------------------------------
 # Reset and scan enable trees
 # ----------------------------------------------------------------------------

@@ -99,10 +99,14 @@ proc side_of {box} {
 
 proc is_scan_flop {inst} { string match sg13g2_sdf* [[$inst getMaster] getName] }
 
+# Spares are counted apart, by the spares item below
+proc is_spare {inst} { string match spare_* [$inst getName] }
+
 proc flop_counts {} {
   set flops 0
   set scan 0
   foreach inst $::cells {
+    if {[is_spare $inst]} continue
     set name [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $name]} { incr scan }
     if {[string match sg13g2_*df* $name]} { incr flops }
@@ -171,6 +175,7 @@ proc trace_chain {net} {
     set inst [[lindex $next 0] getInst]
     if {[dict exists $seen $inst]} { return [list $flops $blocks $last "loop at [$inst getName]"] }
     dict set seen $inst 1
+    if {[is_spare $inst]} { lappend ::spares_on_chains [$inst getName] }
     if {[[$inst getMaster] isBlock]} {
       incr blocks
       set net [[$inst findITerm scan_out] getNet]
@@ -182,6 +187,8 @@ proc trace_chain {net} {
     if {$net eq "NULL"} { return [list $flops $blocks $last "broken at [$inst getName], output unconnected"] }
   }
 }
+
+set spares_on_chains {}
 
 proc core_net {port pin} {
   set net [[$::block findBTerm $port] getNet]
@@ -352,6 +359,68 @@ if {$level eq "scn_lane"} {
 
   check_chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spare has all outputs open and every input on a spare tie's net,
+# with at most 8 loads a tie, stands only in a region that holds it, and is
+# on no chain. The chains are traced first.
+proc check_spares {} {
+  set spares 0
+  set ties 0
+  set problems {}
+  foreach inst $::cells {
+    if {![is_spare $inst]} continue
+    set name [$inst getName]
+    if {[string match spare_tie_* $name]} {
+      incr ties
+      set net [[$inst findITerm L_LO] getNet]
+      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+      if {$loads < 1 || $loads > 8} { lappend problems "$name drives $loads pins" }
+    } else {
+      incr spares
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isSpecial]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL"} { lappend problems "$name/$pin drives [$net getName]" }
+          continue
+        }
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+        if {$driver eq "" || ![string match spare_tie_* [[$driver getInst] getName]]} {
+          lappend problems "$name/$pin is not on a spare tie"
+        }
+      }
+    }
+    set box [$inst getBBox]
+    foreach region [$::block getRegions] {
+      if {[$inst getRegion] eq $region} continue
+      foreach area [$region getBoundaries] {
+        if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] &&
+            [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+          lappend problems "$name inside [$region getName]"
+        }
+      }
+    }
+  }
+  foreach name $::spares_on_chains { lappend problems "$name is on a scan chain" }
+  foreach problem [lrange $problems 0 4] { puts "       $problem" }
+  verdict spares [expr {$spares > 0 && ![llength $problems]}] \
+    "$spares spare cells and $ties ties, [llength $problems] problems"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+check_spares
 
 puts [expr {$failed ? "$level: $failed item(s) failed" : "$level: all items passed"}]
 exit [expr {$failed ? 1 : 0}]

@@ -27,7 +27,7 @@ handoff_views = $(1).gds $(1).lef $(1).v $(1)_physical.v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
 
-HANDOFF_FILES = $(call handoff_views,scn_lane) $(call handoff_views,scn_chip)
+HANDOFF_FILES = $(call handoff_views,scn_lane) $(call handoff_views,scn_chip) scn_lane_spares.csv scn_chip_spares.csv
 
 # handoff_require FILES: every input must exist and hold something, since
 # the hand-off never starts the flow itself
@@ -39,9 +39,9 @@ HANDOFF_LANE_ENV = $(LANE_ENV) SHIFT_SDC_FILE=constraints/scn_lane.shift.sdc THR
 HANDOFF_CHIP_ENV = $(CHIP_ENV) SHIFT_SDC_FILE=constraints/scn_chip.shift.sdc THREADS=$(HANDOFF_THREADS) \
                    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STAGE=$(HANDOFF_CHIP_STAGE)
 
-.PHONY: handoff handoff-lane handoff-chip handoff-density
+.PHONY: handoff handoff-lane handoff-chip handoff-density spare-list
 
-handoff: handoff-lane handoff-chip
+handoff: handoff-lane handoff-chip spare-list
 	@missing=; for file in $(HANDOFF_FILES); do test -s $(HANDOFF_DIR)/$$file || missing="$$missing $$file"; done; \
 	  test -z "$$missing" || { echo "handoff: not written:$$missing"; exit 1; }
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
@@ -86,6 +86,20 @@ handoff-chip:
 	    $(call run_pnr,flow/handoff.tcl,$(HANDOFF_LOGS)/scn_chip_$$corner.log); \
 	done
 	cp $(CHIP_DIR)/scn_chip.gds $(HANDOFF_DIR)/
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each level's spares with their places and tie nets, for metal-only ECOs.
+# A level without spares, or with a spare that drives a net, fails.
+spare-list:
+	$(call handoff_require,$(LANE_DIR)/scn_lane.def $(CHIP_DIR)/scn_chip.def)
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/spare_list.py --def $(LANE_DIR)/scn_lane.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --out $(HANDOFF_DIR)/scn_lane_spares.csv
+	$(PYTHON) scripts/spare_list.py --def $(CHIP_DIR)/scn_chip.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --out $(HANDOFF_DIR)/scn_chip_spares.csv
 
 # ----------------------------------------------------------------------------
 # Fill density
