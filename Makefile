@@ -111,7 +111,7 @@ $(eval $(call stage,$(LANE_DIR),lane_3_scan,lane_2_pins,flow/lane_scan.tcl,LANE_
 $(eval $(call stage,$(LANE_DIR),lane_4_grid,lane_3_scan,flow/lane_grid.tcl,LANE_ENV,$(LANE_SDC)))
 $(eval $(call stage,$(LANE_DIR),lane_5_place,lane_4_grid,flow/lane_place.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl flow/buffer_tree.tcl flow/spares.tcl))
 $(eval $(call stage,$(LANE_DIR),lane_6_cts,lane_5_place,flow/lane_cts.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc))
-$(eval $(call stage,$(LANE_DIR),lane_7_route,lane_6_cts,flow/lane_route.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc flow/route_capacity.tcl))
+$(eval $(call stage,$(LANE_DIR),lane_7_route,lane_6_cts,flow/lane_route.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc flow/route_capacity.tcl flow/decap.tcl))
 
 # Netlist, DEF, abstract and parasitics of the routed lane
 LANE_FINAL = $(LANE_DIR)/scn_lane.v $(LANE_DIR)/scn_lane.def $(LANE_DIR)/scn_lane.lef $(LANE_DIR)/scn_lane.spef
@@ -161,7 +161,7 @@ $(eval $(call stage,$(CHIP_DIR),chip_5_scan,chip_4_tapcell,flow/chip_scan.tcl,CH
 $(eval $(call stage,$(CHIP_DIR),chip_6_grid,chip_5_scan,flow/chip_grid.tcl,CHIP_ENV,$(CHIP_SDC) $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl flow/spares.tcl $(LANE_DIR)/scan_chains.rpt $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_8_cts,chip_7_place,flow/chip_cts.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/scan.tcl flow/buffer_tree.tcl flow/lockup.tcl flow/eco.tcl $(LANE_HANDOFF)))
-$(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl flow/eco.tcl $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl flow/eco.tcl flow/decap.tcl $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_10_eco,chip_9_route,flow/chip_eco.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_11_electrical,chip_10_eco,flow/chip_electrical.tcl,CHIP_ELECTRICAL_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl $(LANE_HANDOFF)))
 
@@ -255,8 +255,32 @@ picture-congestion: $(CHIP_DIR)/chip_9_route.odb
 	python3 scripts/congestion_map.py --def $(CHIP_DIR)/chip_9_route.def --guides $(CHIP_DIR)/chip_9_route.guide \
 	  --report $(CHIP_DIR)/chip_route.congestion.rpt --lef $(CHIP_LEFS) --png doc/images/scn_chip_congestion.png
 
+# Decap by region against the budget of the specification, both levels
+DECAP_DIR ?= $(BUILD)/decap
+
+.PHONY: decap-report route-overflow
+decap-report:
+	@mkdir -p $(DECAP_DIR)
+	$(PYTHON) scripts/decap_report.py --def $(LANE_DIR)/scn_lane.def --budget runs/decap_budget.csv \
+	  > $(DECAP_DIR)/scn_lane.rpt; lane=$$?; \
+	$(PYTHON) scripts/decap_report.py --def $(CHIP_DIR)/scn_chip.def --lane-def $(LANE_DIR)/scn_lane.def \
+	  --budget runs/decap_budget.csv > $(DECAP_DIR)/scn_chip.rpt; chip=$$?; \
+	cat $(DECAP_DIR)/scn_lane.rpt $(DECAP_DIR)/scn_chip.rpt; test $$lane -eq 0 -a $$chip -eq 0
+
+# The budget comes from a sign-off run's power per instance of both levels
+# and its layout (runs/decap_budget.csv names the run). Give that run's
+# build and sign-off folders.
+DECAP_RUN_BUILD   ?= build/flow
+DECAP_RUN_SIGNOFF ?= build/signoff
+
+.PHONY: decap-budget
+decap-budget:
+	$(PYTHON) scripts/decap_budget.py --power $(DECAP_RUN_SIGNOFF)/scn_chip/power/instances.tsv \
+	  --lane-power $(DECAP_RUN_SIGNOFF)/scn_lane/power/instances.tsv \
+	  --chip-def $(DECAP_RUN_BUILD)/scn_chip/scn_chip.def --lane-def $(DECAP_RUN_BUILD)/scn_lane/scn_lane.def \
+	  --report $(DECAP_RUN_SIGNOFF)/scn_chip/report.json --run "$(DECAP_RUN)" --csv runs/decap_budget.csv
+
 # Overflow per layer of the route stage's last global route
-.PHONY: route-overflow
 route-overflow:
 	$(PYTHON) scripts/route_overflow.py --zero --csv $(CHIP_DIR)/chip_route.overflow.csv $(CHIP_DIR)/chip_9_route.log
 
@@ -384,7 +408,8 @@ signoff:
 	  if $(MAKE) -k "$$@" > $(SIGNOFF_DIR)/$$1.make.log 2>&1; then result=passed; else result=missed; fi; \
 	  printf '%-16s %-7s %6d s\n' "$$*" $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); }; \
 	part signoff-build; \
-	part signoff-lane & part gate-sim & part flat-timing bank-table clock-report & part handoff & wait; \
+	part signoff-lane & part gate-sim & part flat-timing bank-table clock-report & part handoff & \
+	  part decap-report & part route-overflow & wait; \
 	part signoff-chip; \
 	part handoff-density; \
 	missed=$$(awk '$$(NF-2) == "missed" { $$(NF-2) = ""; $$(NF-1) = ""; $$NF = ""; printf " %s", $$0 }' $(SIGNOFF_SUMMARY)); \

@@ -631,7 +631,95 @@ and only on such direct paths. The clock report (``make clock-report``)
 fails on a spread over the budget or an SRAM lead outside its tolerance,
 and gives the insertion delay of every clock.
 
-8.6 Spare cells
+8.6 Decoupling
+--------------
+
+The core supply is decoupled by ``sg13g2_decap_8`` cells in the free rows
+of both levels. Each region of the floorplan holds enough decap within a
+set distance of its logic to supply one cycle's charge of that logic
+within the droop bound. Only the largest decap cell is used, which keeps
+the instance and transistor counts down.
+
+The budget is derived from the sign-off power of every instance at the
+typical corner (1.20 V, 25 C) under the release workload (release 1.0,
+layout of commit ``f48ed60``, 76.68 mW). The lanes' cells come from the
+lane's own sign-off run and are counted once for each lane. Each bank's
+power is given to the channel that its pins face. For a region with
+dynamic power P (internal and switching), supply V and clock frequency f,
+the charge per cycle is Q = P / (V f), and the decap that supplies it alone
+within a droop dV is C = Q / dV. No charge is taken from the package or the
+grid within the cycle, and the capacitance of the idle logic and the wells
+is not counted, so the budget is an upper bound for this workload.
+
+The bound and distance are listed below.
+
+==================== ============ ===============================================
+Item                 Value        Derivation
+==================== ============ ===============================================
+Droop bound          60 mV        5% of 1.2 V. With the 3% static IR limit (8.4)
+                                  it leaves 2% of the 10% under nominal at which
+                                  timing is signed off for the supply itself
+Charge window        1.143 ns     10% of the period. The tree and the registers
+                                  draw most of the charge within the skew budget
+                                  and a clock-to-output time of the edge
+Rail resistance      1.227 ohm/um VDD and VSS Metal1 rails in series, 0.44 um
+                                  wide at 0.135 ohm/sq, each shared by two rows
+Decap per row length 10.57 fF/um  35.5 fF per 3.36 um ``decap_8``
+Near distance        200 um       the rail's Elmore delay r c d^2 / 2 reaches a
+                                  third of the window at 242 um
+==================== ============ ===============================================
+
+The TopMetal1 straps are 100 um apart, so the straps reach every row
+sooner than the rails do. The rule ignores that path.
+
+The budget of each region is listed below (scripts/decap_budget.py,
+runs/decap_budget.csv). The whole budget of a region must stand within
+200 um of its logic. Decap within 200 um of several regions is shared
+among them in proportion to their charge.
+
+==================== ======== ======= ======== =========
+Region               P_dyn    Q       C_dec    decap_8
+                     (mW)     (pC)    (pF)     cells
+==================== ======== ======= ======== =========
+Hub band             9.983    95.1    1,585    44,634
+Inner channel east   14.270   135.9   2,265    63,804
+Inner channel west   23.053   219.5   3,659    103,072
+Channel A            5.258    50.1    835      23,511
+Channel C            5.660    53.9    898      25,307
+Lane band, port 0    0.367    3.5     58       1,643
+Lane band, port 1    0.353    3.4     56       1,579
+Lane band, rest      1.784    17.0    283      7,975
+Each lane            5.289    50.4    840      23,650
+Pad ring             0.043    0.4     7        194
+Total                76.641   729.9   12,165   342,669
+==================== ======== ======= ======== =========
+
+The decap is placed after global routing and repair, ahead of the fill, so
+that the router sees its Metal1. Each zone takes its budget in up to 90% of
+its free slots, spread evenly. A slot keeps one site from every other cell,
+which leaves each logic cell room for the router's pin access and the
+cells of the later repairs, and 10 um from every macro. A lane's own rows
+hold about 86 pF at 90%, so each lane also takes its whole budget in the
+lane band within 200 um of it. What a zone cannot hold goes to the free
+slots within 200 um of it, and then to the outer channels. The cells are
+locked, so the later stages leave them in place.
+
+The cells' capacitance was simulated from the kit's netlist and models
+(Decap 1: decap cells in the outer channels, section 1) and is listed below
+with the leakage of the kit's Liberty.
+
+================ ============ ============ ============ ============ ================
+Cell             Size (um)    C slow (fF)  C typ (fF)   C fast (fF)  Leakage typ/fast
+================ ============ ============ ============ ============ ================
+sg13g2_decap_8   3.36 x 3.78  33.8         35.5         36.9         791 / 2,937 pW
+================ ============ ============ ============ ============ ================
+
+The decap report (``make decap-report``) counts the decap of each level's
+final DEF by region, with its area, capacitance and leakage at each corner,
+and estimates each region's droop as Q over the decap within 200 um that
+serves it. It fails on a region over 60 mV at the typical corner.
+
+8.7 Spare cells
 ---------------
 
 Both levels carry spare cells, so that a functional fix can be made on the

@@ -100,13 +100,112 @@ report_worst_slack -min -digits 3 >> $build/chip_route.global.rpt
 report_tns -digits 3              >> $build/chip_route.global.rpt
 
 # ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+
+# Each zone holds the decap of its region's budget (specification, section
+# 8.6) in up to 90% of its free slots. A lane's own rows hold little of its
+# share, so each lane takes its whole budget in the lane band within the
+# near distance of it. What a zone cannot hold goes to the free slots within
+# the near distance of it, and then to the outer channels.
+source [file dirname [info script]]/decap.tcl
+
+set banks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match RM_IHPSG13_* $master]} { lappend banks [$inst getBBox] }
+}
+proc microns {value} { expr {double($value) / $::dbu} }
+set core    [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set near    200.0
+
+# Bank rows from the top (A) down (D), and columns from the west
+set row_bottoms [lsort -real -decreasing -unique [lmap box $banks { microns [$box yMin] }]]
+set column_lefts [lsort -real -increasing -unique [lmap box $banks { microns [$box xMin] }]]
+set bank_height [microns [[lindex $banks 0] dy]]
+set bank_width  [microns [[lindex $banks 0] dx]]
+lassign $row_bottoms row_a row_b row_c row_d
+lassign $column_lefts column_0 column_1 column_2
+set hub_bottom [expr {$row_c + $bank_height}]
+set array_top  [expr {$row_a + $bank_height}]
+set west_x0 [expr {$column_0 + $bank_width}]
+set east_x0 [expr {$column_1 + $bank_width}]
+
+set lane_zones {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "scn_lane"} continue
+  set box [$inst getBBox]
+  regexp {([0-9]+)} [$inst getName] -> index
+  lappend lane_zones [list lane_$index 839.6e3 [list [list \
+    [expr {max($core_x0, [microns [$box xMin]] - $near)}] $core_y0 \
+    [expr {min($core_x1, [microns [$box xMax]] + $near)}] $row_d]]]
+}
+
+set decap_zones [list \
+  [list hub_band 1584.5e3 [list [list $core_x0 $hub_bottom $core_x1 $row_b]]] \
+  [list inner_east 2265.0e3 [list [list $east_x0 $row_d $column_2 $hub_bottom] \
+                                  [list $east_x0 $row_b $column_2 $array_top]]] \
+  [list inner_west 3659.0e3 [list [list $west_x0 $row_d $column_1 $hub_bottom] \
+                                  [list $west_x0 $row_b $column_1 $array_top]]] \
+  [list channel_a 834.6e3 [list [list $core_x0 [expr {$row_b + $bank_height}] $west_x0 $row_a] \
+                                [list $column_1 [expr {$row_b + $bank_height}] $east_x0 $row_a] \
+                                [list $column_2 [expr {$row_b + $bank_height}] $core_x1 $row_a]]] \
+  [list channel_c 898.4e3 [list [list $core_x0 [expr {$row_d + $bank_height}] $west_x0 $row_c] \
+                                [list $column_1 [expr {$row_d + $bank_height}] $east_x0 $row_c] \
+                                [list $column_2 [expr {$row_d + $bank_height}] $core_x1 $row_c]]] \
+  {*}$lane_zones \
+  [list lane_band 397.4e3 [list [list $core_x0 $core_y0 $core_x1 $row_d]]]]
+
+# Decap within the near distance of several regions serves each of them in
+# proportion to its charge, so each zone first aims 15% over its budget
+set aimed [lmap zone $decap_zones { lreplace $zone 1 1 [expr {1.15 * [lindex $zone 1]}] }]
+set placed [place_decap decap $aimed 0.9]
+
+# A zone's shortfall goes to the free slots within the near distance of it
+set spill_zones {}
+foreach zone $decap_zones result $placed {
+  set short [lindex $result 1]
+  if {$short < $decap_ff} continue
+  set boxes [lmap box [lindex $zone 2] {
+    lassign $box x0 y0 x1 y1
+    list [expr {max($core_x0, $x0 - $near)}] [expr {max($core_y0, $y0 - $near)}] \
+         [expr {min($core_x1, $x1 + $near)}] [expr {min($core_y1, $y1 + $near)}]
+  }]
+  lappend spill_zones [list [lindex $zone 0]_near $short $boxes]
+}
+place_decap decap $spill_zones 0.9
+
+# The outer channels make up what the chip still lacks of its whole budget
+set budget 0.0
+foreach zone $decap_zones { set budget [expr {$budget + [lindex $zone 1]}] }
+set held 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_decap_8"} { set held [expr {$held + $decap_ff}] }
+}
+set short [expr {max(0.0, $budget - $held)}]
+
+# The outer channels' blockages are made soft, because check_placement
+# fails a LOCKED cell under a hard one. Only legalisation runs from here on.
+if {$short > 0.0} {
+  foreach blockage [$block getBlockages] { $blockage setSoft }
+  set outer_boxes [list [list $core_x0 $row_d $column_0 $array_top] \
+    [list [expr {$column_2 + $bank_width}] $row_d $core_x1 $array_top]]
+  set short [lindex [place_decap decap [list [list outer $short $outer_boxes]] 0.9] 0 1]
+}
+puts [format "decap left unplaced: %.1f pF" [expr {$short / 1000.0}]]
+check_placement
+
+# ----------------------------------------------------------------------------
 # Fill and detailed route
 # ----------------------------------------------------------------------------
 
-# Plain fill only, since decap cells leave the router thousands of Metal1
-# violations. The wider fill cells come first: with fill_2 alone the empty
-# rows held too little Activ for the kit's 25% in every 800 um window, and
-# fill_8 holds 28.8% of its area against 21.5% for fill_2.
+# The wider fill cells come first: with fill_2 alone the empty rows held too
+# little Activ for the kit's 25% in every 800 um window, and fill_8 holds
+# 28.8% of its area against 21.5% for fill_2.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 

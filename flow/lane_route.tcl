@@ -31,10 +31,23 @@ detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+
+# The lane's budget (specification, section 8.6) is far more than its free
+# rows hold. They take what they can, and the chip's lane band holds the
+# whole budget besides.
+source [file dirname [info script]]/decap.tcl
+set core [[ord::get_db_block] getCoreArea]
+set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+set lane_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
+place_decap decap [list [list lane 839.6e3 [list $lane_box]]] 0.9
+check_placement
+
+# ----------------------------------------------------------------------------
 # Fill and detailed route
 # ----------------------------------------------------------------------------
 
-# Plain fill only: the decap cells break the Metal1 spacing rule M1.b
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
