@@ -47,6 +47,7 @@ File                        Contents                                            
 ``LEVEL_physical.v``        netlist of every cell, with supply connections                ``flow/handoff.tcl``, layout step
 ``LEVEL_CORNER.spef``       parasitics of the routed wires                                ``flow/handoff.tcl``, layout step
 ``LEVEL.MODE.sdc``          constraints of the mode as read on the routed layout          ``flow/handoff.tcl``, mode step
+``LEVEL_spares.csv``        every spare cell with its cell, place and tie net             ``scripts/spare_list.py``
 ``SHA256SUMS``              checksums of the files above                                  ``make handoff``
 ``logs/``                   session logs, the lane's antenna table, filtered SDC copies   ``make handoff``
 =========================== ============================================================= ===============================================
@@ -189,11 +190,74 @@ to the bank and back.
 9. Decoupling
 =============
 
-The chip holds no decap cells, so its on-die decoupling is that of the
-cells, wells and grid alone. Decap as general fill left the router with
-thousands of violations. A trial that placed 174,109 decap cells (about
-6.2 nF at the typical corner) only in the outer channels and the lane
-band's gaps routed with no violation and passed the density deck and the
-Metal1 and front-end tables of the DRC deck (Decap 1: decap cells in the
-outer channels), but it has had no LVS or whole sign-off run, so release
-1.0 does not carry it.
+Both levels carry ``sg13g2_decap_8`` cells, placed by region from the
+budget of the specification (section 8.6). ``make decap-report`` counts
+them by region in each level's final DEF, with their capacitance and
+leakage at each corner and each region's droop estimate, and fails on a
+region over the bound. The figures of the release layout are in the
+release record.
+
+10. Spare cells
+===============
+
+Both levels carry clusters of spare cells for metal-only changes
+(specification, section 8.7). ``make handoff`` lists every spare of each
+level with its cell, place, orientation and tie net in
+``scn_lane_spares.csv`` and ``scn_chip_spares.csv``. A change takes a spare
+by moving its inputs from the tie net to the logic and connecting its
+output. The spare flops are held in reset with their clock tied low, and
+belong to no scan chain and no clock tree.
+
+11. Build and sign-off targets
+==============================
+
+The test command of CI is ``make ci``. It runs the sign-off command's lock,
+design, bench, mutants and coverage checks, the unit testbenches, the flow
+of both levels through global placement, the placement gate, the floorplan
+and scan check, the equivalence of each placed netlist (``lane_5_place``
+and ``chip_7_place``) with its RTL, and the early sign-off of both levels on
+their placed DEFs. The chip's floorplan reads the routed lane's abstract and
+timing views, so CI also routes the lane and writes those views. It routes
+no chip and writes no GDS. ``.ci/run`` installs what it needs and calls it.
+
+The layout repeats exactly only at one thread count, so the Makefile fixes
+it at 8. A CI run at 6 threads once routed a different chip whose flat
+timing missed by 6 ps.
+
+``make signoff`` builds both levels to GDS through the chip's last repair
+stage (``make final`` and ``make gds``). It then runs ``signoff run
+signoff/scn_lane.toml`` and the project's own checks of the routed levels
+side by side: the scan shift simulation through every chain and the
+four-state simulation (``make gate-sim``), the flat timing across the
+hierarchy in both modes and both corners (``make flat-timing``), the bank
+table over each bank's whole read path (``make bank-table``), the clock
+report with skew (``make clock-report``), the decap report (``make
+decap-report``) and the hand-off views (``make handoff``). ``signoff run
+signoff/scn_chip.toml`` follows alone, since it takes over an hour and up to
+33 GB, and one run beside other sign-off runs was stopped by the system for
+want of memory. ``make handoff-density`` then writes the fill table above
+from its density report. ``SIGNOFF_FLAGS=--release`` gives ``--release`` to
+both sign-off runs. A sign-off run passes only when it exits 0 with
+``SIGNOFF PASS`` and its level on its last line, because OPEN and PARTIAL
+verdicts exit 0 as well. Its reports go to ``build/signoff/scn_lane`` or
+``build/signoff/scn_chip`` and its output to a log beside that folder. Every
+part runs even after another has missed, and the target fails at the end if
+any did. ``build/signoff/summary.txt`` lists each part with its result and
+time.
+
+The other targets are listed below.
+
+======================== ==========================================================
+Target                   Result
+======================== ==========================================================
+``make final``           netlists, SPEF and views of both levels
+``make gds``             GDS of both levels, the chip's with seal ring and fill
+``make handoff``         the views of section 2 and the spare lists
+``make bonding``         the bonding list of the routed chip
+``make equiv``           equivalence of the routed netlists with the RTL
+``make equiv-placed``    equivalence of the placed netlists with the RTL
+``make decap-report``    decap by region against the budget, both levels
+``make route-overflow``  the route stage's global-route overflow per layer
+``make unit``            unit testbenches
+``make picture``         layout and congestion pictures
+======================== ==========================================================

@@ -502,9 +502,12 @@ The items below were not checked or rest on an estimate.
 ================================== ================================================================
 Item                               State
 ================================== ================================================================
-Decoupling                         the chip holds no decap cells. A trial placed 6.2 nF in the
-                                   empty channels and routed clean, but has not been signed off
-                                   (Decap 1: decap cells in the outer channels).
+Decoupling                         12.40 nF of decap at the typical corner in the chip and 80 pF
+                                   in each lane (specification, section 8.6). The west inner
+                                   channel and the three lanes miss the 60 mV droop estimate with
+                                   the decap within 200 um of their logic (runs/decap_2.rst).
+Route stage's global route         256 tracks over the adjusted capacity, with free tracks on every
+                                   edge (runs/overflow_2.rst)
 Shift recovery from rst_n          +0.386 ns on the released layout, and it missed on earlier
                                    layouts (section 7.3)
 Power and IR drop                  at one workload, static IR drop only. No dynamic drop or
@@ -524,7 +527,7 @@ gps_pps pulse width                not specified
 ================================== ================================================================
 
 The following lie outside the given documents: the supply voltages as a
-requirement, the power-up order and ramp, decoupling, supply pad currents,
+requirement, the power-up order and ramp, off-chip decoupling, supply pad currents,
 the pinout of the part this chip replaces, the package and its ball
 assignment, bond wire lengths, and any board's trace lengths or loads.
 

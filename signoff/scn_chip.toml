@@ -6,7 +6,8 @@
 include = "signoff/scn_chip.limits.toml"
 design = "design.json"
 
-# The die is 20 mm2, and LVS extraction alone ran past the default time-out
+# The die is 20 mm2, and LVS extraction alone ran past the default time-out.
+# With the decap of release 1.1, LVS alone took 80 minutes and 18.5 GB.
 patience = 3
 
 [files]
