@@ -548,10 +548,11 @@ from the core supply pads on the west, east and north sides. Metal5 straps
 over each bank join its Metal4 supply pins to the mesh. Each Metal1 rail
 joins the TopMetal1 straps through via stacks of four cuts a layer. Stacks
 as wide as the straps took every vertical track under them on Metal2 and
-Metal4, a tenth of the core's vertical routing (runs/overflow_2.rst). The lane carries its
-own grid to TopMetal1, routes signals on Metal1 to Metal4, and is joined from
-TopMetal2. The static IR drop limit of 3% per rail is shared out as 2.5% at
-the top and 0.5% inside a lane, because the drops of the two levels add.
+Metal4, a tenth of the core's vertical routing (runs/overflow_2.rst). The
+lane carries its own grid to TopMetal1, routes signals on Metal1 to Metal4,
+and is joined from TopMetal2. The static IR drop limit of 3% per rail is
+shared out as 2.5% at the top and 0.5% inside a lane, because the drops of
+the two levels add.
 
 8.5 Clock structure
 -------------------
@@ -785,12 +786,12 @@ Lane            187 x 170         6        84     the whole core of the lane
 
 The SPI slave is placed in the west inner channel beside channel C, more
 than 1 mm from its pads, so the inner channels' grid covers it and the host
-corner's spares serve the pad-side logic only. The host corner and the sample ports hold more spares than their share of
-the logic, because interface logic is where fixes most often fall and a
-spare far from it cannot meet the pads' timing. Note that the placer puts
-the SPI slave itself in the west inner channel beside channel C, more than
-1 mm from its pads, where the inner channel grid serves it. The totals are
-listed below.
+corner's spares serve the pad-side logic only. The host corner and the
+sample ports hold more spares than their share of the logic, because
+interface logic is where fixes most often fall and a spare far from it
+cannot meet the pads' timing. Note that the placer puts the SPI slave itself
+in the west inner channel beside channel C, more than 1 mm from its pads,
+where the inner channel grid serves it. The totals are listed below.
 
 ========= ================== ====== ====== ===== =========
 Level     Cells at placement Spares Share  Ties  Flops
