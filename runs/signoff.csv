@@ -1,28 +1,28 @@
 name,figure,value
 scn_chip,bench_sweep_cycles,2467
-scn_chip,cell_area_um2,1.18197e+06
+scn_chip,cell_area_um2,1.20017e+06
 scn_chip,core_area_um2,1.42309e+07
 scn_chip,die_area_um2,2.00024e+07
-scn_chip,excepted_endpoints,1266
+scn_chip,excepted_endpoints,1269
 scn_chip,exceptions,17
-scn_chip,hold_slack_ns,0.049481
+scn_chip,hold_slack_ns,0.056465
 scn_chip,max_delays_ns,11.428
 scn_chip,period_ns,11.428
-scn_chip,power_mw,76.6678
-scn_chip,setup_slack_ns,0.46472
+scn_chip,power_mw,79.3413
+scn_chip,setup_slack_ns,0.831697
 scn_chip,synth_cells,50668
 scn_chip,timed_endpoints,61204
-scn_chip,wire_length_um,9.81441e+06
+scn_chip,wire_length_um,8.90937e+06
 scn_lane,bench_sweep_cycles,2467
-scn_lane,cell_area_um2,135973
+scn_lane,cell_area_um2,138460
 scn_lane,core_area_um2,190566
 scn_lane,die_area_um2,210587
 scn_lane,excepted_endpoints,0
 scn_lane,exceptions,4
-scn_lane,hold_slack_ns,0.100628
+scn_lane,hold_slack_ns,0.108476
 scn_lane,period_ns,11.428
-scn_lane,power_mw,5.29119
-scn_lane,setup_slack_ns,1.71811
+scn_lane,power_mw,5.39835
+scn_lane,setup_slack_ns,1.71238
 scn_lane,synth_cells,5421
 scn_lane,timed_endpoints,8298
-scn_lane,wire_length_um,228518
+scn_lane,wire_length_um,231766
