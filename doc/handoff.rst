@@ -158,13 +158,13 @@ window or plate of the deck's own rules that failed on that layer.
 ========= =========== ======= ======= ======= ======
 Layer     Density (%) Min (%) Max (%) Markers Result
 ========= =========== ======= ======= ======= ======
-Activ     39.61       35.00   55.00   0       met
-GatPoly   21.78       15.00   -       0       met
-Metal1    42.20       35.00   60.00   0       met
-Metal2    41.04       35.00   60.00   0       met
-Metal3    48.10       35.00   60.00   0       met
-Metal4    51.12       35.00   60.00   0       met
-Metal5    58.11       35.00   60.00   0       met
+Activ     40.63       35.00   55.00   0       met
+GatPoly   22.29       15.00   -       0       met
+Metal1    42.96       35.00   60.00   0       met
+Metal2    41.46       35.00   60.00   0       met
+Metal3    48.21       35.00   60.00   0       met
+Metal4    51.39       35.00   60.00   0       met
+Metal5    58.36       35.00   60.00   0       met
 TopMetal1 51.36       25.00   70.00   0       met
 TopMetal2 46.62       25.00   70.00   0       met
 LBE       0.00        -       20.00   0       met
@@ -180,11 +180,11 @@ drawn EdgeSeal shape.
 
 ``make bank-table`` times every bank's whole read path on the final layout,
 each requester's request leg and each reader's return leg, with the worst
-requester of each bank, the farthest bank and the worst one. Its table from
-the release run of commit ``f48ed60`` is given in the flat timing record
-(Flat timing of the chip and lanes, section 9). Every leg passes, the least
-slack being +0.085 ns of hold at ``u_bank_08``'s SRAM inputs, and the
-farthest bank is ``u_bank_06``, 11,620 um from the host's request register
+requester of each bank, the farthest bank and the worst one. Its summary
+from the release 1.1 run is given in the release record (Release 1.1
+sign-off run and comparison with 1.0, section 4). Every leg passes, the
+least slack being +0.088 ns of hold at ``u_bank_03``'s SRAM inputs, and the
+farthest bank is ``u_bank_00``, 10,208 um from the host's request register
 to the bank and back.
 
 9. Decoupling

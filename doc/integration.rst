@@ -20,7 +20,7 @@ supply (VDD, VSS) and the I/O supply (IOVDD, IOVSS) on pads of their own.
 
 The requirements given here are the specification's. Measured margins come
 from the layout runs listed in section 11, most of them from the release
-run of release 1.0 (commit f48ed60), and each figure names its run.
+1.1 run (commit 07dc52e), and each figure names its run.
 
 2. Pads and supplies
 ====================
@@ -117,8 +117,8 @@ West  13   6           279        70
 ===== ==== =========== ========== ==================
 
 The centre of every bond pad, measured from the die's south-west corner, is
-given in the bonding list, section 2. ``make bonding`` on the released
-layout (commit f48ed60) writes it unchanged.
+given in the bonding list, section 2. ``make bonding`` on the release 1.1
+layout (commit 07dc52e) writes it unchanged.
 
 Before a package substrate or board is reused, the following must be
 checked against it (the bonding list, section 4):
@@ -153,10 +153,10 @@ spi_sclk  58   20 MHz max   50 ns min SPI host, mode 0               SPI shift r
 The ``clk`` pad feeds a trunk of ``sg13g2_buf_16`` cells that runs to the
 centre of the core, and the register tree grows from its end (the
 specification, section 8.5). At the slow corner in the functional mode the
-13,419 ``clk`` registers see the pin's edge 5.297 to 6.630 ns later, with a
-mean of 6.230 ns, a spread of 0.717 ns against the budget of 0.75 ns. In
-shift mode the spread of the rising-edge registers is 0.770 ns against
-1.20 ns (clock report of the release run, commit f48ed60). The DCLK and SPI trees
+13,419 ``clk`` registers see the pin's edge 4.882 to 6.064 ns later, with a
+mean of 5.573 ns, a spread of 0.611 ns against the budget of 0.75 ns. In
+shift mode the spread of the rising-edge registers is 0.670 ns against
+1.20 ns (clock report of the release 1.1 run, commit 07dc52e). The DCLK and SPI trees
 grow from clock multiplexers beside their own pads.
 
 The specifications give no frequency tolerance, jitter or duty cycle for
@@ -200,22 +200,22 @@ Setup before each DCLK edge          8 ns      57.1 ns (max), half of 130.2 ns l
 Hold after each DCLK edge            5 ns      5.0 ns (min)
 ==================================== ========= ============================================
 
-The least margins of the released layout (commit f48ed60) are listed below
-for all 26 sample pins, rising and falling edges together, from the flat
-timing of the release run in the functional mode. Every sample pin passes
+The least margins of the release 1.1 layout (commit 07dc52e) are listed
+below for all 26 sample pins, rising and falling edges together, from the
+flat timing of the release 1.1 run in the functional mode. Every sample pin passes
 at both corners.
 
 ================ ============== ===============
 Corner           Least setup    Least hold
 ================ ============== ===============
-slow             +0.951 ns      +2.489 ns
-                 (rx0_data[0])  (rx0_data[3])
-fast             +4.890 ns      +3.899 ns
-                 (rx0_data[0])  (rx0_data[3])
+slow             +1.459 ns      +2.156 ns
+                 (rx1_data[7])  (rx1_data[11])
+fast             +5.062 ns      +3.750 ns
+                 (rx1_data[7])  (rx1_data[11])
 ================ ============== ===============
 
-The frame pins have more room, with at least +2.967 ns of setup and
-+5.974 ns of hold at the slow corner. The setup margin depends on how much
+The frame pins have more room, with at least +2.467 ns of setup and
++5.938 ns of hold at the slow corner. The setup margin depends on how much
 delay the hold repair puts on each pin. On the layout of commit be6ba4f
 (run chip_final_4) about 6 ns of delay cells on the sample inputs left
 ``rx1_data[6]`` only +0.136 ns, and the DCLK side of each port has stood in
@@ -283,7 +283,7 @@ The outputs come from registers, so they do not glitch, but they change at
 any time relative to the board's clocks and must be synchronized there.
 ``gps_pps`` passes a synchronizer in ``clk``, so its high and low phases
 must each last longer than a core period to be seen. The specifications
-give no minimum pulse width for it. In the release run sign-off's
+give no minimum pulse width for it. In the release 1.1 run sign-off's
 ``slack`` check passed every row, and its ``constrained`` check found every
 path of these pins bounded (19 of 19 items).
 
@@ -384,38 +384,38 @@ latches in place of 139 (the project README, section 1).
 ====== ============ ============== ============= ==============================
 Chain  Input        Output         Length        Run
 ====== ============ ============== ============= ==============================
-0      scan_in[0],  scan_out[0],   6,999 cycles  release run, SCAN PASS
+0      scan_in[0],  scan_out[0],   6,999 cycles  release 1.1 run, SCAN PASS
        pad 41       pad 43
-1      scan_in[1],  scan_out[1],   7,000 cycles  release run, SCAN PASS
+1      scan_in[1],  scan_out[1],   7,000 cycles  release 1.1 run, SCAN PASS
        pad 42       pad 44
 ====== ============ ============== ============= ==============================
 
 The 13,999 cycles hold the 9,931 registers of the top and 1,356 in each of
 the three lanes (Scan shift and four-state runs of layout netlists,
 section 7, and Bond pads moved into the pad wrappers, section 3). The
-release run's shift simulation of the final netlist (commit f48ed60) passed
-both chains with 7 lockup latches and the three lanes of 1,356 registers.
+release 1.1 run's shift simulation of the final netlist (commit 07dc52e)
+passed both chains with 7 lockup latches and the three lanes of 1,356
+registers. The spare flops belong to no chain (specification, section 8.7).
 The chain report of each layout gives the order and the position of each
 lane.
 
 7.3 Shift timing
 ----------------
 
-The shift-mode timing of the released layout (commit f48ed60) is listed
+The shift-mode timing of the release 1.1 layout (commit 07dc52e) is listed
 below. Setup and hold are the flat timing of the routed levels in the
-release run, and recovery is sign-off's check from ``rst_n`` to the sample
-ports' FIFO registers.
+release 1.1 run, and recovery is sign-off's check from ``rst_n`` to the
+sample ports' FIFO registers in the same run.
 
 ============================ ============================= ===================================
 Check                        Result                        Run
 ============================ ============================= ===================================
-Setup, slow corner           +1.709 ns                     release run, flat timing
-Hold, slow corner            +0.298 ns                     release run, flat timing
-Setup, fast corner           +6.110 ns                     release run, flat timing
-Hold, fast corner            +0.072 ns                     release run, flat timing
-Recovery from rst_n, slow    +0.386 ns                     sign-off with ``--only`` on the same
-                                                           layout (out folder c_se)
-Clock spread, slow corner    0.770 ns for 1.20 ns          release run, clock report
+Setup, slow corner           +2.118 ns                     release 1.1 run, flat timing
+Hold, slow corner            +0.315 ns                     release 1.1 run, flat timing
+Setup, fast corner           +6.240 ns                     release 1.1 run, flat timing
+Hold, fast corner            +0.071 ns                     release 1.1 run, flat timing
+Recovery from rst_n, slow    +0.832 ns                     release 1.1 run, sign-off
+Clock spread, slow corner    0.670 ns for 1.20 ns          release 1.1 run, clock report
 ============================ ============================= ===================================
 
 The recovery path runs from the ``rst_n`` pin through the reset tree to
@@ -479,15 +479,25 @@ specification, section 8.4). The figures are listed below.
 =============================== ================ ============ =============================
 Figure                          Value            Limit        Run and layout
 =============================== ================ ============ =============================
-Chip power, workload            76.68 mW         none         release run, commit f48ed60
-of which the twelve banks       19.83 mW                      release run
-of which the clock network      19.50 mW                      release run
-of which the pads               0.04 mW                       release run
-Chip static IR drop             0.460% (5.52 mV) 2.5%         release run
-Lane power, lane 0, typical     5.29 mW          none         release run (lane unchanged
-                                                              since commit 333c465)
-Lane static IR drop             0.019% (0.22 mV) 0.5%         lane_route_3, commit 333c465
+Chip power, workload            79.34 mW         none         release 1.1 run, commit
+                                                              07dc52e
+of which the banks and lanes    20.15 mW                      release 1.1 run
+of which the clock network      20.63 mW                      release 1.1 run
+of which the pads               1.37 mW                       release 1.1 run
+of which leakage                0.31 mW                       release 1.1 run, decap
+                                                              included
+Chip static IR drop             0.682% (8.18 mV) 2.5%         release 1.1 run
+Lane power, lane 0, typical     5.40 mW          none         release 1.1 run
+Lane static IR drop             0.023% (0.28 mV) 0.5%         release 1.1 run
+On-die decap, chip              12.40 nF typical none         release 1.1 layout
+                                (11.81 slow,
+                                12.89 fast)
+On-die decap, each lane         80.3 pF typical  none         release 1.1 layout
 =============================== ================ ============ =============================
+
+The decap is sized and placed by region from the workload's power
+(specification, section 8.6). Four regions miss the 60 mV estimate with
+the decap within 200 um of their logic (runs/decap_2.rst).
 
 Sign-off counts each lane with the 5.29 mW of its own run inside the chip's
 figure. The records give no split between the core and I/O supplies, and
@@ -508,8 +518,8 @@ Decoupling                         12.40 nF of decap at the typical corner in th
                                    the decap within 200 um of their logic (runs/decap_2.rst).
 Route stage's global route         256 tracks over the adjusted capacity, with free tracks on every
                                    edge (runs/overflow_2.rst)
-Shift recovery from rst_n          +0.386 ns on the released layout, and it missed on earlier
-                                   layouts (section 7.3)
+Shift recovery from rst_n          +0.832 ns on the release 1.1 layout (+0.386 ns on release
+                                   1.0), and it missed on earlier layouts (section 7.3)
 Power and IR drop                  at one workload, static IR drop only. No dynamic drop or
                                    switching noise of the 16 mA outputs is in the records.
 SPI margins of section 5.2         derived from clock arrivals of a routed layout that the
@@ -535,12 +545,14 @@ assignment, bond wire lengths, and any board's trace lengths or loads.
 ========
 
 The runs cited in these notes are listed below with their layouts and the
-records that hold their figures. The release run's figures stand for
-release 1.0.
+records that hold their figures. The release 1.1 run's figures stand for
+the current layout, and the release run's for release 1.0.
 
 ====================== ============================= =================================================
 Run                    Layout                        Record
 ====================== ============================= =================================================
+release 1.1 run        commit 07dc52e, rebuilt from  Release 1.1 sign-off run and comparison with
+                       a clean clone of c23471c      1.0
 release run            commit f48ed60, rebuilt from  Release 1.0 sign-off runs of both levels, and
                        a clean clone                 Flat timing of the chip and lanes, section 9
 c_se                   commit f48ed60                Electrical 2: hold and antenna after the

@@ -3,9 +3,9 @@
 .. Decap sized from the workload, in both levels
 .. ============================================================================
 
-=========================================
+==========================================
 Decap 2: the workload's budget in the flow
-=========================================
+==========================================
 
 Release 1.0 holds no decap. The budget of the specification (section 8.6)
 asks 12.16 nF for the release workload at a droop bound of 60 mV, the
