@@ -242,3 +242,114 @@ written or changed. The findings are listed below.
      - minor
      - Only a frame during which rst_n was low is ignored.
      - spi_tb (frame right after the release accepted)
+
+4. Release 1.2 change
+=====================
+
+Release 1.2 keeps a running job's status code when a start on its lane is
+refused and reports the refusal in JOB_STATUS bit 4 (interface
+specification, section 5.3), as a metal-only ECO on the base layers of
+release 1.1. The change was reviewed twice before its RTL patch was fixed,
+each time by a reviewer who had only the statement of work, the plan and
+the change. The first review read the first form of the change, which judged
+the lane's job when the refusal reached JOB_STATUS. Its findings E1 to E8
+led to the second form, which judges the job when the start check takes up
+the start, and the second review's findings F1 to F4 were on that form.
+Unit benches are named by their file under tests/unit, and runs of the
+chip testbench by their ``+test`` name. Both are patched in eco/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The chip testbench of release 1.1 expects ERR_BUSY for a start while
+       the lane's job waits, so the ECO's bench check fails.
+     - serious
+     - The bench patch expects the job's code with bit 4 set.
+     - chip runs ``bist`` and ``refusals``
+   * - E2
+     - The first form's text gave a window of three cycles in which a job
+       that ends loses its code, and the table of section 6 gave the
+       opposite outcome for the same event, with neither tied to a cycle
+       seen at the pins.
+     - minor
+     - The window is removed by the fix of E3.
+     - accumulator_tb (refusals landing from 2 cycles before to 6 cycles
+       after the job's end)
+   * - E3
+     - A job that ends by DONE or an error in the three cycles between the
+       start check's busy decision and the refusal's arrival gets ERR_BUSY
+       in place of its code, the release 1.1 fault. A host that polls by
+       starting again meets it at about 0.7% of job ends.
+     - serious
+     - The start check takes the BIST's idle state with its busy decision,
+       and a refusal for the lane's own job keeps the code and sets bit 4
+       whenever it arrives.
+     - accumulator_tb (the same sweep, which fails on the first form with
+       12 errors)
+   * - E4
+     - No check reads bit 4, so a mutant that never sets it passes the
+       bench.
+     - serious
+     - The bench reads bits 4:0 after every refusal, soft reset, accepted
+       start and rst_n.
+     - chip run ``refusals`` (16 of its 38 checks fail on release 1.1)
+   * - E5
+     - The code table still gives ERR_BUSY as a start while the lane's job
+       runs.
+     - minor
+     - ERR_BUSY is a start while the BIST runs.
+     - chip run ``bist``
+   * - E6
+     - Software cannot tell release 1.2 from 1.1, and a driver written to
+       the new text takes a running 1.1 lane for an idle one.
+     - serious
+     - ID bits 7:0 hold the revision, 0x03 from release 1.2.
+     - chip runs ``registers``, ``xstate`` and ``resets``; spi_tb
+   * - E7
+     - The ECO had no sign-off configuration of its own with a [frozen]
+       table and targets, no make target and no ECO script.
+     - serious
+     - signoff/scn_chip_eco.toml, ``make eco`` and the ECO stage.
+     - sign-off of scn_chip_eco
+   * - E8
+     - The spare list fails on the ECO's layout, whose used spares drive
+       nets, and the specification still runs the chains through every
+       register.
+     - minor
+     - The ECO writes the spares it took, and the list takes them as used.
+       The specification names the four registers outside the chains.
+     - ``make spare-list`` on the ECO's layout
+   * - F1
+     - The host's unit bench still expects revision 0x01 and leaves bit 4
+       undriven.
+     - minor
+     - The bench patch expects 0x03 and checks bit 4 of every lane.
+     - spi_tb
+   * - F2
+     - The ECO takes a fourth spare flop, for the BIST's idle state, which
+       the [frozen] table's exceptions did not name.
+     - serious
+     - All four flops are named.
+     - sign-off of scn_chip_eco, check ``frozen``
+   * - F3
+     - The text does not say which refusal wins when a busy lane's start is
+       also out of range or overlapping, and the answer now decides whether
+       the code survives.
+     - minor
+     - The own job is checked first, stated in sections 5.3 and 6.
+     - accumulator_tb (range and overlap starts on a waiting lane)
+   * - F4
+     - A start written while the lane is held in soft reset is accepted,
+       ends with ERR_RESET and clears bit 4, which the text did not say.
+       Release 1.1 accepted such starts too.
+     - minor
+     - Stated in section 6. Refusing such starts would need logic that a
+       metal-only change should not take on.
+     - chip run ``refusals``

@@ -147,7 +147,7 @@ Fields not listed read 0. The global registers are listed below.
 ======= =============== ==== =====================================================
 Address Name            Type Fields
 ======= =============== ==== =====================================================
-0x000   ID              RO   31:24 0x5C, 23:16 0x4E, 11:8 lane count, 7:0 0x01
+0x000   ID              RO   31:24 0x5C, 23:16 0x4E, 11:8 lane count, 7:0 revision
 0x001   CONTROL         RW   0 port 0 soft reset, 1 port 1 soft reset,
                              8+i lane i soft reset
 0x002   PORT_STATUS     RO   0, 1 port in reset; 4, 5 port overflow;
@@ -200,7 +200,8 @@ Offset Name            Type Fields
                             6:4 phase
 0x07   JOB_MASK        RW   9:0 subframe mask of a measurement job
 0x08   JOB_CTRL        WO   0 start; 1 abort; 2 measure; 3 track
-0x09   JOB_STATUS      RO   3:0 status code; 25:16 passes completed
+0x09   JOB_STATUS      RO   3:0 status code; 4 start refused while the job was
+                            in WAIT or RUN; 25:16 passes completed
 0x0A   CORR_LAG        RW   13:0 first lag D of the lane's sweeps
 0x0B   CORR_SHIFT      RW   3:0 input shift XS; 11:8 correlation shift CS
 0x0C   TRACK_GAIN      RW   15:0 frequency gain FGAIN; 31:16 phase gain PGAIN,
@@ -224,11 +225,26 @@ LANE_CTRL cannot be written while the soft reset bit is set. After a lane is ena
 5.3 Job status codes
 --------------------
 
-JOB_STATUS holds one of the codes below. A code of 8 or more is an error.
-A refused start changes nothing but the status code, and it raises no
-interrupt. A start refused with ERR_BUSY overwrites the code of the running
-job, which carries on and sets DONE or its error code when it ends. The job
-registers must be held for 8 cycles after a start.
+JOB_STATUS bits 3:0 hold one of the codes below. A code of 8 or more is an
+error. A refused start raises no interrupt and changes nothing but
+JOB_STATUS. The job registers must be held for 8 cycles after a start.
+
+The start check looks at the lane's own job first, so a start for a lane
+whose job is in WAIT or RUN is refused for that job whatever its
+parameters. Such a refusal leaves the job's code in bits 3:0 and sets bit 4
+(REFUSED). The job
+carries on and sets DONE or its error code when it ends. The check judges
+the job when it takes up the start, a few cycles before the refusal reaches
+JOB_STATUS, so a job that ends in between keeps its DONE or error code and
+bit 4 is still set. Every other refusal, ERR_BUSY while the BIST runs,
+ERR_RANGE and ERR_OVERLAP, writes its code into bits 3:0 and leaves bit 4 as
+it was. Bit 4 is cleared by rst_n and by the lane's next accepted start. A
+lane or port soft reset ends an active job with ERR_RESET and leaves bit 4
+as it was. On an idle lane it leaves JOB_STATUS as it is.
+
+Release 1.2 reads revision 0x03 in ID bits 7:0, and releases 1.0 and 1.1
+read 0x01. In release 1.1 a start refused while the lane's job ran wrote
+ERR_BUSY over that job's code, and bit 4 reads 0.
 
 ==== ============ ==============================================================
 Code Name         Meaning
@@ -237,7 +253,7 @@ Code Name         Meaning
 1    WAIT         started, waiting for the first selected strobe
 2    RUN          folding passes
 3    DONE         all passes folded
-8    ERR_BUSY     start while the lane's job runs
+8    ERR_BUSY     start while the BIST runs
 9    ERR_RANGE    buffer past word 24,575, passes 0 or over 1,024, or offset
                   not below the frame length
 10   ERR_OVERLAP  buffer overlaps that of a running job
@@ -264,6 +280,24 @@ address or resource. Where the order is free, the table says so.
      - Refused with ERR_OVERLAP. Jobs in WAIT count as running.
    * - Job start whose buffer passes word 24,575
      - Refused with ERR_RANGE.
+   * - Job start while the lane's own job is in WAIT or RUN
+     - Refused. The job's code stays in JOB_STATUS bits 3:0 and bit 4 is
+       set until the lane's next accepted start.
+   * - Job start refused for the lane's own job while that job ends with DONE
+       or an error
+     - The job's DONE or error code stands in bits 3:0 and bit 4 is set,
+       whichever reaches JOB_STATUS first.
+   * - Job start with a bad range or an overlapping buffer for a lane whose
+       own job is in WAIT or RUN
+     - Refused for the lane's own job. The job's code stays in bits 3:0 and
+       bit 4 is set.
+   * - Job start while the lane or its port is held in soft reset
+     - Accepted. The job ends with ERR_RESET one cycle after it is accepted
+       and raises the job error interrupt. The acceptance clears bit 4.
+   * - Job start refused on one lane and accepted on another
+     - Starts are checked one at a time, so the refusal and the acceptance
+       reach JOB_STATUS in different cycles. Each changes only its own
+       lane's JOB_STATUS.
    * - Job start and abort in one JOB_CTRL write
      - The abort acts on the running job and the start is then taken as a
        new start.
@@ -318,3 +352,4 @@ address or resource. Where the order is free, the table says so.
        strobe reaches a lane.
    * - Lane soft reset while its job runs
      - The job ends with ERR_RESET and its buffer region is released.
+       JOB_STATUS bit 4 keeps its value.

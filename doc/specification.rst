@@ -789,9 +789,7 @@ than 1 mm from its pads, so the inner channels' grid covers it and the host
 corner's spares serve the pad-side logic only. The host corner and the
 sample ports hold more spares than their share of the logic, because
 interface logic is where fixes most often fall and a spare far from it
-cannot meet the pads' timing. Note that the placer puts the SPI slave itself
-in the west inner channel beside channel C, more than 1 mm from its pads,
-where the inner channel grid serves it. The totals are listed below.
+cannot meet the pads' timing. The totals are listed below.
 
 ========= ================== ====== ====== ===== =========
 Level     Cells at placement Spares Share  Ties  Flops
@@ -840,14 +838,71 @@ Equivalence             No setting. The spares drive no output, so they take no 
 Gate-level simulation   No setting. The spares are in the simulated netlist.
 Hand-off list           ``make spare-list``, part of ``make handoff``, writes each spare
 (``make spare-list``)   with its cell, place and tie nets, and fails if a level has no
-                        spare or a spare drives a net.
+                        spare or a spare drives a net. A spare that an ECO took is listed
+                        with its use from the ECO's own list, and one in that list that
+                        drives nothing fails.
 ======================= ==================================================================
+
+8.8 Metal-only ECO of release 1.2
+---------------------------------
+
+Release 1.2 changes JOB_STATUS (interface specification, section 5.3) and
+the revision in ID on the base layers of release 1.1, in the metal and via
+layers alone. The RTL, testbenches, model and scripts of release 1.1 stay as
+they are, so that make builds its layout unchanged. The RTL, bench and model
+changes are patches in eco/, which make applies in name order to a copy in
+build/eco, and the ECO itself is a stage on the routed chip of release 1.1
+that takes spare cells.
+
+Per lane, with ``own`` the start check's judgement that a refusal is for the
+lane's own job, the gate that holds JOB_STATUS takes ``refuse & ~own`` in
+place of the refusal, and a new flag takes ``~accept & (flag | (refuse &
+own))``. The start check gains a register for the BIST's idle state, taken in
+LIMITS with ``busy``, and ``own = busy & bist_idle``. The read word's bit 4
+gains the flag of the addressed lane at offset JOB_STATUS, and its bit 1 the
+ID's select. The stage finds the registers by their names and the few
+synthesized nets it taps by their structure, such as the LIMITS enable as
+the second input of the gate that holds ``busy``. Each part takes the nearest
+cluster that still holds its cells. The cells, their clusters and their
+distances are listed below, from the ECO's report.
+
+======================== ========================================= ========== ===========
+Part                     Cells                                     Cluster    Distance
+======================== ========================================= ========== ===========
+Flags of lanes 0 and 1   2 flops, 2 nand2, 2 inv, xor2, a21oi,     inner_06   54.5 um
+                         mux2, 2 nor2
+Flag of lane 2           flop, mux2, a21oi, nor2                   inner_08   201.2 um
+Start check register     flop, nand2, o21ai, inv, nor2             inner_08   159.4 um
+JOB_STATUS bit 4 read    2 nand2, 2 inv, o21ai, a21oi, nor2, mux2  inner_05   168.6 um
+ID revision bit 1        4 nor2, 2 nand2, mux2                     inner_07,  95.3 and
+                                                                   inner_09   310.5 um
+Reset leaf               buf_2                                     inner_06
+======================== ========================================= ========== ===========
+
+The 36 cells are 1.2% of the chip's 980 spares and leave 944. Each new flop
+is clocked from the nearest leaf of the core clock tree that clocks the
+accumulator and has fewer than 8 sinks, the Liberty fanout limit, and
+stays within the clock skew budget of section 8.5. The core reset tree is
+full, 8 loads on every net within 1.5 mm of the accumulator, so a spare
+``buf_2`` becomes a new leaf, driven from the nearest net of the tree with
+room, ``reset_tree_1_0_4_0``. The cells' spare ties keep their other loads,
+and an input that the change does not use stays on its tie. No cell is
+added, removed, moved or resized. The touched nets lose their wires and are
+routed again incrementally, and the router also moves the wires of a few
+neighbours to clear its first passes.
+
+The four new flops are not on a scan chain, because stitching them in would
+change the chains of the base layers' cells. Their 36 cells hold 124
+connected pins, so 248 stuck-at faults, 0.053% of the chip's 465,074, cannot
+be set or seen by scan. The chip testbench's ``refusals`` and ``registers``
+runs exercise them functionally.
 
 9. Test
 =======
 
 Two scan chains run from ``scan_in[1:0]`` to ``scan_out[1:0]`` through every
-register, lanes included. They are stitched by location after placement,
+register, lanes included, except the four registers of the release 1.2 ECO
+(section 8.8). They are stitched by location after placement,
 the falling-edge registers of the sample ports first. A rising-edge register
 ahead of a falling-edge one would hand its bit on in the same cycle. Lockup
 latches (``sg13g2_dllrq_1``, transparent while the launching clock is low)
