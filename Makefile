@@ -21,7 +21,7 @@ CHIP_DIR     = $(BUILD)/scn_chip
 
 LANE_MODULES = scn_lane scn_nco scn_nco_table scn_mixer scn_cic scn_fir scn_clock_gate
 LANE_RTL     = $(wildcard $(RTL_DIR)/scn_pkg.sv) $(patsubst %,$(RTL_DIR)/%.sv,$(LANE_MODULES))
-CHIP_RTL     = $(shell cat $(RTL_DIR)/scn_chip.f)
+CHIP_RTL     ?= $(shell cat $(RTL_DIR)/scn_chip.f)
 
 LANE_SDC     = constraints/scn_lane.func.sdc
 CHIP_SDC     = constraints/scn_chip.func.sdc
@@ -198,21 +198,26 @@ $(LANE_DIR)/scn_lane.gds: $(LANE_DIR)/scn_lane.def $(GDS_SCRIPTS)
 	$(PYTHON) scripts/fill_gds.py --gds $(LANE_DIR)/scn_lane_merged.gds --out $@ --threads $(GDS_THREADS) \
 	  --top-metal TopMetal1 >> $(LANE_DIR)/gds.log 2>&1 || { tail -20 $(LANE_DIR)/gds.log; exit 1; }
 
-# The seal ring follows the die of the DEF, and fill stays inside it
-$(CHIP_DIR)/scn_chip.gds: $(CHIP_DIR)/scn_chip.def $(LANE_DIR)/scn_lane.gds $(GDS_SCRIPTS)
-	$(PYTHON) scripts/def_to_gds.py --def $< \
+# chip_gds FOLDER: the seal ring follows the die of the DEF, and fill stays
+# inside it
+define chip_gds
+	$(PYTHON) scripts/def_to_gds.py --def $(1)/scn_chip.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHIP_LEFS) \
 	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
 	        $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
 	        $(LANE_DIR)/scn_lane.gds \
-	  --out $(CHIP_DIR)/scn_chip_merged.gds > $(CHIP_DIR)/gds.log 2>&1 || { tail -20 $(CHIP_DIR)/gds.log; exit 1; }
+	  --out $(1)/scn_chip_merged.gds > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
 	die=$$(awk '/^UNITS DISTANCE MICRONS/ {u = $$4} /^DIEAREA/ {printf "-rd offset_x=%g -rd offset_y=%g -rd width=%g -rd height=%g", \
-	  $$3/u, $$4/u, ($$7-$$3)/u, ($$8-$$4)/u; exit}' $<); \
+	  $$3/u, $$4/u, ($$7-$$3)/u, ($$8-$$4)/u; exit}' $(1)/scn_chip.def); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py $$die \
-	  -rd input=$(CHIP_DIR)/scn_chip_merged.gds -rd output=$(CHIP_DIR)/scn_chip_sealed.gds >> $(CHIP_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(CHIP_DIR)/gds.log; exit 1; }
-	$(PYTHON) scripts/fill_gds.py --seal-ring --gds $(CHIP_DIR)/scn_chip_sealed.gds --out $@ --threads $(GDS_THREADS) \
-	  >> $(CHIP_DIR)/gds.log 2>&1 || { tail -20 $(CHIP_DIR)/gds.log; exit 1; }
+	  -rd input=$(1)/scn_chip_merged.gds -rd output=$(1)/scn_chip_sealed.gds >> $(1)/gds.log 2>&1 \
+	  || { tail -20 $(1)/gds.log; exit 1; }
+	$(PYTHON) scripts/fill_gds.py --seal-ring --gds $(1)/scn_chip_sealed.gds --out $(1)/scn_chip.gds --threads $(GDS_THREADS) \
+	  >> $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
+
+$(CHIP_DIR)/scn_chip.gds: $(CHIP_DIR)/scn_chip.def $(LANE_DIR)/scn_lane.gds $(GDS_SCRIPTS)
+	$(call chip_gds,$(CHIP_DIR))
 
 # The kit's density rules on the chip's fill
 density: $(CHIP_DIR)/scn_chip.gds
@@ -369,10 +374,13 @@ SIGNOFF_FLAGS ?=
 .PHONY: equiv-placed signoff signoff-build signoff-lane signoff-chip
 
 # The chip goes through placement only. Its floorplan reads the routed
-# lane's abstract and timing views, so the lane is still routed here.
+# lane's abstract and timing views, so the lane is still routed here. The
+# ECO's patches are applied to a copy, and its benches run at RTL.
 ci:
 	$(SIGNOFF) signoff/scn_chip.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) -j 3 unit
+	$(MAKE) eco-bench
+	$(MAKE) eco-unit
 	$(MAKE) place
 	$(MAKE) gate
 	$(MAKE) check
@@ -394,13 +402,14 @@ SIGNOFF_DIR   = build/signoff
 # A dry run (make -n) lists every part and writes no summary
 SIGNOFF_SUMMARY = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,$(SIGNOFF_DIR)/summary.txt)
 
-# The layouts are built first. The lane's sign-off and the project's own
-# scripts then run side by side, and the chip's sign-off after them, alone,
-# since it takes over two hours and up to 24 GB, and one run beside other
-# sign-offs was stopped by the system for want of memory. Each part runs
-# even after another has missed, and the target fails at the end if any
-# did. The bank table reads the reports of the flat timing, so it follows it,
-# and the hand-off's density table reads the chip's sign-off run.
+# The layouts are built first, release 1.1 and then its ECO. The lane's
+# sign-off and the project's own scripts on both chip layouts then run side
+# by side, and the two chip sign-offs after them. Each part runs even after
+# another has missed, and the target fails at the end if any did. The bank
+# table reads the reports of the flat timing, so it follows it, and the
+# hand-off's density table reads the ECO's sign-off run.
+SIGNOFF_CHIPS = part signoff-chip; part signoff-eco
+
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@: > $(SIGNOFF_SUMMARY); \
@@ -408,17 +417,19 @@ signoff:
 	  if $(MAKE) -k "$$@" > $(SIGNOFF_DIR)/$$1.make.log 2>&1; then result=passed; else result=missed; fi; \
 	  printf '%-16s %-7s %6d s\n' "$$*" $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); }; \
 	part signoff-build; \
-	part signoff-lane & part gate-sim & part flat-timing bank-table clock-report & part handoff & \
-	  part decap-report & part route-overflow & wait; \
-	part signoff-chip; \
-	part handoff-density; \
+	part signoff-lane & part gate-sim & part flat-timing bank-table clock-report & \
+	  part decap-report & part route-overflow & part eco-bench & part eco-equiv & wait; \
+	part eco-unit & part eco-gate-sim & part eco-timing & part eco-decap-report & part eco-route-overflow & \
+	  part handoff & wait; \
+	$(SIGNOFF_CHIPS); \
+	part handoff-density HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/scn_chip_eco; \
 	missed=$$(awk '$$(NF-2) == "missed" { $$(NF-2) = ""; $$(NF-1) = ""; $$NF = ""; printf " %s", $$0 }' $(SIGNOFF_SUMMARY)); \
 	echo "missed:$${missed:- none}" >> $(SIGNOFF_SUMMARY); \
 	cat $(SIGNOFF_SUMMARY); \
 	test -z "$$missed"
 
-# Both levels through the last chip stage, with their GDS
-signoff-build: final gds
+# Both levels through the last chip stage, with their GDS, and the ECO
+signoff-build: final gds eco
 
 # signoff_level LEVEL
 # OPEN and PARTIAL verdicts exit 0 as well, so the run passes only on exit 0
@@ -434,6 +445,115 @@ signoff-lane:
 
 signoff-chip:
 	$(call signoff_level,scn_chip)
+
+# ----------------------------------------------------------------------------
+# ECO of release 1.2
+# ----------------------------------------------------------------------------
+
+# The frozen design's RTL, bench, model and tests stay as they are, so that
+# make rebuilds its layout. The ECO's changes are patches in eco/, applied
+# in name order to a copy, and the ECO itself is a stage on the routed chip
+# of the frozen design.
+ECO_SOURCE  = build/eco/source
+ECO_DESIGN  = build/eco/design.json
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_FROZEN  = design.json $(sort $(shell find rtl tb model tests -type f))
+ECO_RTL     = $(addprefix $(ECO_SOURCE)/,$(shell cat $(RTL_DIR)/scn_chip.f))
+ECO_BASE    = $(BUILD)/scn_chip
+ECO_DIR     = $(BUILD)/scn_chip_eco
+ECO_ENV     = $(CHIP_LATE_ENV) BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE)
+ECO_STAGE   = chip_12_job_refused
+
+.PHONY: eco-source eco-bench eco-unit eco eco-equiv eco-timing eco-decap-report eco-gate-sim eco-route-overflow \
+        signoff-eco handoff
+
+eco-source: $(ECO_DESIGN)
+
+build/eco/source.sha: FORCE
+	$(call digest,$(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_design.py)
+
+$(ECO_DESIGN): build/eco/source.sha
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --design $(ECO_SOURCE)/design.json --out $@
+
+# The patched bench on the patched RTL, and the model's own check
+eco-bench: $(ECO_DESIGN)
+	$(SIGNOFF) signoff/scn_chip_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_function
+	$(PYTHON) $(ECO_SOURCE)/model/scn_model.py --check
+
+# The unit benches of the patched copy
+eco-unit: $(ECO_DESIGN)
+	$(MAKE) -C $(ECO_SOURCE) -I $(CURDIR) -f $(CURDIR)/Makefile -j 3 unit UNIT_DIR=$(abspath build/eco/unit)
+
+# Synthesis of the patched RTL, which sign-off's equivalence compares with
+# the ECO's netlist
+$(ECO_DIR)/synth.sha: $(ECO_DESIGN) FORCE
+	$(call digest,$(ECO_RTL) $(CHIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk views/bondpad_70x70.lib)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sha
+	$(call run_synth,scn_chip,$(ECO_RTL),$(CHIP_SDC),$@,scn_lane) > $(@D)/synth.log 2>&1
+
+# The ECO on the routed chip, then its views
+$(ECO_DIR)/$(ECO_STAGE).sha: $(ECO_BASE)/chip_11_electrical.odb FORCE
+	$(call digest,$(ECO_BASE)/chip_11_electrical.def flow/eco_job_refused.tcl flow/eco.tcl flow/route_capacity.tcl \
+	  $(CHIP_SDC) constraints/scn_chip.shift.sdc $(LANE_HANDOFF) $(FLOW_COMMON))
+
+$(ECO_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/$(ECO_STAGE).sha
+	$(ECO_ENV) $(call run_pnr,flow/eco_job_refused.tcl,$(ECO_DIR)/eco_job_refused.log)
+
+$(ECO_DIR)/eco_final.sha: $(ECO_DIR)/$(ECO_STAGE).odb FORCE
+	$(call digest,$(ECO_DIR)/$(ECO_STAGE).def flow/eco_final.tcl $(LANE_HANDOFF) $(CHIP_SDC) \
+	  constraints/scn_chip.shift.sdc $(FLOW_COMMON))
+
+$(ECO_DIR)/scn_chip.spef: $(ECO_DIR)/eco_final.sha
+	$(ECO_ENV) $(call run_pnr,flow/eco_final.tcl,$(ECO_DIR)/eco_final.log)
+
+$(ECO_DIR)/scn_chip.v $(ECO_DIR)/scn_chip.def: $(ECO_DIR)/scn_chip.spef
+
+$(ECO_DIR)/scn_chip.gds: $(ECO_DIR)/scn_chip.def $(LANE_DIR)/scn_lane.gds $(GDS_SCRIPTS)
+	$(call chip_gds,$(ECO_DIR))
+
+eco: $(ECO_DIR)/synth.v $(ECO_DIR)/scn_chip.spef $(ECO_DIR)/scn_chip.gds
+
+# Equivalence of the ECO's netlist with the patched RTL
+eco-equiv: $(ECO_DIR)/$(ECO_STAGE).odb $(ECO_DIR)/synth.v
+	$(MAKE) equiv-chip CHIP_DIR=$(ECO_DIR) CHIP_RTL="$(ECO_RTL)" EQUIV_CHIP_STAGE=$(ECO_STAGE) \
+	  EQUIV_DIR=$(abspath build)/equiv_eco
+
+# The project's own scripts on the ECO's layout
+ECO_FINAL = FINAL_CHIP_NETLIST=$(ECO_DIR)/scn_chip.v FINAL_CHIP_DEF=$(ECO_DIR)/scn_chip.def \
+            FINAL_CHIP_SPEF=$(ECO_DIR)/scn_chip.spef TIMING_DIR=build/timing_eco
+
+eco-timing:
+	$(MAKE) flat-timing bank-table clock-report $(ECO_FINAL)
+
+eco-decap-report:
+	$(MAKE) decap-report CHIP_DIR=$(ECO_DIR) DECAP_DIR=$(BUILD)/decap_eco
+
+eco-gate-sim:
+	$(MAKE) gate-sim CHIP_DIR=$(ECO_DIR) GATE_CHIP_CHAINS=$(ECO_BASE)/scan_chains.rpt GATE_DIR=build/gate_eco
+
+# The ECO keeps its base's global route, and its incremental route writes no
+# congestion report, so the ECO layout's overflow is that of its base
+eco-route-overflow:
+	$(MAKE) route-overflow CHIP_DIR=$(ECO_BASE)
+
+signoff-eco:
+	$(call signoff_level,scn_chip_eco)
+
+# Hand-off of release 1.2: the lane's views and those of the chip after the
+# ECO, with the GDS layers that the ECO changed against release 1.1
+KIT_LAYERS = $(KIT_KLAYOUT)/tech/sg13g2.lyp
+
+handoff:
+	$(MAKE) handoff-views CHIP_DIR=$(ECO_DIR) HANDOFF_CHIP_STAGE=$(ECO_STAGE) \
+	  SPARE_USED=$(ECO_DIR)/eco_job_refused.spares
+	$(PYTHON) scripts/gds_layer_diff.py --before $(ECO_BASE)/scn_chip.gds --after $(ECO_DIR)/scn_chip.gds \
+	  --top scn_chip --layers $(KIT_LAYERS) --threads $(HANDOFF_THREADS) --report $(HANDOFF_DIR)/scn_chip_layers.rpt
 
 versions:
 	@$(TOOL_VERSIONS)

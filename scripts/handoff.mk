@@ -39,9 +39,11 @@ HANDOFF_LANE_ENV = $(LANE_ENV) SHIFT_SDC_FILE=constraints/scn_lane.shift.sdc THR
 HANDOFF_CHIP_ENV = $(CHIP_ENV) SHIFT_SDC_FILE=constraints/scn_chip.shift.sdc THREADS=$(HANDOFF_THREADS) \
                    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STAGE=$(HANDOFF_CHIP_STAGE)
 
-.PHONY: handoff handoff-lane handoff-chip handoff-density spare-list
+.PHONY: handoff-views handoff-lane handoff-chip handoff-density spare-list
 
-handoff: handoff-lane handoff-chip spare-list
+# The views of the levels in CHIP_DIR and LANE_DIR. make handoff gives them
+# the release's folders.
+handoff-views: handoff-lane handoff-chip spare-list
 	@missing=; for file in $(HANDOFF_FILES); do test -s $(HANDOFF_DIR)/$$file || missing="$$missing $$file"; done; \
 	  test -z "$$missing" || { echo "handoff: not written:$$missing"; exit 1; }
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
@@ -92,14 +94,17 @@ handoff-chip:
 # ----------------------------------------------------------------------------
 
 # Each level's spares with their places and tie nets, for metal-only ECOs.
-# A level without spares, or with a spare that drives a net, fails.
+# A level without spares, or with a spare that drives a net and is not in
+# the ECO's list of the spares it took, fails.
+SPARE_USED ?=
+
 spare-list:
 	$(call handoff_require,$(LANE_DIR)/scn_lane.def $(CHIP_DIR)/scn_chip.def)
 	@mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) scripts/spare_list.py --def $(LANE_DIR)/scn_lane.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	  --out $(HANDOFF_DIR)/scn_lane_spares.csv
 	$(PYTHON) scripts/spare_list.py --def $(CHIP_DIR)/scn_chip.def --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	  --out $(HANDOFF_DIR)/scn_chip_spares.csv
+	  --out $(HANDOFF_DIR)/scn_chip_spares.csv $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # ----------------------------------------------------------------------------
 # Fill density

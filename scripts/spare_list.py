@@ -109,7 +109,20 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files, for the output pins")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="spares that an ECO took, one 'instance<TAB>use' line each")
     args = parser.parse_args()
+
+    # Spares that an ECO took are listed with their use. Every other spare
+    # must still be free.
+    used = {}
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                if line.strip():
+                    name, _, use = line.rstrip("\n").partition("\t")
+                    used[name.replace("\\", "")] = use
+        if not used:
+            fail(f"{args.used} lists no spare")
 
     masters = read_pins(args.lef)
     units, cells, nets = read_def(args.def_file)
@@ -145,6 +158,14 @@ def main():
             continue
         connected = pins.get(name, {})
         ties = set()
+        x, y, orient = place
+        if name.replace("\\", "") in used:
+            outputs = [pin for pin, direction in masters[master].items() if direction != "INPUT" and pin in connected]
+            if not outputs:
+                problems.append(f"{name} is listed as used but drives no net")
+            rows.append([name, master, f"{int(x) / units:.2f}", f"{int(y) / units:.2f}", orient, "",
+                         used.pop(name.replace("\\", ""))])
+            continue
         for pin, direction in sorted(masters[master].items()):
             net = connected.get(pin)
             if direction != "INPUT":
@@ -156,9 +177,10 @@ def main():
                 ties.add(net)
             else:
                 problems.append(f"{name}/{pin} is on {net}, not on a spare tie")
-        x, y, orient = place
-        rows.append([name, master, f"{int(x) / units:.2f}", f"{int(y) / units:.2f}", orient, " ".join(sorted(ties))])
+        rows.append([name, master, f"{int(x) / units:.2f}", f"{int(y) / units:.2f}", orient, " ".join(sorted(ties)), ""])
 
+    for name in sorted(used):
+        problems.append(f"{name} is listed as used but is no spare of {args.def_file}")
     if not rows:
         problems.append(f"no spare cell in {args.def_file}")
     for problem in problems[:20]:
@@ -168,10 +190,12 @@ def main():
 
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "cell", "x_um", "y_um", "orient", "tie_nets"])
+        writer.writerow(["instance", "cell", "x_um", "y_um", "orient", "tie_nets", "used_for"])
         writer.writerows(rows)
-    flops = sum(1 for row in rows if "df" in row[1])
-    print(f"spare_list: {len(rows)} spares ({flops} flops), {len(tie_nets)} ties, written to {args.out}")
+    flops = sum(1 for row in rows if "df" in row[1] and not row[6])
+    taken = sum(1 for row in rows if row[6])
+    print(f"spare_list: {len(rows) - taken} free spares ({flops} flops), {taken} used by the ECO, "
+          f"{len(tie_nets)} ties, written to {args.out}")
 
 
 if __name__ == "__main__":
