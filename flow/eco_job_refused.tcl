@@ -8,7 +8,6 @@ source [file dirname [info script]]/eco.tcl
 read_db $::env(BASE_DIR)/chip_11_electrical.odb
 set ::clock_tree_built 1
 read_modes
-set_wire_values
 source [file dirname [info script]]/route_capacity.tcl
 
 set block  [ord::get_db_block]

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import re
 import sys
 import time
@@ -26,6 +27,29 @@ def read_names(path):
     if not names:
         sys.exit(f"gds_layer_diff: no layer names in {path}")
     return names
+
+
+# Digest of a cell's shapes on one layer, with those of the cells it places
+def layer_digest(layout, top, number, datatype):
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return None
+    memo = {}
+
+    def digest(cell):
+        if cell.cell_index() in memo:
+            return memo[cell.cell_index()]
+        text = sorted(shape.to_s() for shape in cell.shapes(index).each())
+        for instance in cell.each_inst():
+            child = digest(instance.cell)
+            if child is not None:
+                text.append(f"{instance.cell.name} {instance.cplx_trans} {instance.a} {instance.b} "
+                            f"{instance.na} {instance.nb} {child}")
+        value = hashlib.sha256("\n".join(sorted(text)).encode()).hexdigest() if text else None
+        memo[cell.cell_index()] = value
+        return value
+
+    return digest(top)
 
 
 def main():
@@ -60,10 +84,16 @@ def main():
     if not keys:
         sys.exit("gds_layer_diff: no layers read")
 
-    # Each layer is compared as a whole, by XOR in tiles over the die
+    # A layer whose shapes and placements match in every cell is equal. The
+    # others are compared as a whole, by XOR in tiles over the die.
     rows = []
     for number, datatype in sorted(keys):
         start = time.time()
+        digests = [layer_digest(layout, top, number, datatype) for layout, top in layouts]
+        if digests[0] == digests[1]:
+            rows.append((number, datatype, 0, 0.0, time.time() - start))
+            print(f"{layer_name(number, datatype)}: same shapes in every cell, {time.time() - start:.1f} s", flush=True)
+            continue
         processor = db.TilingProcessor()
         processor.threads = args.threads
         processor.tile_size(500.0, 500.0)
@@ -86,6 +116,7 @@ def main():
         processor.queue("_output(diff, before ^ after)")
         processor.execute(f"xor {number}/{datatype}")
         rows.append((number, datatype, count[0], area[0], time.time() - start))
+        print(f"{layer_name(number, datatype)}: {count[0]} shapes differ, {time.time() - start:.1f} s", flush=True)
 
     changed = [row for row in rows if row[2] > 0]
     base = [row for row in changed if not METAL_MASKS.match(names.get((row[0], row[1]), ""))]

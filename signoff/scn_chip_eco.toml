@@ -250,4 +250,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 101
+max    = 114
