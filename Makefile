@@ -404,11 +404,14 @@ SIGNOFF_SUMMARY = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,$(SI
 
 # The layouts are built first, release 1.1 and then its ECO. The lane's
 # sign-off and the project's own scripts on both chip layouts then run side
-# by side, and the two chip sign-offs after them. Each part runs even after
-# another has missed, and the target fails at the end if any did. The bank
-# table reads the reports of the flat timing, so it follows it, and the
-# hand-off's density table reads the ECO's sign-off run.
-SIGNOFF_CHIPS = part signoff-chip; part signoff-eco
+# by side, and the two chip sign-offs after them, one at a time: the ECO's
+# run held 22 GB in its own process from its first half on, and LVS takes
+# another 18.5 GB, so the two together would not fit in 48 GB. The ECO's
+# layout, the release's own, goes first. Each part runs even after another
+# has missed, and the target fails at the end if any did. The bank table
+# reads the reports of the flat timing, so it follows it, and the hand-off's
+# density table reads the ECO's sign-off run.
+SIGNOFF_CHIPS = part signoff-eco; part signoff-chip
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)

@@ -213,18 +213,21 @@ extract_parasitics -for_timing -ext_model_file $rules
 set slacks_before [worst_slacks]
 
 # Wiring of every signal net before the change, to count what the router
-# moved besides the touched nets
+# moved besides the touched nets: the length and every entry of the wire's
+# encoding, so that a moved segment or a changed via counts
 proc wire_state {} {
   set state {}
   foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      dict set state [$net getName] {}
-    } else {
-      set box [$wire getBBox]
-      dict set state [$net getName] [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set entries {}
+    if {$wire ne "NULL"} {
+      lappend entries [$wire getLength]
+      for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend entries [$wire getOpcode $index] [$wire getCoord $index] [$wire getData $index]
+      }
     }
+    dict set state [$net getName] $entries
   }
   return $state
 }
@@ -695,8 +698,11 @@ dict for {name state} [wire_state] {
 puts $report "Other nets whose wires changed: [llength $moved]"
 foreach name $moved {
   set wire [[$block findNet $name] getWire]
-  puts $report [format "  %-52s %9s %9s um" $name [um [lindex [dict get $wires_before $name] 0]] [um [$wire getLength]]]
+  set before [lindex [dict get $wires_before $name] 0]
+  puts $report [format "  %-52s %9s %9s um" $name [expr {$before eq "" ? "none" : [um $before]}] \
+    [expr {$wire eq "NULL" ? "none" : [um [$wire getLength]]}]]
 }
+puts $report "Nets routed again in all: [expr {[dict size $touched] + [llength $moved]}]"
 puts "ECO: [dict size $touched] nets touched, [llength $moved] other nets moved by the router"
 
 extract_parasitics -for_timing -ext_model_file $rules
