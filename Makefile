@@ -58,8 +58,10 @@ include scripts/handoff.mk
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Its stamp holds their sha256 sums and is rewritten only when a sum changes.
-digest = @mkdir -p $(@D); sha256sum $(1) > $@.new; \
-         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The sums go to a file of the shell's own, since parts of make signoff that
+# run side by side check the same stamps.
+digest = @mkdir -p $(@D); sha256sum $(1) > $@.$$$$.new; \
+         if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 FLOW_COMMON = flow/setup.tcl tools/tools.mk
 

@@ -356,7 +356,7 @@ scan_en           low                      high, opens every clock gate
 clk               87.5 MHz                 25 MHz (40 ns), the only clock
 rst_n             high after reset         high. Low clears every register at once.
 scan_in[1:0]      unused, tied             chain data
-scan_out[1:0]     unused                   chain data
+scan_out[1:0]     not held, see below      chain data
 rx0_dclk          running                  unused, may be held
 rx1_dclk          running                  unused, may be held
 spi_sclk          during SPI frames        unused, may be held
@@ -371,6 +371,14 @@ chip's shift constraints). The scan simulation holds the DCLK and SCLK pins
 low and ``spi_cs_n`` high, changes the sample data pins every cycle, and
 samples ``scan_out`` a quarter period after the falling edge (Scan shift and
 four-state runs of layout netlists, section 1).
+
+In functional mode each ``scan_out`` pin follows the last register of its
+chain, because the chains are stitched straight to the output pads. Chain 0
+ends on ``u_bank_11.request_row[4]`` in releases 1.1 and 1.2, which changes
+with every request to bank 11, so ``scan_out[0]`` toggles during normal
+operation. Into the 10 pF load of the timing it draws 1.33 mW in the
+workload, nearly all of the pads' 1.37 mW in section 9. A board should leave
+both pins open or lightly loaded outside test.
 
 7.2 Chains
 ----------
@@ -395,7 +403,10 @@ the three lanes (Scan shift and four-state runs of layout netlists,
 section 7, and Bond pads moved into the pad wrappers, section 3). The
 release 1.1 run's shift simulation of the final netlist (commit 07dc52e)
 passed both chains with 7 lockup latches and the three lanes of 1,356
-registers. The spare flops belong to no chain (specification, section 8.7).
+registers. The spare flops belong to no chain (specification, section 8.7),
+and neither do the four registers that the release 1.2 ECO built from them,
+the JOB_STATUS refusal flags of the three lanes and the start check's BIST
+idle register (specification, section 8.8).
 The chain report of each layout gives the order and the position of each
 lane.
 
@@ -499,10 +510,13 @@ The decap is sized and placed by region from the workload's power
 (specification, section 8.6). Four regions miss the 60 mV estimate with
 the decap within 200 um of their logic (runs/decap_2.rst).
 
-Sign-off counts each lane with the 5.29 mW of its own run inside the chip's
-figure. The records give no split between the core and I/O supplies, and
-the pads' figure covers their internal power at the workload's toggling,
-not the board's 10 pF loads.
+Sign-off counts each lane with the power of its own run inside the chip's
+figure. The records give no split between the core and I/O supplies. The
+pads' figure holds their internal power and the switching of the 10 pF
+output loads. In releases 1.1 and 1.2 it is nearly all ``scan_out[0]``
+(1.33 mW, section 7.1). Release 1.0's pads drew 0.04 mW in all. The chains
+are stitched by location, so the register at a chain's end changes with the
+placement, and release 1.0's was not recorded.
 
 10. Open items and estimates
 ============================
