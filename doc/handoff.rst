@@ -157,7 +157,7 @@ ring is not found. It is run once more on the final sign-off run.
 .. density table start
 
 The densities below are those that the kit's density deck reported in the
-sign-off run ``build/signoff/scn_chip``, over the whole die. A marker is a
+sign-off run ``build/signoff/scn_chip_eco``, over the whole die. A marker is a
 window or plate of the deck's own rules that failed on that layer.
 
 ========= =========== ======= ======= ======= ======
@@ -167,9 +167,9 @@ Activ     40.63       35.00   55.00   0       met
 GatPoly   22.29       15.00   -       0       met
 Metal1    42.96       35.00   60.00   0       met
 Metal2    41.46       35.00   60.00   0       met
-Metal3    48.21       35.00   60.00   0       met
+Metal3    48.20       35.00   60.00   0       met
 Metal4    51.39       35.00   60.00   0       met
-Metal5    58.36       35.00   60.00   0       met
+Metal5    58.35       35.00   60.00   0       met
 TopMetal1 51.36       25.00   70.00   0       met
 TopMetal2 46.62       25.00   70.00   0       met
 LBE       0.00        -       20.00   0       met

@@ -20,7 +20,11 @@ supply (VDD, VSS) and the I/O supply (IOVDD, IOVSS) on pads of their own.
 
 The requirements given here are the specification's. Measured margins come
 from the layout runs listed in section 11, most of them from the release
-1.1 run (commit 07dc52e), and each figure names its run.
+1.1 run (commit 07dc52e), and each figure names its run. Release 1.2 is the
+release 1.1 chip after a metal-only ECO of the job status (interface
+specification, section 5.3). It keeps the pads, bonding, supplies and pin
+timing of release 1.1, and its own figures, from the ECO's whole sign-off
+(run eco_whole), are given where they differ.
 
 2. Pads and supplies
 ====================
@@ -506,6 +510,10 @@ On-die decap, chip              12.40 nF typical none         release 1.1 layout
 On-die decap, each lane         80.3 pF typical  none         release 1.1 layout
 =============================== ================ ============ =============================
 
+On the release 1.2 layout the chip draws 79.36 mW in the same workload,
+with the same split but for 0.02 mW more in the sequential cells, and the
+static IR drop stays at 0.682% (8.18 mV, run eco_whole).
+
 The decap is sized and placed by region from the workload's power
 (specification, section 8.6). Four regions miss the 60 mV estimate with
 the decap within 200 um of their logic (runs/decap_2.rst).
@@ -532,8 +540,12 @@ Decoupling                         12.40 nF of decap at the typical corner in th
                                    the decap within 200 um of their logic (runs/decap_2.rst).
 Route stage's global route         256 tracks over the adjusted capacity, with free tracks on every
                                    edge (runs/overflow_2.rst)
-Shift recovery from rst_n          +0.832 ns on the release 1.1 layout (+0.386 ns on release
-                                   1.0), and it missed on earlier layouts (section 7.3)
+Shift recovery from rst_n          +0.832 ns on the release 1.1 layout, +0.975 ns on release
+                                   1.2 (+0.386 ns on release 1.0), and it missed on earlier
+                                   layouts (section 7.3)
+Release 1.2                        signed off by a whole run of the ECO in the working tree
+                                   (eco_whole, DRC alone in eco_drc), not yet by a release run
+                                   on a clean clone
 Power and IR drop                  at one workload, static IR drop only. No dynamic drop or
                                    switching noise of the 16 mA outputs is in the records.
 SPI margins of section 5.2         derived from clock arrivals of a routed layout that the
@@ -565,6 +577,9 @@ the current layout, and the release run's for release 1.0.
 ====================== ============================= =================================================
 Run                    Layout                        Record
 ====================== ============================= =================================================
+eco_whole, eco_drc     ECO of commit f40320d on      Release 1.2 sign-off of the ECO and comparison
+                       release 1.1                   with 1.1, and ECO 1: JOB_STATUS refusal bit on
+                                                     the release 1.1 chip
 release 1.1 run        commit 07dc52e, rebuilt from  Release 1.1 sign-off run and comparison with
                        a clean clone of c23471c      1.0
 release run            commit f48ed60, rebuilt from  Release 1.0 sign-off runs of both levels, and

@@ -36,3 +36,4 @@ chip_route_r1,scn_chip,global route,,,,595,268,249,25,53,,,o1 with spares and de
 chip_route_D,scn_chip,global route,,,,256,122,96,12,26,,,r1 with rail vias of four cuts a layer (overflow_2)
 chip_route_E,scn_chip,global route,,,,292,76,171,2,43,,,r1 with rail vias of two cuts a layer
 release_3,scn_chip,GDS,+0.832,0.000,+0.056,256,122,96,12,26,0,1200168,make signoff --release on a clean clone of c23471c beside the lock (layout of 07dc52e): SIGNOFF PASS scn_chip and scn_lane; decap-report and route-overflow missed (listed); release 1.1
+eco_whole,scn_chip_eco,GDS,+0.975,0.000,+0.057,256,122,96,12,26,,1200168,"signoff run scn_chip_eco.toml -j 5 --record on the ECO layout of f40320d: 30 passed, drc failed (two decks killed for memory); release 1.2 ECO"

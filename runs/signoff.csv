@@ -13,6 +13,20 @@ scn_chip,setup_slack_ns,0.831697
 scn_chip,synth_cells,50668
 scn_chip,timed_endpoints,61204
 scn_chip,wire_length_um,8.90937e+06
+scn_chip_eco,bench_sweep_cycles,2467
+scn_chip_eco,cell_area_um2,1.20017e+06
+scn_chip_eco,core_area_um2,1.42309e+07
+scn_chip_eco,die_area_um2,2.00024e+07
+scn_chip_eco,excepted_endpoints,1269
+scn_chip_eco,exceptions,17
+scn_chip_eco,hold_slack_ns,0.056836
+scn_chip_eco,max_delays_ns,11.428
+scn_chip_eco,period_ns,11.428
+scn_chip_eco,power_mw,79.3609
+scn_chip_eco,setup_slack_ns,0.97514
+scn_chip_eco,synth_cells,50653
+scn_chip_eco,timed_endpoints,61220
+scn_chip_eco,wire_length_um,8.91664e+06
 scn_lane,bench_sweep_cycles,2467
 scn_lane,cell_area_um2,138460
 scn_lane,core_area_um2,190566

@@ -1,0 +1,145 @@
+.. ============================================================================
+.. release_1_2.rst
+.. Release 1.2 sign-off of the ECO and comparison with release 1.1
+.. ============================================================================
+
+=======================================================
+Release 1.2 sign-off of the ECO and comparison with 1.1
+=======================================================
+
+1. Runs
+=======
+
+Release 1.2 is release 1.1's chip after the metal-only ECO of ECO 1
+(JOB_STATUS refusal bit on the release 1.1 chip), with release 1.1's lane.
+make builds it from commit ``f40320d`` on: release 1.1 rebuilt byte-equal
+(chip DEF sha256 ``1815b44f...``, the same as the release 1.1 candidate's),
+then the ECO stage on its routed chip.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+beside the specification's lock, has not been made. It signs off the lane,
+the ECO and release 1.1's chip, the two chips one after the other, and
+takes about four and a half hours, more than was left once the ECO was
+built and its whole sign-off had run. The figures below come from that
+whole sign-off of the ECO and from the project's own scripts on the ECO's
+layout, run one by one in the working tree.
+
+The runs are listed below. Each ran in the working tree on the layout of
+commit ``f40320d`` (the same DEF from commit ``c400019`` on), with the
+machine otherwise idle but for the project's own scripts.
+
+=================== ==================================================== ======================================
+Run                 Command                                              Result
+=================== ==================================================== ======================================
+eco_whole           ``signoff run signoff/scn_chip_eco.toml              30 passed; drc failed (two decks
+                    -j 5 --record``, 123 minutes                         stopped for want of memory); N/A:
+                                                                         rebuilt, faults, record
+eco_drc             ``signoff run signoff/scn_chip_eco.toml              running when this record was written
+                    --only drc -j 3``
+eco equivalence     ``make eco-equiv`` (eqcheck)                         EQUIVALENT, 16 s
+eco own scripts     ``make eco-timing eco-gate-sim``,                    flat timing 4 of 4, clock report 6 of
+                    ``make eco-unit eco-bench``                          6, bank table, scan shift and
+                                                                         four-state, 13 unit runs and the
+                                                                         chip bench pass
+eco decap           ``make eco-decap-report``                            fails on the four regions of release
+                                                                         1.1 (listed)
+hand-off            ``make handoff``                                     views written; 14 layers differ, no
+                                                                         base layer
+=================== ==================================================== ======================================
+
+The last lines of the whole run are below.
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 6320 s
+   PASS  routing      6 of 6 items passed, 6350 s
+   PASS  gatesim      24 of 24 items passed, 6513 s
+   PASS  mutants      2 of 2 items passed, 7018 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL scn_chip_eco (not signed off): 30 passed; failed: drc;
+           not applicable: rebuilt, faults, record
+
+The drc check's two other items passed (no shape of the database missing
+from the GDS, no cell differing), and its run item failed with ``klayout
+exited with -9`` on the decks ``extra0`` and ``extra5``.
+
+2. Comparison with release 1.1
+==============================
+
+The figures of release 1.1 are from its release run (Release 1.1 sign-off
+run and comparison with 1.0), and those of release 1.2 from the runs above.
+
+================================ ======================== ========================
+Figure                           Release 1.1              Release 1.2 (ECO)
+================================ ======================== ========================
+Chip cells placed (sign-off)     69,251                   69,251
+Chip cell area (um2)             1,200,168                1,200,168
+Cells added, removed, moved,     -                        0, 0, 0, 0
+resized
+Nets rerouted (sign-off)         -                        117 (goal 118)
+Spare cells left, chip           980                      944
+Worst setup, chip (ns)           +0.832 (shift recovery)  +0.975 (shift slow)
+Worst hold, chip (ns)            +0.056                   +0.057
+Flat timing, func slow (ns)      +1.421 / +0.117          +1.421 / +0.118
+Flat timing, fast hold (ns)      +0.071                   +0.070
+Flat timing, shift slow (ns)     +2.118 / +0.315          +2.238 / +0.315
+clk spread, func / shift (ns)    0.611 / 0.670            0.615 / 0.670
+Bank table, worst leg            u_bank_03, +0.088 ns     u_bank_03, +0.089 ns
+Sample pins, least setup / hold  +1.459 / +2.156 ns       +1.459 / +2.156 ns
+Chip power, workload (mW)        79.34                    79.36
+Pads' power (mW)                 1.37                     1.37
+Chip static IR drop              0.682% (8.18 mV)         0.682% (8.18 mV)
+Chip wire length (um)            8,909,367                8,916,636
+Timed endpoints                  61,204                   61,220
+Synthesized cells                50,668                   50,653
+LVS                              25 of 25                 25 of 25
+Mutants                          26 of 30                 26 of 30
+Scan shift (cycles)              6,999 / 7,000            6,999 / 7,000
+Routed layers changed            -                        Metal1 to Metal5, Via1
+                                                          to Via4
+================================ ======================== ========================
+
+The worst setup is in both releases the shift-mode recovery from ``rst_n``
+into the sample ports' FIFO registers (``u_port0.memory[1][20]`` in the
+ECO's run), and it moved from +0.832 to +0.975 ns. Its cause was not
+traced. Among the 118 nets that the ECO routed again is the core reset
+tree's ``reset_tree_1_0_4_0_net``, which came out 269 um shorter (3,169.6 to
+2,900.6 um) with the new leaf.
+
+3. Pads' power
+==============
+
+Sign-off's power split gave the pads 1.37 mW in release 1.1 against
+0.04 mW in release 1.0. The power per instance of the 1.1 run
+(``power/instances.tsv``) puts 1.334 mW of it on one cell,
+``u_pad_east_10_scan_out0.u_cell``, 1.174 mW of which is switching. Its
+input is the end of scan chain 0, ``u_bank_11.request_row[4]``, through a
+buffer and two inverters, so in functional mode the pad follows that
+register, which changes with every request to bank 11 in the workload, and
+drives the 10 pF load of the timing. The next pads are the clock input
+(0.010 mW) and ``scan_out[1]`` (0.005 mW). The chains are stitched by
+location after each placement, so the register at the end of a chain
+changes with the layout. Release 1.0's chain end was not recorded, so that
+its register's activity cannot be compared.
+
+This is not a fault of function: ``scan_out`` carries no function outside
+test, and the specification puts no limit on power. The design is not
+changed. The integration notes (sections 7.1 and 9) now say that the pin
+toggles in functional mode and should be left open or lightly loaded
+outside test. Holding it low would take a gate with ``scan_en`` at each
+chain's end.
+
+4. Memory of the chip sign-off
+==============================
+
+The first whole sign-off of the ECO, at ``-j 8``, was stopped by the system
+for want of memory after 35 minutes (kernel log: ``Out of memory: Killed
+process ... (python3) ... anon-rss:22035608kB``). Sign-off's own process
+held 22 GB from its first half on, while the DRC decks, the LVS extraction
+and the routing check ran beside it. The second, at ``-j 5``, reached 48 GB
+in its DRC phase, and the kernel stopped two DRC decks (``extra0``,
+``extra5``, 9.6 and 10.4 GB) in place of sign-off's own process, whose
+tools had been given an OOM score of 500. The two chip sign-offs therefore
+cannot run side by side on this machine, and make signoff runs them one at
+a time.
