@@ -543,9 +543,9 @@ Route stage's global route         256 tracks over the adjusted capacity, with f
 Shift recovery from rst_n          +0.832 ns on the release 1.1 layout, +0.975 ns on release
                                    1.2 (+0.386 ns on release 1.0), and it missed on earlier
                                    layouts (section 7.3)
-Release 1.2                        signed off by a whole run of the ECO in the working tree
-                                   (eco_whole, DRC alone in eco_drc), not yet by a release run
-                                   on a clean clone
+Release 1.2                        a whole run of the ECO in the working tree (eco_whole)
+                                   passed every check but DRC, two of whose extra decks ran out
+                                   of memory; no release run on a clean clone yet
 Power and IR drop                  at one workload, static IR drop only. No dynamic drop or
                                    switching noise of the 16 mA outputs is in the records.
 SPI margins of section 5.2         derived from clock arrivals of a routed layout that the

@@ -177,8 +177,11 @@ outline and clock tree unchanged but for the four excepted flops), goals 7
 of 7 (no cell added, removed, moved or resized; 117 nets rerouted for the
 goal of 118), slack 48 of 48, clocks 16 of 16, electrical 19 of 19, LVS 25
 of 25, gatesim 24 of 24 and mutants 26 of 30. Its drc check failed because
-the system stopped two of its decks for want of memory; DRC alone is
-run ``eco_drc`` there.
+the system stopped two of its decks for want of memory. Every deck that
+finished, the four that a release run executes among them, found no marker
+that counts (Release 1.2 sign-off of the ECO and comparison with 1.1,
+section 1), and the kit's extra rules ``extra0`` and ``extra5`` stand
+unchecked.
 
 8. What failed on the way
 =========================

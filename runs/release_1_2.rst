@@ -34,7 +34,7 @@ Run                 Command                                              Result
 eco_whole           ``signoff run signoff/scn_chip_eco.toml              30 passed; drc failed (two decks
                     -j 5 --record``, 123 minutes                         stopped for want of memory); N/A:
                                                                          rebuilt, faults, record
-eco_drc             ``signoff run signoff/scn_chip_eco.toml              running when this record was written
+eco_drc             ``signoff run signoff/scn_chip_eco.toml              not finished (see below)
                     --only drc -j 3``
 eco equivalence     ``make eco-equiv`` (eqcheck)                         EQUIVALENT, 16 s
 eco own scripts     ``make eco-timing eco-gate-sim``,                    flat timing 4 of 4, clock report 6 of
@@ -62,7 +62,17 @@ The last lines of the whole run are below.
 
 The drc check's two other items passed (no shape of the database missing
 from the GDS, no cell differing), and its run item failed with ``klayout
-exited with -9`` on the decks ``extra0`` and ``extra5``.
+exited with -9`` on the decks ``extra0`` and ``extra5``. Every deck that
+finished found no marker that counts: ``front``, ``back``, ``wells`` and the
+density deck, which are those that a release run executes (it leaves the
+kit's extra rules out at this size), and the extra decks ``extra1`` to
+``extra4``. The ``back`` deck's 780 ``Pad.fR`` markers lie inside the pad
+cells where a bond pad meets its I/O cell, which sign-off does not count;
+release 1.1's release run had the same 780. The run ``eco_drc`` of DRC
+alone, at ``-j 3`` so as to stay within memory, had passed ``extra1`` and
+``extra4`` again and was still running ``extra0``, ``extra2`` and the
+density deck when these records were written, so the extra rules
+``extra0`` and ``extra5`` stand unchecked on the ECO's layout.
 
 2. Comparison with release 1.1
 ==============================
