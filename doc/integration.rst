@@ -545,7 +545,8 @@ Shift recovery from rst_n          +0.832 ns on the release 1.1 layout, +0.975 n
                                    layouts (section 7.3)
 Release 1.2                        a whole run of the ECO in the working tree (eco_whole)
                                    passed every check but DRC, two of whose extra decks ran out
-                                   of memory; no release run on a clean clone yet
+                                   of memory (one passed alone, extra0 is unchecked); no
+                                   release run on a clean clone yet
 Power and IR drop                  at one workload, static IR drop only. No dynamic drop or
                                    switching noise of the 16 mA outputs is in the records.
 SPI margins of section 5.2         derived from clock arrivals of a routed layout that the

@@ -180,8 +180,8 @@ of 25, gatesim 24 of 24 and mutants 26 of 30. Its drc check failed because
 the system stopped two of its decks for want of memory. Every deck that
 finished, the four that a release run executes among them, found no marker
 that counts (Release 1.2 sign-off of the ECO and comparison with 1.1,
-section 1), and the kit's extra rules ``extra0`` and ``extra5`` stand
-unchecked.
+section 1). DRC alone then passed ``extra5`` too, and only the kit's
+extra rules of ``extra0`` stand unchecked.
 
 8. What failed on the way
 =========================

@@ -34,8 +34,8 @@ Run                 Command                                              Result
 eco_whole           ``signoff run signoff/scn_chip_eco.toml              30 passed; drc failed (two decks
                     -j 5 --record``, 123 minutes                         stopped for want of memory); N/A:
                                                                          rebuilt, faults, record
-eco_drc             ``signoff run signoff/scn_chip_eco.toml              not finished (see below)
-                    --only drc -j 3``
+eco_drc             ``signoff run signoff/scn_chip_eco.toml              no marker in 7 decks; extra0 and the
+                    --only drc -j 3``                                    tiled deck not finished (see below)
 eco equivalence     ``make eco-equiv`` (eqcheck)                         EQUIVALENT, 16 s
 eco own scripts     ``make eco-timing eco-gate-sim``,                    flat timing 4 of 4, clock report 6 of
                     ``make eco-unit eco-bench``                          6, bank table, scan shift and
@@ -69,10 +69,12 @@ kit's extra rules out at this size), and the extra decks ``extra1`` to
 ``extra4``. The ``back`` deck's 780 ``Pad.fR`` markers lie inside the pad
 cells where a bond pad meets its I/O cell, which sign-off does not count;
 release 1.1's release run had the same 780. The run ``eco_drc`` of DRC
-alone, at ``-j 3`` so as to stay within memory, had passed ``extra1`` and
-``extra4`` again and was still running ``extra0``, ``extra2`` and the
-density deck when these records were written, so the extra rules
-``extra0`` and ``extra5`` stand unchecked on the ECO's layout.
+alone, at ``-j 3`` so as to stay within memory, found no marker in
+``extra1`` to ``extra5``, ``wells`` and the density deck (``extra5``:
+``Number of DRC errors for maximum rule set: 0``), and was still running
+``extra0``, after 65 minutes, and the tiled main deck when these records
+were written. The kit's extra rules of ``extra0`` therefore stand
+unchecked on the ECO's layout.
 
 2. Comparison with release 1.1
 ==============================
