@@ -406,14 +406,15 @@ SIGNOFF_SUMMARY = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,$(SI
 
 # The layouts are built first, release 1.1 and then its ECO. The lane's
 # sign-off and the project's own scripts on both chip layouts then run side
-# by side, and the two chip sign-offs after them, one at a time: the ECO's
-# run held 22 GB in its own process from its first half on, and LVS takes
-# another 18.5 GB, so the two together would not fit in 48 GB. The ECO's
-# layout, the release's own, goes first. Each part runs even after another
+# by side, and the ECO chip's sign-off after them, alone, since its run holds
+# over 20 GB. Release 1.1's chip, which the ECO starts from, is not signed
+# off again: release-base checks that its DEF and each of its GDS layers
+# equal those of the layout that release 1.1's release run signed off, and
+# signoff-chip stays for a sign-off of it. Each part runs even after another
 # has missed, and the target fails at the end if any did. The bank table
 # reads the reports of the flat timing, so it follows it, and the hand-off's
 # density table reads the ECO's sign-off run.
-SIGNOFF_CHIPS = part signoff-eco; part signoff-chip
+SIGNOFF_CHIPS = part signoff-eco
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -425,7 +426,7 @@ signoff:
 	part signoff-lane & part gate-sim & part flat-timing bank-table clock-report & \
 	  part decap-report & part route-overflow & part eco-bench & part eco-equiv & wait; \
 	part eco-unit & part eco-gate-sim & part eco-timing & part eco-decap-report & part eco-route-overflow & \
-	  part handoff & wait; \
+	  part handoff & part release-base & wait; \
 	$(SIGNOFF_CHIPS); \
 	part handoff-density HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/scn_chip_eco; \
 	missed=$$(awk '$$(NF-2) == "missed" { $$(NF-2) = ""; $$(NF-1) = ""; $$NF = ""; printf " %s", $$0 }' $(SIGNOFF_SUMMARY)); \
@@ -450,6 +451,16 @@ signoff-lane:
 
 signoff-chip:
 	$(call signoff_level,scn_chip)
+
+# Release 1.1's chip as rebuilt here against the digests of the layout that
+# its release run signed off (run R, commit 07dc52e, whose DEF that run
+# rebuilt byte-equal), written by scripts/layout_digest.py --write
+RELEASE_BASE_RECORD = runs/release_1_1_layout.digests
+
+.PHONY: release-base
+release-base: $(CHIP_DIR)/scn_chip.def $(CHIP_DIR)/scn_chip.gds
+	$(PYTHON) scripts/layout_digest.py --def $(CHIP_DIR)/scn_chip.def --gds $(CHIP_DIR)/scn_chip.gds \
+	  --top scn_chip --record $(RELEASE_BASE_RECORD)
 
 # ----------------------------------------------------------------------------
 # ECO of release 1.2
