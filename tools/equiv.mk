@@ -50,7 +50,7 @@ EQUIV_CHIP_LEFS  =  $(EQUIV_PLATFORM)/lef/sg13g2_tech.lef \
 EQUIV_HOLD       =  --constant scan_en=0 --constant test_mode=0
 
 # reference TOP,RTL,FOLDER,EXTRA
-reference = $(SYNTH) ref --top $(1) $(EQUIV_$(2)_LIBS:%=--lib %) --remove-port scan_out $(4) \
+reference = $(SYNTH) ref --top $(1) $(EQUIV_$(2)_LIBS:%=--lib %) $(4) \
             --findings $(3)/in/ref.findings -o $(3)/in/ref.v $($(2)_RTL) $(EQUIV_$(2)_MODELS) > $(3)/ref.log 2>&1 \
             || { tail -20 $(3)/ref.log; exit 1; }
 
@@ -82,7 +82,7 @@ equiv: equiv-lane equiv-chip
 
 equiv-lane: $(EQUIV_LANE_NETLIST)
 	@rm -rf $(EQUIV_LANE) && mkdir -p $(EQUIV_LANE)/in
-	$(call reference,scn_lane,LANE,$(EQUIV_LANE),)
+	$(call reference,scn_lane,LANE,$(EQUIV_LANE),--remove-port scan_out)
 	python3 $(EQUIV_SCRIPTS)/scan_off.py $(EQUIV_LANE_NETLIST) $(EQUIV_LANE)/in/net.v \
 	  --remove-port scan_out
 	@$(call stages,scn_lane,LANE,$(EQUIV_LANE),,$(LANE_DIR)/synth.v)
@@ -100,7 +100,9 @@ equiv-lane: $(EQUIV_LANE_NETLIST)
 #
 # The scan chain enters each lane by its scan_in pin, which the RTL ties low.
 # The copy ties it low again, since the lane's own check shows that the lane
-# never reads it while scan_en is low.
+# never reads it while scan_en is low. The chip's scan_out pins stay in both
+# sides: with test_mode low the RTL drives them low, and so must the gates at
+# the chains' ends in the netlist.
 equiv-chip: $(CHIP_DIR)/$(EQUIV_CHIP_STAGE).odb
 	@rm -rf $(EQUIV_CHIP) && mkdir -p $(EQUIV_CHIP)/in
 	$(call reference,scn_chip,CHIP,$(EQUIV_CHIP),--blackbox scn_lane)
@@ -108,7 +110,7 @@ equiv-chip: $(CHIP_DIR)/$(EQUIV_CHIP_STAGE).odb
 	  EQUIV_NETLIST=$(EQUIV_CHIP)/placed.v \
 	  $(call run_pnr,$(EQUIV_SCRIPTS)/placed_netlist.tcl,$(EQUIV_CHIP)/placed.log)
 	python3 $(EQUIV_SCRIPTS)/scan_off.py $(EQUIV_CHIP)/placed.v $(EQUIV_CHIP)/in/net.v \
-	  --remove-port scan_out --tie-low scn_lane/scan_in
+	  --tie-low scn_lane/scan_in
 	@$(call stages,scn_chip,CHIP,$(EQUIV_CHIP),scn_lane,$(CHIP_DIR)/synth.v)
 	python3 $(EQUIV_SCRIPTS)/job.py --top scn_chip $(EQUIV_CHIP_LIBS:%=--lib %) \
 	  --clock clk --clock rx0_dclk --clock rx1_dclk --clock spi_sclk --several-clocks \
