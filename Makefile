@@ -28,11 +28,16 @@ CHIP_SDC     = constraints/scn_chip.func.sdc
 
 LANE_ENV     = LEVEL=scn_lane BUILD_DIR=$(LANE_DIR) THREADS=$(THREADS) SDC_FILE=$(LANE_SDC) \
                NETLIST=$(LANE_DIR)/synth.v
-LANE_LATE_ENV = $(LANE_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_lane.shift.sdc
+LANE_LATE_ENV = $(LANE_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_lane.shift.sdc DECAP_BUDGET=$(DECAP_BUDGET)
 CHIP_ENV     = LEVEL=scn_chip BUILD_DIR=$(CHIP_DIR) THREADS=$(THREADS) SDC_FILE=$(CHIP_SDC) \
                NETLIST=$(CHIP_DIR)/synth.v LANE_LEF=$(LANE_DIR)/scn_lane.lef \
                LANE_LIB=$(LANE_DIR)/scn_lane_slow_1p08V_125C.lib
-CHIP_LATE_ENV = $(CHIP_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_chip.shift.sdc
+CHIP_LATE_ENV = $(CHIP_ENV) CORNERS="slow fast" SHIFT_SDC_FILE=constraints/scn_chip.shift.sdc DECAP_BUDGET=$(DECAP_BUDGET)
+# Decap budget per region, which the route stages place. Release 2.0's is
+# estimated until its layout has a sign-off power run (make decap-estimate);
+# runs/decap_budget.csv is that of releases 1.0 to 1.2.
+DECAP_BUDGET ?= runs/decap_budget_2_0.csv
+
 CHIP_ELECTRICAL_ENV = $(CHIP_ENV) CORNERS="slow typ fast" SHIFT_SDC_FILE=constraints/scn_chip.shift.sdc
 
 # The routed chip's netlist is the last ECO stage's
@@ -113,7 +118,7 @@ $(eval $(call stage,$(LANE_DIR),lane_3_scan,lane_2_pins,flow/lane_scan.tcl,LANE_
 $(eval $(call stage,$(LANE_DIR),lane_4_grid,lane_3_scan,flow/lane_grid.tcl,LANE_ENV,$(LANE_SDC)))
 $(eval $(call stage,$(LANE_DIR),lane_5_place,lane_4_grid,flow/lane_place.tcl,LANE_ENV,$(LANE_SDC) flow/scan.tcl flow/buffer_tree.tcl flow/spares.tcl))
 $(eval $(call stage,$(LANE_DIR),lane_6_cts,lane_5_place,flow/lane_cts.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc))
-$(eval $(call stage,$(LANE_DIR),lane_7_route,lane_6_cts,flow/lane_route.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc flow/route_capacity.tcl flow/decap.tcl))
+$(eval $(call stage,$(LANE_DIR),lane_7_route,lane_6_cts,flow/lane_route.tcl,LANE_LATE_ENV,$(LANE_SDC) constraints/scn_lane.shift.sdc flow/route_capacity.tcl flow/decap.tcl $(DECAP_BUDGET)))
 
 # Netlist, DEF, abstract and parasitics of the routed lane
 LANE_FINAL = $(LANE_DIR)/scn_lane.v $(LANE_DIR)/scn_lane.def $(LANE_DIR)/scn_lane.lef $(LANE_DIR)/scn_lane.spef
@@ -163,7 +168,7 @@ $(eval $(call stage,$(CHIP_DIR),chip_5_scan,chip_4_tapcell,flow/chip_scan.tcl,CH
 $(eval $(call stage,$(CHIP_DIR),chip_6_grid,chip_5_scan,flow/chip_grid.tcl,CHIP_ENV,$(CHIP_SDC) $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_7_place,chip_6_grid,flow/chip_place.tcl,CHIP_ENV,$(CHIP_SDC) flow/scan.tcl flow/buffer_tree.tcl flow/spares.tcl $(LANE_DIR)/scan_chains.rpt $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_8_cts,chip_7_place,flow/chip_cts.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/scan.tcl flow/buffer_tree.tcl flow/lockup.tcl flow/eco.tcl $(LANE_HANDOFF)))
-$(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl flow/eco.tcl flow/decap.tcl $(LANE_HANDOFF)))
+$(eval $(call stage,$(CHIP_DIR),chip_9_route,chip_8_cts,flow/chip_route.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/buffer_tree.tcl flow/eco.tcl flow/decap.tcl $(DECAP_BUDGET) $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_10_eco,chip_9_route,flow/chip_eco.tcl,CHIP_LATE_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl $(LANE_HANDOFF)))
 $(eval $(call stage,$(CHIP_DIR),chip_11_electrical,chip_10_eco,flow/chip_electrical.tcl,CHIP_ELECTRICAL_ENV,$(CHIP_SDC) constraints/scn_chip.shift.sdc flow/route_capacity.tcl flow/eco.tcl $(LANE_HANDOFF)))
 
@@ -268,10 +273,10 @@ DECAP_DIR ?= $(BUILD)/decap
 .PHONY: decap-report route-overflow
 decap-report:
 	@mkdir -p $(DECAP_DIR)
-	$(PYTHON) scripts/decap_report.py --def $(LANE_DIR)/scn_lane.def --budget runs/decap_budget.csv \
+	$(PYTHON) scripts/decap_report.py --def $(LANE_DIR)/scn_lane.def --budget $(DECAP_BUDGET) \
 	  > $(DECAP_DIR)/scn_lane.rpt; lane=$$?; \
 	$(PYTHON) scripts/decap_report.py --def $(CHIP_DIR)/scn_chip.def --lane-def $(LANE_DIR)/scn_lane.def \
-	  --budget runs/decap_budget.csv > $(DECAP_DIR)/scn_chip.rpt; chip=$$?; \
+	  --budget $(DECAP_BUDGET) > $(DECAP_DIR)/scn_chip.rpt; chip=$$?; \
 	cat $(DECAP_DIR)/scn_lane.rpt $(DECAP_DIR)/scn_chip.rpt; test $$lane -eq 0 -a $$chip -eq 0
 
 # The budget comes from a sign-off run's power per instance of both levels
@@ -285,7 +290,31 @@ decap-budget:
 	$(PYTHON) scripts/decap_budget.py --power $(DECAP_RUN_SIGNOFF)/scn_chip/power/instances.tsv \
 	  --lane-power $(DECAP_RUN_SIGNOFF)/scn_lane/power/instances.tsv \
 	  --chip-def $(DECAP_RUN_BUILD)/scn_chip/scn_chip.def --lane-def $(DECAP_RUN_BUILD)/scn_lane/scn_lane.def \
-	  --report $(DECAP_RUN_SIGNOFF)/scn_chip/report.json --run "$(DECAP_RUN)" --csv runs/decap_budget.csv
+	  --report $(DECAP_RUN_SIGNOFF)/scn_chip/report.json --run "$(DECAP_RUN)" --csv $(DECAP_BUDGET)
+
+# A layout with no sign-off power of its own is judged against a budget
+# estimated from another run's power per instance, mapped onto it by name
+ESTIMATE_SIGNOFF ?= build/signoff
+ESTIMATE_DIR     ?= $(BUILD)/decap_estimate
+
+.PHONY: decap-estimate
+decap-estimate: $(CHIP_DIR)/chip_9_route.odb
+	@mkdir -p $(ESTIMATE_DIR)
+	$(PYTHON) scripts/map_power.py --power $(ESTIMATE_SIGNOFF)/scn_lane/power/instances.tsv \
+	  --def $(LANE_DIR)/lane_7_route.def --out $(ESTIMATE_DIR)/lane_instances.tsv
+	$(PYTHON) scripts/map_power.py --power $(ESTIMATE_SIGNOFF)/$(ESTIMATE_CHIP)/power/instances.tsv \
+	  --def $(CHIP_DIR)/chip_9_route.def --out $(ESTIMATE_DIR)/chip_instances.tsv
+	$(PYTHON) scripts/decap_budget.py --power $(ESTIMATE_DIR)/chip_instances.tsv \
+	  --lane-power $(ESTIMATE_DIR)/lane_instances.tsv --chip-def $(CHIP_DIR)/chip_9_route.def \
+	  --lane-def $(LANE_DIR)/lane_7_route.def --estimate "power of $(ESTIMATE_SIGNOFF) mapped by name" \
+	  --csv $(ESTIMATE_DIR)/budget.csv > $(ESTIMATE_DIR)/budget.log
+	$(PYTHON) scripts/decap_report.py --def $(LANE_DIR)/lane_7_route.def --budget $(ESTIMATE_DIR)/budget.csv \
+	  > $(ESTIMATE_DIR)/scn_lane.rpt; lane=$$?; \
+	$(PYTHON) scripts/decap_report.py --def $(CHIP_DIR)/chip_9_route.def --lane-def $(LANE_DIR)/lane_7_route.def \
+	  --budget $(ESTIMATE_DIR)/budget.csv > $(ESTIMATE_DIR)/scn_chip.rpt; chip=$$?; \
+	cat $(ESTIMATE_DIR)/scn_lane.rpt $(ESTIMATE_DIR)/scn_chip.rpt; test $$lane -eq 0 -a $$chip -eq 0
+
+ESTIMATE_CHIP ?= scn_chip
 
 # Overflow per layer of the route stage's last global route
 route-overflow:
@@ -376,13 +405,10 @@ SIGNOFF_FLAGS ?=
 .PHONY: equiv-placed signoff signoff-build signoff-lane signoff-chip
 
 # The chip goes through placement only. Its floorplan reads the routed
-# lane's abstract and timing views, so the lane is still routed here. The
-# ECO's patches are applied to a copy, and its benches run at RTL.
+# lane's abstract and timing views, so the lane is still routed here.
 ci:
 	$(SIGNOFF) signoff/scn_chip.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) -j 3 unit
-	$(MAKE) eco-bench
-	$(MAKE) eco-unit
 	$(MAKE) place
 	$(MAKE) gate
 	$(MAKE) check
@@ -404,18 +430,13 @@ SIGNOFF_DIR   = build/signoff
 # A dry run (make -n) lists every part and writes no summary
 SIGNOFF_SUMMARY = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,$(SIGNOFF_DIR)/summary.txt)
 
-# The layouts are built first, release 1.1 and then its ECO. The lane's
-# sign-off and the project's own scripts on both chip layouts then run side
-# by side, and the ECO chip's sign-off after them, alone, since its run holds
-# over 20 GB. Release 1.1's chip, which the ECO starts from, is not signed
-# off again: release-base checks that its DEF and each of its GDS layers
-# equal those of the layout that release 1.1's release run signed off, and
-# signoff-chip stays for a sign-off of it. Each part runs even after another
-# has missed, and the target fails at the end if any did. The bank table
-# reads the reports of the flat timing, so it follows it, and the hand-off's
-# density table reads the ECO's sign-off run.
-SIGNOFF_CHIPS = part signoff-eco
-
+# The layouts are built first. The lane's sign-off and the project's own
+# scripts then run side by side, and the chip's sign-off after them, alone,
+# since it holds over 20 GB, and runs beside it have been stopped by the
+# system for want of memory. Each part runs even after another has missed,
+# and the target fails at the end if any did. The bank table reads the
+# reports of the flat timing, so it follows it, and the hand-off's density
+# table reads the chip's sign-off run.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@: > $(SIGNOFF_SUMMARY); \
@@ -423,19 +444,17 @@ signoff:
 	  if $(MAKE) -k "$$@" > $(SIGNOFF_DIR)/$$1.make.log 2>&1; then result=passed; else result=missed; fi; \
 	  printf '%-16s %-7s %6d s\n' "$$*" $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); }; \
 	part signoff-build; \
-	part signoff-lane & part gate-sim & part flat-timing bank-table clock-report & \
-	  part decap-report & part route-overflow & part eco-bench & part eco-equiv & wait; \
-	part eco-unit & part eco-gate-sim & part eco-timing & part eco-decap-report & part eco-route-overflow & \
-	  part handoff & part release-base & wait; \
-	$(SIGNOFF_CHIPS); \
-	part handoff-density HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/scn_chip_eco; \
+	part signoff-lane & part gate-sim & part flat-timing bank-table clock-report & part handoff & \
+	  part decap-report & part route-overflow & wait; \
+	part signoff-chip; \
+	part handoff-density; \
 	missed=$$(awk '$$(NF-2) == "missed" { $$(NF-2) = ""; $$(NF-1) = ""; $$NF = ""; printf " %s", $$0 }' $(SIGNOFF_SUMMARY)); \
 	echo "missed:$${missed:- none}" >> $(SIGNOFF_SUMMARY); \
 	cat $(SIGNOFF_SUMMARY); \
 	test -z "$$missed"
 
-# Both levels through the last chip stage, with their GDS, and the ECO
-signoff-build: final gds eco
+# Both levels through the last chip stage, with their GDS
+signoff-build: final gds
 
 # signoff_level LEVEL
 # OPEN and PARTIAL verdicts exit 0 as well, so the run passes only on exit 0
@@ -452,124 +471,9 @@ signoff-lane:
 signoff-chip:
 	$(call signoff_level,scn_chip)
 
-# Release 1.1's chip as rebuilt here against the digests of the layout that
-# its release run signed off (run R, commit 07dc52e, whose DEF that run
-# rebuilt byte-equal), written by scripts/layout_digest.py --write
-RELEASE_BASE_RECORD = runs/release_1_1_layout.digests
-
-.PHONY: release-base
-release-base: $(CHIP_DIR)/scn_chip.def $(CHIP_DIR)/scn_chip.gds
-	$(PYTHON) scripts/layout_digest.py --def $(CHIP_DIR)/scn_chip.def --gds $(CHIP_DIR)/scn_chip.gds \
-	  --top scn_chip --record $(RELEASE_BASE_RECORD)
-
-# ----------------------------------------------------------------------------
-# ECO of release 1.2
-# ----------------------------------------------------------------------------
-
-# The frozen design's RTL, bench, model and tests stay as they are, so that
-# make rebuilds its layout. The ECO's changes are patches in eco/, applied
-# in name order to a copy, and the ECO itself is a stage on the routed chip
-# of the frozen design.
-ECO_SOURCE  = build/eco/source
-ECO_DESIGN  = build/eco/design.json
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_FROZEN  = design.json $(sort $(shell find rtl tb model tests -type f))
-ECO_RTL     = $(addprefix $(ECO_SOURCE)/,$(shell cat $(RTL_DIR)/scn_chip.f))
-ECO_BASE    = $(BUILD)/scn_chip
-ECO_DIR     = $(BUILD)/scn_chip_eco
-ECO_ENV     = $(CHIP_LATE_ENV) BUILD_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE)
-ECO_STAGE   = chip_12_job_refused
-
-.PHONY: eco-source eco-bench eco-unit eco eco-equiv eco-timing eco-decap-report eco-gate-sim eco-route-overflow \
-        signoff-eco handoff
-
-eco-source: $(ECO_DESIGN)
-
-build/eco/source.sha: FORCE
-	$(call digest,$(ECO_PATCHES) $(ECO_FROZEN) scripts/eco_design.py)
-
-$(ECO_DESIGN): build/eco/source.sha
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --design $(ECO_SOURCE)/design.json --out $@
-
-# The patched bench on the patched RTL, and the model's own check
-eco-bench: $(ECO_DESIGN)
-	$(SIGNOFF) signoff/scn_chip_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_function
-	$(PYTHON) $(ECO_SOURCE)/model/scn_model.py --check
-
-# The unit benches of the patched copy
-eco-unit: $(ECO_DESIGN)
-	$(MAKE) -C $(ECO_SOURCE) -I $(CURDIR) -f $(CURDIR)/Makefile -j 3 unit UNIT_DIR=$(abspath build/eco/unit)
-
-# Synthesis of the patched RTL, which sign-off's equivalence compares with
-# the ECO's netlist
-$(ECO_DIR)/synth.sha: $(ECO_DESIGN) FORCE
-	$(call digest,$(ECO_RTL) $(CHIP_SDC) $(SYNTH_SCRIPT) tools/tools.mk views/bondpad_70x70.lib)
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sha
-	$(call run_synth,scn_chip,$(ECO_RTL),$(CHIP_SDC),$@,scn_lane) > $(@D)/synth.log 2>&1
-
-# The ECO on the routed chip, then its views
-$(ECO_DIR)/$(ECO_STAGE).sha: $(ECO_BASE)/chip_11_electrical.odb FORCE
-	$(call digest,$(ECO_BASE)/chip_11_electrical.def flow/eco_job_refused.tcl flow/eco.tcl flow/route_capacity.tcl \
-	  $(CHIP_SDC) constraints/scn_chip.shift.sdc $(LANE_HANDOFF) $(FLOW_COMMON))
-
-$(ECO_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/$(ECO_STAGE).sha
-	$(ECO_ENV) $(call run_pnr,flow/eco_job_refused.tcl,$(ECO_DIR)/eco_job_refused.log)
-
-$(ECO_DIR)/eco_final.sha: $(ECO_DIR)/$(ECO_STAGE).odb FORCE
-	$(call digest,$(ECO_DIR)/$(ECO_STAGE).def flow/eco_final.tcl $(LANE_HANDOFF) $(CHIP_SDC) \
-	  constraints/scn_chip.shift.sdc $(FLOW_COMMON))
-
-$(ECO_DIR)/scn_chip.spef: $(ECO_DIR)/eco_final.sha
-	$(ECO_ENV) $(call run_pnr,flow/eco_final.tcl,$(ECO_DIR)/eco_final.log)
-
-$(ECO_DIR)/scn_chip.v $(ECO_DIR)/scn_chip.def: $(ECO_DIR)/scn_chip.spef
-
-$(ECO_DIR)/scn_chip.gds: $(ECO_DIR)/scn_chip.def $(LANE_DIR)/scn_lane.gds $(GDS_SCRIPTS)
-	$(call chip_gds,$(ECO_DIR))
-
-eco: $(ECO_DIR)/synth.v $(ECO_DIR)/scn_chip.spef $(ECO_DIR)/scn_chip.gds
-
-# Equivalence of the ECO's netlist with the patched RTL
-eco-equiv: $(ECO_DIR)/$(ECO_STAGE).odb $(ECO_DIR)/synth.v
-	$(MAKE) equiv-chip CHIP_DIR=$(ECO_DIR) CHIP_RTL="$(ECO_RTL)" EQUIV_CHIP_STAGE=$(ECO_STAGE) \
-	  EQUIV_DIR=$(abspath build)/equiv_eco
-
-# The project's own scripts on the ECO's layout
-ECO_FINAL = FINAL_CHIP_NETLIST=$(ECO_DIR)/scn_chip.v FINAL_CHIP_DEF=$(ECO_DIR)/scn_chip.def \
-            FINAL_CHIP_SPEF=$(ECO_DIR)/scn_chip.spef TIMING_DIR=build/timing_eco
-
-eco-timing:
-	$(MAKE) flat-timing bank-table clock-report $(ECO_FINAL)
-
-eco-decap-report:
-	$(MAKE) decap-report CHIP_DIR=$(ECO_DIR) DECAP_DIR=$(BUILD)/decap_eco
-
-eco-gate-sim:
-	$(MAKE) gate-sim CHIP_DIR=$(ECO_DIR) GATE_CHIP_CHAINS=$(ECO_BASE)/scan_chains.rpt GATE_DIR=build/gate_eco
-
-# The ECO keeps its base's global route, and its incremental route writes no
-# congestion report, so the ECO layout's overflow is that of its base
-eco-route-overflow:
-	$(MAKE) route-overflow CHIP_DIR=$(ECO_BASE)
-
-signoff-eco:
-	$(call signoff_level,scn_chip_eco)
-
-# Hand-off of release 1.2: the lane's views and those of the chip after the
-# ECO, with the GDS layers that the ECO changed against release 1.1
-KIT_LAYERS = $(KIT_KLAYOUT)/tech/sg13g2.lyp
-
-handoff:
-	$(MAKE) handoff-views CHIP_DIR=$(ECO_DIR) HANDOFF_CHIP_STAGE=$(ECO_STAGE) \
-	  SPARE_USED=$(ECO_DIR)/eco_job_refused.spares
-	$(PYTHON) scripts/gds_layer_diff.py --before $(ECO_BASE)/scn_chip.gds --after $(ECO_DIR)/scn_chip.gds \
-	  --top scn_chip --layers $(KIT_LAYERS) --threads $(HANDOFF_THREADS) --report $(HANDOFF_DIR)/scn_chip_layers.rpt
+# Hand-off views of both levels and their spare lists
+.PHONY: handoff
+handoff: handoff-views
 
 versions:
 	@$(TOOL_VERSIONS)

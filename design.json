@@ -7,6 +7,7 @@
     "rtl/scn_clock_mux.sv",
     "rtl/scn_reset_mux.sv",
     "rtl/scn_clock_gate.sv",
+    "rtl/scn_scan_out_gate.sv",
     "rtl/scn_sram.sv",
     "rtl/scn_pad_in.sv",
     "rtl/scn_pad_out.sv",
@@ -87,6 +88,7 @@
       "+test=measure",
       "+test=stream_errors",
       "+test=bist",
+      "+test=refusals",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"

@@ -108,9 +108,8 @@ set_false_path -hold -to $async_outputs
 set_input_delay -clock clk 0.0 [get_ports scan_in*]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-# Scan outputs are quiet in functional mode
-set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+# The scan outputs need no bound: their gates hold them low while test_mode
+# is low, so no functional path reaches them
 
 # ----------------------------------------------------------------------------
 # Clock crossings

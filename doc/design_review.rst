@@ -353,3 +353,116 @@ chip testbench by their ``+test`` name. Both are patched in eco/.
      - Stated in section 6. Refusing such starts would need logic that a
        metal-only change should not take on.
      - chip run ``refusals``
+
+5. Release 2.0 floorplan and scan output gate
+=============================================
+
+Release 2.0 takes new base layers, with release 1.2's change in the RTL,
+a gate that holds each ``scan_out`` pad low outside test, and a floorplan
+meant to meet the decap bound and a global route without overflow. Before
+the first layout, one reviewer read the floorplan plan and the gate
+against the specification, the run records and release 1.1's layouts, with
+no access to the discussion that produced them. The plan it read had
+channels A and C of 200 um, the lane outline of release 1.1, a placement
+density of 0.45 and the correlator left where the placer put it. Its
+findings G1 to G9 are listed below with what was changed. Runs are named
+as in Floorplan 4: decap and routing for 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The lane's own decap report compares its rows with an estimate that
+       counts every free site, while the flow keeps a site clear of every
+       cell, so the lane holds 80 pF against 116 pF in any floorplan.
+     - serious
+     - The lane's decap abuts its logic, since no repair follows it, and
+       its outline grows to 1,020 x 321 um.
+     - lane decap report, run v5 (384 pF against 375 pF)
+   * - G2
+     - The wider west channel still cannot hold the 3.66 nF that 23 mW of
+       correlator, host and clock tree need within 200 um (66 to 81 mV).
+     - serious
+     - Not met. A region for the correlator's registers split the hub but
+       overflowed the global route by 48,000 tracks or more, since a region
+       keeps every other cell out. Without it the placer puts the
+       correlator and host together, in the east channel.
+     - runs fp1, v1c, v2b; east channel 62.8 mV in v5 (estimate)
+   * - G3
+     - With release 1.1's outline, the free rows within 200 um of a lane
+       hold 896 pF at most before the ports' and hub's cells are taken
+       out, 6.7% over the 840 pF needed.
+     - serious
+     - The rows above each lane are kept free of the hub's cells, the lane
+       outline grows, and the lane zones follow the near distance's
+       diamond.
+     - runs v2a to v5; lane 1 passes, lanes 0 and 2 61.4 and 61.7 mV in
+       v5 (estimate)
+   * - G4
+     - Channels A and C of 200 um overflowed more than 250 um in every
+       earlier trial (Floorplan 3).
+     - serious
+     - Channels of 235 um, and the lane band of 560 um.
+     - overflow per 250 um square, runs v2a to v5: the channels' mouths
+       hold under 60 tracks
+   * - G5
+     - A density of 0.45 over the whole chip lengthens the correlator's
+       paths and doubled the overflow when tried at the hub's mouths.
+     - minor
+     - The density stays at 0.60.
+     - none needed
+   * - G6
+     - The clock trunk runs 60 um inside the core, which is now inside the
+       first bank column.
+     - serious
+     - The trunk runs in the middle of the 40 um outer channel.
+     - chip_8_cts of every run: trunk of 9 buffers, no trunk cell on a bank
+   * - G7
+     - With 250 um between clusters the inner channels get 54 clusters and
+       the chip's spares reach 2%.
+     - minor
+     - 335 um between the inner channels' clusters: 60 clusters, 840
+       spares in the chip and 84 in each lane.
+     - spares report of run v5
+   * - G8
+     - ``make check`` still asks for outer channels of 150 um, and the
+       documents describe release 1.1's floorplan.
+     - serious
+     - The check asks for 30 um and the new row bases. The specification's
+       floorplan, clock and decap sections follow the new layout.
+     - ``make check``
+   * - G9
+     - The budget depends on where each instance's power sits, and 2.0 has
+       no sign-off power yet, so it needs a sign-off power run of a 2.0
+       layout, a new budget and a second layout.
+     - note
+     - Trials are judged against an estimate that maps release 1.2's power
+       by instance name (``make decap-estimate``). The final budget waits
+       for a sign-off power run of 2.0.
+     - not yet run
+   * - G10
+     - The check of the chains accepts any ``and2`` at a chain's end. A
+       repair could also resize the gate or buffer its output, which would
+       stop the layout.
+     - minor
+     - The gates and their nets to the pads are kept from repair once the
+       chains are stitched.
+     - ``make check`` traces both chains to ``scan_out`` through the
+       gates (run v5), and failed on a copy with gate 0 on ``scan_en``
+   * - G11
+     - The chip's equivalence check removes ``scan_out`` and holds
+       ``test_mode`` low, so it never sees the gates, and the four-state
+       gate simulation can no longer fail on ``scan_out`` (0 and X give 0).
+     - serious
+     - ``scan_out`` stays in the chip's equivalence check, so it proves the
+       pins low in functional mode, and the four-state simulation requires
+       them at 0 throughout.
+     - ``make equiv-placed`` (run v5: equivalent; a copy with gate 0 open:
+       not equivalent) and ``make gate-sim`` (run v5: passes; the same copy
+       fails before reset)

@@ -12,15 +12,16 @@ Olavarria-SCN Hand-off Views
 
 Olavarria-SCN is built at two levels: the lane ``scn_lane``, a hardened
 partition placed three times, and the chip ``scn_chip`` with its pad ring.
-Release 1.2 is the chip of release 1.1 after a metal-only ECO (specification,
-section 8.8), with the lane of release 1.1. ``make handoff`` writes the views
-of release 1.2 into one folder, ``build/handoff`` unless ``HANDOFF_DIR``
-names another, with the list of the GDS layers that the ECO changed. None of
-these files is committed.
+``make handoff`` writes the views of both levels as the present sources
+build them into one folder, ``build/handoff`` unless ``HANDOFF_DIR`` names
+another. None of these files is committed. Release 1.2, the chip of release
+1.1 after a metal-only ECO (specification, section 8.8), is built and handed
+off by the Makefile of commit ``bb4ab40``, whose hand-off also lists the GDS
+layers that the ECO changed (section 12).
 
-The hand-off reads the last stage of each level (``lane_7_route`` and the
-ECO's ``chip_12_job_refused``), the lane's abstract and timing views, both
-GDS files and the GDS of release 1.1. It never starts the flow. Any of these inputs that is missing or empty
+The hand-off reads the last stage of each level (``lane_7_route`` and
+``chip_11_electrical``), the lane's abstract and timing views and both GDS
+files. It never starts the flow. Any of these inputs that is missing or empty
 makes it fail with the list of missing files, and ``make final gds
 views-lane`` builds them. The target also fails if any view below was not
 written, and ends by writing ``SHA256SUMS`` over them.
@@ -49,10 +50,8 @@ File                        Contents                                            
 ``LEVEL_physical.v``        netlist of every cell, with supply connections                ``flow/handoff.tcl``, layout step
 ``LEVEL_CORNER.spef``       parasitics of the routed wires                                ``flow/handoff.tcl``, layout step
 ``LEVEL.MODE.sdc``          constraints of the mode as read on the routed layout          ``flow/handoff.tcl``, mode step
-``LEVEL_spares.csv``        every spare cell with its cell, place and tie net, and the    ``scripts/spare_list.py``
+``LEVEL_spares.csv``        every spare cell with its cell, place and tie net, and an     ``scripts/spare_list.py``
                             ECO's use of each spare that it took
-``scn_chip_layers.rpt``     GDS layers that differ between release 1.1 and 1.2, by a      ``scripts/gds_layer_diff.py``
-                            KLayout XOR of each layer
 ``SHA256SUMS``              checksums of the files above                                  ``make handoff``
 ``logs/``                   session logs, the lane's antenna table, filtered SDC copies   ``make handoff``
 =========================== ============================================================= ===============================================
@@ -157,7 +156,8 @@ ring is not found. It is run once more on the final sign-off run.
 .. density table start
 
 The densities below are those that the kit's density deck reported in the
-sign-off run ``build/signoff/scn_chip_eco``, over the whole die. A marker is a
+sign-off run of release 1.2's ECO (``build/signoff/scn_chip_eco``), over the
+whole die. A marker is a
 window or plate of the deck's own rules that failed on that layer.
 
 ========= =========== ======= ======= ======= ======
@@ -213,8 +213,11 @@ by moving its inputs from the tie net to the logic and connecting its
 output. The spare flops are held in reset with their clock tied low, and
 belong to no scan chain and no clock tree.
 
-The ECO of release 1.2 took 36 of the chip's 980 spares, which the list
-names with their use. The spares left in each area are listed below.
+The ECO of release 1.2 took 36 of release 1.1's 980 spares in the chip,
+which its list names with their use. The spares left in each area of that
+layout are listed below. The new base layers of release 2.0 carry 840
+spares in the chip and 84 in each lane (Floorplan 4: decap and routing for
+2.0, run v5), none of them used.
 
 =============== ===== ==== ===== =====================================
 Area            Left  Used Flops Clusters used
@@ -235,10 +238,7 @@ design, bench, mutants and coverage checks, the unit testbenches, the flow
 of both levels through global placement, the placement gate, the floorplan
 and scan check, the equivalence of each placed netlist (``lane_5_place``
 and ``chip_7_place``) with its RTL, and the early sign-off of both levels on
-their placed DEFs. It also applies the patches of eco/ to a copy and runs
-the patched chip bench (sign-off's lock, design and bench checks of
-``signoff/scn_chip_eco.toml``), the model's check and every unit bench of
-the copy, so that a patch that no longer applies or passes fails CI. The
+their placed DEFs. The
 chip's floorplan reads the routed lane's abstract and timing views, so CI
 also routes the lane and writes those views. It routes no chip and writes no
 GDS. ``.ci/run`` installs what it needs and calls it.
@@ -247,24 +247,16 @@ The layout repeats exactly only at one thread count, so the Makefile fixes
 it at 8. A CI run at 6 threads once routed a different chip whose flat
 timing missed by 6 ps.
 
-``make signoff`` builds both levels of release 1.1 to GDS through the
-chip's last repair stage (``make final`` and ``make gds``), and then the ECO
-of release 1.2 (``make eco``): the patched copy, its synthesis, the ECO stage
-on the routed chip, its views and its GDS. It then runs ``signoff run
-signoff/scn_lane.toml`` and the project's own checks side by side: on
-release 1.1 the scan shift and four-state simulations (``make gate-sim``),
-the flat timing, bank table and clock report (``make flat-timing bank-table
-clock-report``), the decap report and the route overflow; for the ECO the
-patched bench, the equivalence of its netlist with the patched RTL (``make
-eco-bench eco-equiv``), then its unit benches, the same simulations, timing
-and reports on its layout (``make eco-unit eco-gate-sim eco-timing
-eco-decap-report eco-route-overflow``) and the hand-off views of release 1.2
-(``make handoff``). ``signoff run signoff/scn_chip_eco.toml`` and ``signoff
-run signoff/scn_chip.toml`` follow, one after the other. Each takes over an
-hour. The ECO's run held 22 GB in its own process from its first half on, and
-LVS takes another 18.5 GB, so the two do not fit side by side in the
-machine's 48 GB. ``make handoff-density`` then writes the fill
-table above from the ECO's density report. ``SIGNOFF_FLAGS=--release`` gives
+``make signoff`` builds both levels to GDS through the chip's last repair
+stage (``make final`` and ``make gds``). It then runs ``signoff run
+signoff/scn_lane.toml`` and the project's own checks side by side: the scan
+shift and four-state simulations (``make gate-sim``), the flat timing, bank
+table and clock report (``make flat-timing bank-table clock-report``), the
+hand-off views (``make handoff``), the decap report and the route overflow.
+``signoff run signoff/scn_chip.toml`` follows alone, since its own process
+holds over 20 GB, and a run beside layout trials was stopped by the system
+for want of memory. ``make handoff-density`` then writes the fill table
+above from the chip's density report. ``SIGNOFF_FLAGS=--release`` gives
 ``--release`` to every sign-off run. A sign-off run passes only when it exits
 0 with ``SIGNOFF PASS`` and its level on its last line, because OPEN and
 PARTIAL verdicts exit 0 as well. Its reports go to ``build/signoff/NAME`` and
@@ -279,15 +271,14 @@ Target                   Result
 ======================== ==========================================================
 ``make final``           netlists, SPEF and views of both levels
 ``make gds``             GDS of both levels, the chip's with seal ring and fill
-``make handoff``         the views of section 2 for release 1.2, the spare lists and
-                         the layers that the ECO changed
-``make eco``             the ECO of release 1.2 and its views and GDS
-``make eco-equiv``       equivalence of the ECO's netlist with the patched RTL
+``make handoff``         the views of section 2 and the spare lists
 ``make bonding``         the bonding list of the routed chip
 ``make equiv``           equivalence of the routed netlists with the RTL
 ``make equiv-placed``    equivalence of the placed netlists with the RTL
 ``make decap-report``    decap by region against the budget, both levels
 ``make route-overflow``  the route stage's global-route overflow per layer
+``make decap-estimate``  decap by region of the route stage's DEF against a budget
+                         estimated from another run's power, mapped by instance name
 ``make unit``            unit testbenches
 ``make picture``         layout and congestion pictures
 ======================== ==========================================================
@@ -296,7 +287,8 @@ Target                   Result
 ===========================================
 
 Release 1.2 is a change of the metal and via layers alone on the base layers
-of release 1.1. ``make handoff`` writes ``scn_chip_layers.rpt``, which
+of release 1.1. Its ``make handoff`` (commit ``bb4ab40``) writes
+``scn_chip_layers.rpt``, which
 compares the two chips' GDS layer by layer and fails if any layer other
 than Metal1 to Metal5, Via1 to Via4, TopVia1, TopVia2, TopMetal1 and
 TopMetal2 differs. On the release 1.2 layout it lists the drawing of Metal1

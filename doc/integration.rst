@@ -360,7 +360,7 @@ scan_en           low                      high, opens every clock gate
 clk               87.5 MHz                 25 MHz (40 ns), the only clock
 rst_n             high after reset         high. Low clears every register at once.
 scan_in[1:0]      unused, tied             chain data
-scan_out[1:0]     not held, see below      chain data
+scan_out[1:0]     low, see below           chain data
 rx0_dclk          running                  unused, may be held
 rx1_dclk          running                  unused, may be held
 spi_sclk          during SPI frames        unused, may be held
@@ -376,13 +376,17 @@ low and ``spi_cs_n`` high, changes the sample data pins every cycle, and
 samples ``scan_out`` a quarter period after the falling edge (Scan shift and
 four-state runs of layout netlists, section 1).
 
-In functional mode each ``scan_out`` pin follows the last register of its
-chain, because the chains are stitched straight to the output pads. Chain 0
-ends on ``u_bank_11.request_row[4]`` in releases 1.1 and 1.2, which changes
-with every request to bank 11, so ``scan_out[0]`` toggles during normal
-operation. Into the 10 pF load of the timing it draws 1.33 mW in the
-workload, nearly all of the pads' 1.37 mW in section 9. A board should leave
-both pins open or lightly loaded outside test.
+From release 2.0 on, each chain reaches its ``scan_out`` pad through an
+AND gate with ``test_mode``, so both pins are low whenever ``test_mode`` is
+low and show the chains' last registers in test mode, in shift and capture
+alike. In releases 1.0 to 1.2 the chains were stitched straight to the
+output pads, so in functional mode each pin followed the last register of
+its chain. Chain 0 ends on ``u_bank_11.request_row[4]`` in releases 1.1 and
+1.2, which changes with every request to bank 11, so ``scan_out[0]`` toggles
+during normal operation of those releases. Into the 10 pF load of the
+timing it draws 1.33 mW in the workload, nearly all of the pads' 1.37 mW in
+section 9. A board for those releases should leave both pins open or
+lightly loaded outside test.
 
 7.2 Chains
 ----------
@@ -522,7 +526,8 @@ Sign-off counts each lane with the power of its own run inside the chip's
 figure. The records give no split between the core and I/O supplies. The
 pads' figure holds their internal power and the switching of the 10 pF
 output loads. In releases 1.1 and 1.2 it is nearly all ``scan_out[0]``
-(1.33 mW, section 7.1). Release 1.0's pads drew 0.04 mW in all. The chains
+(1.33 mW, section 7.1), which release 2.0 holds low outside test. Release
+1.0's pads drew 0.04 mW in all. The chains
 are stitched by location, so the register at a chain's end changes with the
 placement, and release 1.0's was not recorded.
 

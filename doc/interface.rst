@@ -58,6 +58,23 @@ irq, frame_out                       asynchronous levels, 10 pF
 rst_n, gps_pps                       asynchronous
 ==================================== ====================================================================
 
+test_mode is held for a whole session, high for test and low otherwise.
+Each scan_out pin is driven low whenever test_mode is low, so it is
+constant in normal operation. Its value in each state of the test pins is
+listed below.
+
+========= ======= ==================================================================
+test_mode scan_en scan_out[k]
+========= ======= ==================================================================
+0         any     0
+1         1       last register of chain k, shifting one bit per rising clk edge
+1         0       last register of chain k, which captures its functional input at
+                  the next rising clk edge
+========= ======= ==================================================================
+
+In releases 1.0 to 1.2 scan_out follows the last register of its chain
+whatever test_mode is, and toggles in normal operation.
+
 2. Sample ports
 ===============
 
@@ -175,6 +192,17 @@ Address Name            Type Fields
 0x030   REF_TAPS        RW   16 words at 0x030 to 0x03F, word w holds taps 16w to 16w+15
 ======= =============== ==== =====================================================
 
+ID bits 7:0 give the revision of the chip. The revisions of the releases
+are listed below.
+
+========== ========
+Release    Revision
+========== ========
+1.0, 1.1   0x01
+1.2        0x03
+2.0        0x04
+========== ========
+
 irq[k] is the OR of IRQ_STATUS and IRQ_ENABLEk, registered. frame_out is high
 for 1,024 core cycles after each strobe of the selected port, and a new strobe
 restarts the count. A soft reset of the selected port ends it at once. Tap k of the reference takes bit 2k (I sign) and bit 2k+1
@@ -242,9 +270,9 @@ it was. Bit 4 is cleared by rst_n and by the lane's next accepted start. A
 lane or port soft reset ends an active job with ERR_RESET and leaves bit 4
 as it was. On an idle lane it leaves JOB_STATUS as it is.
 
-Release 1.2 reads revision 0x03 in ID bits 7:0, and releases 1.0 and 1.1
-read 0x01. In release 1.1 a start refused while the lane's job ran wrote
-ERR_BUSY over that job's code, and bit 4 reads 0.
+Bit 4 and the rules above hold from revision 0x03 (release 1.2) on. In
+revision 0x01 (releases 1.0 and 1.1) a start refused while the lane's job
+ran wrote ERR_BUSY over that job's code, and bit 4 reads 0.
 
 ==== ============ ==============================================================
 Code Name         Meaning

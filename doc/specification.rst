@@ -469,13 +469,14 @@ the clear took no time, which leaves 3.492 ns.
 8.3 Floorplan
 -------------
 
-The RTL is frozen as of commit 3754f2e, its last change, and the core is
-fixed so that the cells and macros of the frozen netlist fill 52% of it. An
-RTL change after the freeze needs a reason from a report, a review or a
-failing test, recorded in runs/. One such change has been made: each pad
-wrapper instantiates its bond pad, for the sign-off check that compares
-the macros of the RTL and the layout (runs/rtl_change_bond_pads.rst). It
-adds no logic, so the outlines stand. The table below gives the areas of
+The RTL was frozen as of commit 3754f2e, and the core is fixed so that the
+cells and macros of the frozen netlist fill 52% of it. An RTL change after
+the freeze needs a reason from a report, a review or a failing test,
+recorded in runs/. Each pad wrapper instantiates its bond pad, for the
+sign-off check that compares the macros of the RTL and the layout
+(runs/rtl_change_bond_pads.rst), and release 2.0 carries release 1.2's
+JOB_STATUS change and the scan output gates (runs/rtl_change_2_0.rst). They
+add under 0.1% of the cells, so the outlines stand. The table below gives the areas of
 the synthesized chip at the freeze and the outlines derived from them.
 
 =============================== ================ ==========================================
@@ -501,24 +502,27 @@ the height that the others leave, 234.44 um.
 ========================== ======= =================================================
 Band, south to north       Height  Contents
 ========================== ======= =================================================
-Lane band                  530 um  lanes in a row under the sample pads, ports at pads
+Lane band                  560 um  lanes in a row under the sample pads, ports at pads
 Bank row D, pins up (MX)   627 um  banks 9 to 11
-Channel C                  250 um  request and read registers of rows C and D
+Channel C                  235 um  request and read registers of rows C and D
 Bank row C, pins down (R0) 627 um  banks 6 to 8
 Hub band                   234 um  hub, accumulator, correlator, host, BIST
 Bank row B, pins up (MX)   627 um  banks 3 to 5
-Channel A                  250 um  request and read registers of rows A and B
+Channel A                  235 um  request and read registers of rows A and B
 Bank row A, pins down (R0) 627 um  banks 0 to 2
 ========================== ======= =================================================
 
 Vertical channels between and beside the bank columns carry the 1,704
 hub-to-bank nets (936 request and 768 return) and the lane streams. The two
-inner channels, which carry every hub-to-bank net and most of the hub's
-cells, are 500 um wide, and the outer ones 209 um, so that the array of
-3 x 784.48 + 2 x 500 um stays centred in the core. Inner channels of
-200 um overflowed the first global route by 134,222 tracks, about 80% of them
-vertical in those channels, and 400 um still left 20,344. The outer channels
-carry no cells.
+inner channels, which carry every hub-to-bank net, most of the hub's cells
+and their decap, are 669 um wide, and the outer ones 40 um, so that the
+array stays centred in the core. Inner channels of 200 um overflowed the
+first global route by 134,222 tracks, about 80% of them vertical in those
+channels, and 400 um still left 20,344. The outer channels carry no cells,
+only the side pads' few nets, which cross the bank rows on Metal5, and the
+clock trunk (8.5). Release 1.1's outer channels of 209 um held decap that
+served no logic, and its west inner channel of 500 um could not hold the
+decap of its logic (Floorplan 4: decap and routing for 2.0).
 The banks block Metal1 to Metal4 over their whole area, and Metal5 runs
 horizontally, so nets cross a bank row only in the vertical channels. The
 hub's logic fills the hub band and the inner channels beside it, and holds
@@ -527,18 +531,23 @@ farthest bank is a corner bank of row A or D, at about 2.5 mm of route.
 
 Each bank's request and read registers stand in the half of its channel
 that its pins face, from 10 um off the bank. Channels of 150 um overflowed
-global routing where the inner vertical channels open into them, and
-250 um leaves the hub band enough height for its logic
-(runs/floorplan_3.rst).
+global routing where the inner vertical channels open into them, 200 um
+overflowed more than 250 um (runs/floorplan_3.rst), and 235 um gives the
+lane band its height.
 
-Each lane is centred under a vertical channel, the first kept 20 um inside
-the core, with its top 120 um under row D. The nets between the lane band
-and the inner channels pass through that room. With 40 um there, the router
-led them far round the lane's corner, past the slew and load limits. The
-DCLK side of each sample port, capture and FIFO registers with the DCLK
-tree, stands in the rows between the core's south edge and the lanes, under
-its own pads, and the rest of the port stays in the lane band beside the
-lanes.
+The lanes are 1,020.48 x 321.3 um, low and wide, so that a lane holds about
+40% of its decap budget in its own rows (8.6). They are spread over the
+lane band, centred at a sixth, a half and five sixths of the core's width,
+so that the rows within the decap's near distance of one lane reach little
+of another's and none beyond the core's edge. Each stands just above the
+DCLK strips, which leaves 193 um of the band above it. The rows above each
+lane hold its decap and the nets between the lane and the inner channels,
+and a placement blockage keeps the hub's cells out of them. With 40 um
+there, the router led those nets far round the lane's corner, past the slew
+and load limits. The DCLK side of each sample port, capture and FIFO
+registers with the DCLK tree, stands in the rows between the core's south
+edge and the lanes, under its own pads, and the rest of the port stays in
+the lane band beside the lanes.
 
 8.4 Power
 ---------
@@ -558,8 +567,9 @@ the two levels add.
 -------------------
 
 The ``clk`` pad sits on the west side. A trunk of placed ``sg13g2_buf_16``
-cells, 350 um apart, runs east from the pad into the west outer channel,
-north in it to the middle of the hub band, and east along the band to the
+cells, 350 um apart, runs east from the pad into the middle of the west
+outer channel, north in it to the middle of the hub band, and east along the
+band to the
 centre of the core. The tree of every ``clk`` register grows from the
 trunk's end.
 
@@ -696,14 +706,28 @@ Total                76.641   729.9   12,165   342,669
 ==================== ======== ======= ======== =========
 
 The decap is placed after global routing and repair, ahead of the fill, so
-that the router sees its Metal1. Each zone takes its budget in up to 90% of
-its free slots, spread evenly. A slot keeps one site from every other cell,
-which leaves each logic cell room for the router's pin access and the
-cells of the later repairs, and 10 um from every macro. A lane's own rows
-hold about 86 pF at 90%, so each lane also takes its whole budget in the
-lane band within 200 um of it. What a zone cannot hold goes to the free
-slots within 200 um of it, and then to the outer channels. The cells are
-locked, so the later stages leave them in place.
+that the router sees its Metal1. The route stages read each region's budget
+from the budget file. Each zone takes its budget, aiming 15% over it, in up
+to 95% of its free slots, spread evenly, so that the 5% left give the cells
+of the later repairs room near any net. A slot may abut a logic cell, since
+decap against the cells routed clean (Decap 2, section 1), and keeps 10 um
+from every macro. A lane's own rows hold about 380 pF, so each lane also
+takes its whole budget in the lane band within 200 um of it, in steps that
+follow the near distance's diamond. What a zone cannot hold goes to the
+free slots within 200 um of it, and then to the outer channels. The cells
+are locked, so the later stages leave them in place.
+
+The budget depends on where each instance's power lies, so a new
+floorplan needs one of its own. Until a layout has had a sign-off power
+run, ``make decap-estimate`` judges it against a budget estimated from
+another run's power per instance, mapped onto it by instance name, with an
+instance that the new synthesis renamed at the mean power of its cell.
+The table above is release 1.0's budget, which releases 1.1 and 1.2 place.
+Release 2.0 places such an estimate (runs/decap_budget_2_0.csv, from release
+1.2's sign-off power on run v5 of Floorplan 4: decap and routing for 2.0)
+until its own layout has had a sign-off power run. It asks 12.2 nF in all,
+3.62 nF in the east inner channel, which holds the correlator and the host,
+and 2.42 nF in the west one.
 
 The cells' capacitance was simulated from the kit's netlist and models
 (Decap 1: decap cells in the outer channels, section 1) and is listed below
@@ -763,30 +787,29 @@ ports' placement regions their areas in the lane band. No spare stands in a
 bank's register region or in a sample port's DCLK strip. The spares of a
 sample port join the port's own region, since the legalizer keeps every
 cell out of a region that it does not belong to. The shares of the areas and
-their reasons are listed below. The counts are those of the release 1.1
-layout, at the end of placement and again, unchanged, in the final DEF of
-each level.
+their reasons are listed below. The counts are those of the release 2.0
+floorplan at the end of placement (Floorplan 4: decap and routing for 2.0,
+run v5).
 
 =============== ================= ======== ====== ==================================================
 Area            Grid pitch (um)   Clusters Spares Reason
 =============== ================= ======== ====== ==================================================
-Inner channels  250 x 251 and     40       560    about 71% of the top's cells outside regions and
-                250 x 219                         5,800 of its 7,700 such flops: correlator,
+Inner channels  335 x 250         36       504    about 71% of the top's cells outside regions and
+                                                  5,800 of its 7,700 such flops: correlator,
                                                   accumulator and host registers
-Hub band        255 x 118         14       196    crossbar, host, BIST and the ends of the engines,
+Hub band        250 x 117         16       224    crossbar, host, BIST and the ends of the engines,
                                                   about 18% of the cells and 1,550 flops
-Host corner     331 x 118         6        84     the free rows beside the SPI pads, for fixes of
+Host corner     330 x 117         4        56     the free rows beside the SPI pads, for fixes of
                                                   the SPI and host interface
-Sample port 0   333 and 314 x 233 4        56     port control beside the DCLK strip, which takes
-                                                  no spares, one column in each box of its region
-Sample port 1   332 and 341 x 233 6        84     as sample port 0, with two columns in the wider
-                                                  box of its region
-Lane            187 x 170         6        84     the whole core of the lane
+Sample port 0   340 x 240         2        28     port control beside the DCLK strip, which takes
+                                                  no spares, in the boxes of its region
+Sample port 1   340 x 240         2        28     as sample port 0
+Lane            334 x 150         6        84     the whole core of the lane
 =============== ================= ======== ====== ==================================================
 
-The SPI slave is placed in the west inner channel beside channel C, more
-than 1 mm from its pads, so the inner channels' grid covers it and the host
-corner's spares serve the pad-side logic only. The host corner and the
+The SPI slave is placed at the west edge of the east inner channel beside
+channel C, about 2.3 mm from its pads (run v5), so the inner channels' grid
+covers it and the host corner's spares serve the pad-side logic only. The host corner and the
 sample ports hold more spares than their share of the logic, because
 interface logic is where fixes most often fall and a spare far from it
 cannot meet the pads' timing. The totals are listed below.
@@ -794,8 +817,8 @@ cannot meet the pads' timing. The totals are listed below.
 ========= ================== ====== ====== ===== =========
 Level     Cells at placement Spares Share  Ties  Flops
 ========= ================== ====== ====== ===== =========
-scn_chip  60,820             980    1.61%  350   140
-scn_lane  6,035              84     1.39%  30    12
+scn_chip  61,186             840    1.37%  300   120
+scn_lane  6,045              84     1.39%  30    12
 ========= ================== ====== ====== ===== =========
 
 The cells at placement exclude the spares, their ties and the pad ring, and
@@ -846,13 +869,14 @@ Hand-off list           ``make spare-list``, part of ``make handoff``, writes ea
 8.8 Metal-only ECO of release 1.2
 ---------------------------------
 
-Release 1.2 changes JOB_STATUS (interface specification, section 5.3) and
+Release 1.2 changed JOB_STATUS (interface specification, section 5.3) and
 the revision in ID on the base layers of release 1.1, in the metal and via
-layers alone. The RTL, testbenches, model and scripts of release 1.1 stay as
-they are, so that make builds its layout unchanged. The RTL, bench and model
-changes are patches in eco/, which make applies in name order to a copy in
-build/eco, and the ECO itself is a stage on the routed chip of release 1.1
-that takes spare cells.
+layers alone. The RTL, testbenches, model and scripts of release 1.1 stayed
+as they were, so that make built its layout unchanged. The RTL, bench and
+model changes were patches in eco/, which make applied in name order to a
+copy in build/eco, and the ECO itself was a stage on the routed chip of
+release 1.1 that took spare cells. Release 2.0 carries the same change in
+its RTL.
 
 Per lane, with ``own`` the start check's judgement that a refusal is for the
 lane's own job, the gate that holds JOB_STATUS takes ``refuse & ~own`` in
@@ -891,18 +915,20 @@ added, removed, moved or resized. The touched nets lose their wires and are
 routed again incrementally, and the router also moves the wires of a few
 neighbours to clear its first passes.
 
-The four new flops are not on a scan chain, because stitching them in would
-change the chains of the base layers' cells. Their 36 cells hold 124
-connected pins, so 248 stuck-at faults, 0.053% of the chip's 465,074, cannot
-be set or seen by scan. The chip testbench's ``refusals`` and ``registers``
-runs exercise them functionally.
+On the release 1.2 chip the four new flops are on no scan chain, because
+stitching them in would have changed the chains of the base layers' cells.
+Their 36 cells hold 124 connected pins, so 248 stuck-at faults, 0.053% of
+the chip's 465,074, cannot be set or seen by scan there. The chip
+testbench's ``refusals`` and ``registers`` runs exercise them functionally.
+In release 2.0 the refusal flags and the start check's BIST idle register
+are ordinary registers of the RTL, and the layout's scan stitching takes
+them into the chains with every other register.
 
 9. Test
 =======
 
 Two scan chains run from ``scan_in[1:0]`` to ``scan_out[1:0]`` through every
-register, lanes included, except the four registers of the release 1.2 ECO
-(section 8.8). They are stitched by location after placement,
+register, lanes included. They are stitched by location after placement,
 the falling-edge registers of the sample ports first. A rising-edge register
 ahead of a falling-edge one would hand its bit on in the same cycle. Lockup
 latches (``sg13g2_dllrq_1``, transparent while the launching clock is low)
@@ -911,6 +937,28 @@ steps from the falling-edge segment to the rising-edge one without a latch,
 since that step already has half a period. No chain ends on the first stage
 of a synchronizer, and the two stages of a synchronizer are neighbours in
 the chain.
+
+Each chain ends on a scan output gate, an ``sg13g2_and2_1`` whose A input
+takes the chain's last register and whose B input takes ``test_mode`` from
+its pad. Its output drives the ``scan_out`` pad. The gates of chains 0 and
+1 are the instances ``u_scan_out_gate_0`` and ``u_scan_out_gate_1``. The RTL
+ties A low, and the layout connects the last register to it when it
+stitches the chain. Before release 2.0 the pads followed the last
+registers in functional mode. In releases 1.1 and 1.2 chain 0 ended on a
+request register of bank 11, and its pad switched the 10 pF board load with
+every request to that bank, which took 1.33 mW of the pads' 1.37 mW in the
+workload.
+
+The gate is enabled by ``test_mode`` and not by ``scan_en``. ``test_mode``
+is static and is held at 0 in ``func``, so the pad is constant there and no
+functional timing path reaches it. It is held at 1 for a whole test
+session, so the case analysis of each mode is true at every cycle. The pad
+then shows the last register both while shifting and in capture cycles, and
+the only path to it is the one from that register, as before. ``scan_en``
+falls for every capture cycle of a session. A gate on it would hide the
+chain's end in those cycles, and it would add a path from the ``scan_en``
+pin to the ``scan_out`` pads that the shift constraints, which hold
+``scan_en`` at 1, do not time.
 
 Every clock gate is the kit's scan-enabled gate, opened by ``scan_en``, so
 that every register shifts. In ``test_mode`` every clock mux selects ``clk``,

@@ -258,7 +258,7 @@ proc remove_chain {cells} {
 # ----------------------------------------------------------------------------
 
 # The clk pad sits on the west side. A trunk of placed buffers runs east from
-# it into the west outer channel, north in that channel to the middle of the
+# it into the middle of the west outer channel, north in that channel to the middle of the
 # hub band, and east along the band to the core's centre, where the tree
 # starts. The tree then reaches every bank and lane in under half the core.
 # The hub band lies between the tops of the banks of row C and the bottoms
@@ -272,7 +272,7 @@ foreach inst [$block getInsts] {
 set bank_edges [lsort -integer -unique $bank_edges]
 set hub_bottom [lindex $bank_edges 3]
 set hub_top    [lindex $bank_edges 4]
-set trunk_x [expr {[$core xMin] + round(60.0 * $dbu)}]
+set trunk_x [expr {[$core xMin] + round(20.0 * $dbu)}]
 set hub_x   [expr {([$core xMin] + [$core xMax]) / 2}]
 set hub_y   [expr {($hub_bottom + $hub_top) / 2}]
 puts [format "hub band from %.1f to %.1f um" [expr {$hub_bottom / double($dbu)}] [expr {$hub_top / double($dbu)}]]

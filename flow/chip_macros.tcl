@@ -54,16 +54,18 @@ proc place_at {inst x y orient} {
 set bank_width 784.48
 
 # Band        height (um). The hub band takes what the others leave of the
-# core's height. At 150 um the horizontal channels overflowed where the
-# inner vertical channels open into them, and the hub band held few cells.
+# core's height. The lane band gives each lane about 150 um of free rows
+# above it for its decap and its nets to the inner channels. At 150 um the
+# horizontal channels overflowed where inner channels of 500 um opened
+# into them, and 200 um overflowed more than 250 um.
 set bands {
-  lane        530.0
+  lane        560.0
   D           627.0
-  channel_C   250.0
+  channel_C   235.0
   C           627.0
   hub         0.0
   B           627.0
-  channel_A   250.0
+  channel_A   235.0
   A           627.0
 }
 set core_height [expr {double([$core dy]) / $dbu}]
@@ -85,22 +87,18 @@ array set row_orient {A R0 B MX C R0 D MX}
 # ----------------------------------------------------------------------------
 
 # The inner vertical channels carry nearly all hub-to-bank nets and the
-# lane streams, and most of the logic settles in them. At 200 um they
+# lane streams, and most of the hub's logic and its decap. At 200 um they
 # overflowed on Metal2 and Metal4 beside rows A to C, and at 400 um still
-# beside rows B and C and where channels A and C open into them. They are
-# 500 um wide. The outer channels carry only the side pads' nets and the
-# supply, and share the rest of the width (173 um each), so that the array
-# stays centred.
-set inner_channel 500.0
-set outer_channel [expr {($core_width - 3 * $bank_width - 2 * $inner_channel) / 2}]
+# beside rows B and C and where channels A and C open into them. The outer
+# channels carry only the side pads' few nets, which cross the bank rows on
+# Metal5, so they keep 40 um and the inner channels take the rest of the
+# width (669 um each).
+set outer_channel 40.0
+set inner_channel [expr {($core_width - 3 * $bank_width - 2 * $outer_channel) / 2}]
 for {set column 0} {$column < 3} {incr column} {
   set column_x($column) [expr {$outer_channel + $column * ($bank_width + $inner_channel)}]
 }
 
-set channel_centre(0) [expr {$outer_channel / 2}]
-set channel_centre(1) [expr {$column_x(1) - $inner_channel / 2}]
-set channel_centre(2) [expr {$column_x(2) - $inner_channel / 2}]
-set channel_centre(3) [expr {$core_width - $outer_channel / 2}]
 
 # ----------------------------------------------------------------------------
 # Banks
@@ -118,22 +116,20 @@ dict for {index inst} $banks {
 # Lanes
 # ----------------------------------------------------------------------------
 
-# Each lane is centred under a vertical channel, which carries its stream to
-# the hub, but kept 20 um inside the core. Its top edge stays 120 um under
-# row D, and the sample ports take the room between the lanes. With 40 um
-# there, every net between the lane band and an inner channel squeezed past
-# the lane's corner, and the router led them far round.
+# The lanes are spread evenly over the band's width, centred at a sixth,
+# a half and five sixths of it, so that the free rows within the decap's
+# near distance of one lane (200 um) reach little of another lane's and
+# none beyond the core's edge. They stand just above the DCLK strips, which
+# leaves the rest of the band above each lane for its decap and for the
+# nets between the lane and the inner channels.
 set lanes [numbered scn_lane lane]
 set lane_master [[ord::get_db] findMaster scn_lane]
 set lane_width  [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
-set lane_gap 120.0
-set lane_y [expr {$band(D) - $lane_gap - $lane_height}]
-set lane_edge 20.0
+set lane_y 45.36
 
 dict for {index inst} $lanes {
-  set x [expr {$channel_centre($index) - $lane_width / 2}]
-  set x [expr {min(max($x, $lane_edge), $core_width - $lane_edge - $lane_width)}]
+  set x [expr {$core_width * (2 * $index + 1) / 6.0 - $lane_width / 2}]
   place_at $inst $x $lane_y R0
 }
 
@@ -229,7 +225,7 @@ foreach port {0 1} {
 
 # A bank's request and read registers take its half of the channel that its
 # pins face, 10 um clear of the bank
-set half_channel 125.0
+set half_channel 117.5
 dict for {index inst} $banks {
   set box [$inst getBBox]
   set x0 [expr {double([$box xMin]) / $dbu}]
@@ -267,6 +263,15 @@ foreach row {A B C D} {
   set y1 [expr {$y0 + [dict get $bands $row]}]
   create_blockage -region [list $core_left $y0 $array_left $y1]
   create_blockage -region [list $array_right $y0 $core_right $y1]
+}
+
+# The lane band above each lane holds the lane's decap, so the hub's cells
+# are kept out of it and settle in the inner channels. The route stage
+# opens it to the decap.
+dict for {index inst} $lanes {
+  set box [$inst getBBox]
+  create_blockage -region [list [expr {double([$box xMin]) / $dbu - 10.0}] [expr {double([$box yMax]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu + 10.0}] [expr {$core_bottom + $band(D)}]]
 }
 
 save_stage chip_3_macros

@@ -129,13 +129,30 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "scn_lane"} { lappend blocks $inst $lane_flops }
 }
 
+# A chain ends on the chain input of the gate that drives its scan_out pad,
+# which holds the pad low outside test
+proc chain_tail {chain} {
+  set output [driver_of [[pad_pin "scan_out\[$chain\]" c2p] getNet]]
+  if {$output eq "" || [[[$output getInst] getMaster] getName] ne "sg13g2_and2_1"} {
+    error "scan_out\[$chain\] is not driven by its scan output gate"
+  }
+  [$output getInst] findITerm A
+}
+
 set ends {}
 foreach chain {0 1} {
-  lappend ends [[pad_pin "scan_in\[$chain\]" p2c] getNet] [pad_pin "scan_out\[$chain\]" c2p]
+  lappend ends [[pad_pin "scan_in\[$chain\]" p2c] getNet] [chain_tail $chain]
 }
 set parts [plan_chains [chain_items $blocks] [expr {round(40.0 * $dbu)}] $ends]
 set lengths [stitch_parts scan_chain_ $parts $ends]
 remove_idle_ties
+
+# The scan output gates and their nets to the pads are kept from repair, so
+# that each pad stays behind its gate
+foreach {head tail} $ends {
+  [$tail getInst] setDoNotTouch 1
+  [[[$tail getInst] findITerm X] getNet] setDoNotTouch 1
+}
 set report [open $build/scan_chains.rpt w]
 puts $report "chains [llength $lengths] flops [tcl::mathop::+ {*}$lengths] lengths $lengths"
 close $report

@@ -104,11 +104,18 @@ report_tns -digits 3              >> $build/chip_route.global.rpt
 # ----------------------------------------------------------------------------
 
 # Each zone holds the decap of its region's budget (specification, section
-# 8.6) in up to 90% of its free slots. A lane's own rows hold little of its
-# share, so each lane takes its whole budget in the lane band within the
-# near distance of it. What a zone cannot hold goes to the free slots within
-# the near distance of it, and then to the outer channels.
+# 8.6) in up to 95% of its free slots, abutting the logic, since decap
+# against the cells routed clean (Decap 2, section 1). Each lane takes its
+# whole budget in the lane band within the near distance of it, besides
+# what its own rows hold. What a zone cannot hold goes to the free slots
+# within the near distance of it, and then to the outer channels.
 source [file dirname [info script]]/decap.tcl
+set decap_budget [read_decap_budget $::env(DECAP_BUDGET)]
+
+# Placement blockages are opened to the decap, and made soft because
+# check_placement fails a LOCKED cell under a hard one. Only legalisation
+# runs from here on.
+foreach blockage [$block getBlockages] { $blockage setSoft }
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -140,30 +147,39 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "scn_lane"} continue
   set box [$inst getBBox]
   regexp {([0-9]+)} [$inst getName] -> index
-  lappend lane_zones [list lane_$index 839.6e3 [list [list \
-    [expr {max($core_x0, [microns [$box xMin]] - $near)}] $core_y0 \
-    [expr {min($core_x1, [microns [$box xMax]] + $near)}] $row_d]]]
+  # Steps inside the near distance's diamond round the lane, since decap
+  # beyond it does not serve the lane
+  set steps {}
+  for {set step 0} {$step <= 4} {incr step} {
+    set across [expr {$near * (4 - $step) / 4.0}]
+    set along  [expr {$near * $step / 4.0}]
+    lappend steps [list [expr {max($core_x0, [microns [$box xMin]] - $across)}] \
+      [expr {max($core_y0, [microns [$box yMin]] - $along)}] \
+      [expr {min($core_x1, [microns [$box xMax]] + $across)}] \
+      [expr {min($row_d, [microns [$box yMax]] + $along)}]]
+  }
+  lappend lane_zones [list lane_$index [budget_of $decap_budget "lane $index"] $steps]
 }
 
 set decap_zones [list \
-  [list hub_band 1584.5e3 [list [list $core_x0 $hub_bottom $core_x1 $row_b]]] \
-  [list inner_east 2265.0e3 [list [list $east_x0 $row_d $column_2 $hub_bottom] \
+  [list hub_band [budget_of $decap_budget "hub band"] [list [list $core_x0 $hub_bottom $core_x1 $row_b]]] \
+  [list inner_east [budget_of $decap_budget "inner channel east"] [list [list $east_x0 $row_d $column_2 $hub_bottom] \
                                   [list $east_x0 $row_b $column_2 $array_top]]] \
-  [list inner_west 3659.0e3 [list [list $west_x0 $row_d $column_1 $hub_bottom] \
+  [list inner_west [budget_of $decap_budget "inner channel west"] [list [list $west_x0 $row_d $column_1 $hub_bottom] \
                                   [list $west_x0 $row_b $column_1 $array_top]]] \
-  [list channel_a 834.6e3 [list [list $core_x0 [expr {$row_b + $bank_height}] $west_x0 $row_a] \
+  [list channel_a [budget_of $decap_budget "channel A"] [list [list $core_x0 [expr {$row_b + $bank_height}] $west_x0 $row_a] \
                                 [list $column_1 [expr {$row_b + $bank_height}] $east_x0 $row_a] \
                                 [list $column_2 [expr {$row_b + $bank_height}] $core_x1 $row_a]]] \
-  [list channel_c 898.4e3 [list [list $core_x0 [expr {$row_d + $bank_height}] $west_x0 $row_c] \
+  [list channel_c [budget_of $decap_budget "channel C"] [list [list $core_x0 [expr {$row_d + $bank_height}] $west_x0 $row_c] \
                                 [list $column_1 [expr {$row_d + $bank_height}] $east_x0 $row_c] \
                                 [list $column_2 [expr {$row_d + $bank_height}] $core_x1 $row_c]]] \
   {*}$lane_zones \
-  [list lane_band 397.4e3 [list [list $core_x0 $core_y0 $core_x1 $row_d]]]]
+  [list lane_band [expr {[budget_of $decap_budget "lane band (port 0)"] + [budget_of $decap_budget "lane band (port 1)"] + [budget_of $decap_budget "lane band (rest)"]}] [list [list $core_x0 $core_y0 $core_x1 $row_d]]]]
 
 # Decap within the near distance of several regions serves each of them in
 # proportion to its charge, so each zone first aims 15% over its budget
 set aimed [lmap zone $decap_zones { lreplace $zone 1 1 [expr {1.15 * [lindex $zone 1]}] }]
-set placed [place_decap decap $aimed 0.9]
+set placed [place_decap decap $aimed 0.95 0]
 
 # A zone's shortfall goes to the free slots within the near distance of it
 set spill_zones {}
@@ -177,7 +193,7 @@ foreach zone $decap_zones result $placed {
   }]
   lappend spill_zones [list [lindex $zone 0]_near $short $boxes]
 }
-place_decap decap $spill_zones 0.9
+place_decap decap $spill_zones 0.95 0
 
 # The outer channels make up what the chip still lacks of its whole budget
 set budget 0.0
@@ -188,13 +204,10 @@ foreach inst [$block getInsts] {
 }
 set short [expr {max(0.0, $budget - $held)}]
 
-# The outer channels' blockages are made soft, because check_placement
-# fails a LOCKED cell under a hard one. Only legalisation runs from here on.
 if {$short > 0.0} {
-  foreach blockage [$block getBlockages] { $blockage setSoft }
   set outer_boxes [list [list $core_x0 $row_d $column_0 $array_top] \
     [list [expr {$column_2 + $bank_width}] $row_d $core_x1 $array_top]]
-  set short [lindex [place_decap decap [list [list outer $short $outer_boxes]] 0.9] 0 1]
+  set short [lindex [place_decap decap [list [list outer $short $outer_boxes]] 0.95 0] 0 1]
 }
 puts [format "decap left unplaced: %.1f pF" [expr {$short / 1000.0}]]
 check_placement

@@ -12,12 +12,41 @@
 # Zones may overlap: each zone's free slots are found after the cells of the
 # zones before it are placed.
 #
-# A stretch keeps one site from every other cell, so that each logic cell
-# keeps a free site beside it for the router's pin access and for the cells
-# that the later repairs add. Macros keep 10 um. The decap cells are LOCKED,
-# so the later stages' legalisation and fill removal leave them in place.
+# A stretch may keep a number of sites clear of every other cell. Macros keep
+# 10 um. Each zone leaves a share of its slots free, spread evenly,
+# which gives the cells of the later repairs room near any net. The decap
+# cells are LOCKED, so the later stages' legalisation and fill removal leave
+# them in place.
 
 set decap_ff 35.5
+
+# Decap budget per region, in fF, from the budget file's c_decap_pf column
+proc read_decap_budget {path} {
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set header {}
+  set budget [dict create]
+  foreach line $lines {
+    if {[string match "#*" $line]} continue
+    set fields [split $line ,]
+    if {$header eq {}} {
+      set header $fields
+      set region [lsearch -exact $header region]
+      set column [lsearch -exact $header c_decap_pf]
+      if {$region < 0 || $column < 0} { error "decap budget $path: no region or c_decap_pf column" }
+      continue
+    }
+    dict set budget [lindex $fields $region] [expr {1000.0 * [lindex $fields $column]}]
+  }
+  if {[dict size $budget] == 0} { error "decap budget $path: no regions" }
+  return $budget
+}
+
+proc budget_of {budget region} {
+  if {![dict exists $budget $region]} { error "decap budget has no region '$region'" }
+  dict get $budget $region
+}
 
 proc decap_taken {cell_clear macro_clear} {
   set block [ord::get_db_block]

@@ -14,12 +14,14 @@ read_sdc $::env(SDC_FILE)
 # ----------------------------------------------------------------------------
 
 # The first synthesis gave 5,377 cells in 104,000 um2, and scan flops add
-# about 12% (116,500 um2). A core of 560 um by 340 um (1,167 sites by 90
-# rows, 190,400 um2) holds that at 61%, which leaves room for the clock tree
-# and repair. The margins of about 10 um, on the site and row grid, carry the
-# straps out to the edge.
-set core_width  560.16
-set core_height 340.20
+# about 12% (116,500 um2); placed and repaired, the cells take 136,000 um2.
+# A core of 1,000 um by 299 um (2,084 sites by 79 rows, 298,700 um2) leaves
+# over half of it free, so that the lane holds about 40% of its decap
+# budget in its own rows. It is wide and low, which leaves the chip's lane
+# band room above each lane for the rest. The margins of about 10 um, on
+# the site and row grid, carry the straps out to the edge.
+set core_width  1000.32
+set core_height 298.62
 set margin_x    10.08
 set margin_y    11.34
 

@@ -34,14 +34,16 @@ check_placement
 # Decap
 # ----------------------------------------------------------------------------
 
-# The lane's budget (specification, section 8.6) is far more than its free
-# rows hold. They take what they can, and the chip's lane band holds the
-# whole budget besides.
+# The lane's budget (specification, section 8.6) is more than its free rows
+# hold. They take what they can, and the chip's lane band holds the rest.
+# No repair follows the decap in the lane, so its cells keep no site clear
+# of the logic.
 source [file dirname [info script]]/decap.tcl
+set decap_budget [read_decap_budget $::env(DECAP_BUDGET)]
 set core [[ord::get_db_block] getCoreArea]
 set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
 set lane_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
-place_decap decap [list [list lane 839.6e3 [list $lane_box]]] 0.9
+place_decap decap [list [list lane [budget_of $decap_budget "lane 0"] [list $lane_box]]] 0.95 0
 check_placement
 
 # ----------------------------------------------------------------------------

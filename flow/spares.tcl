@@ -260,7 +260,7 @@ proc spare_grid {area boxes pitch_x pitch_y {region ""}} {
 # ----------------------------------------------------------------------------
 
 if {$::env(LEVEL) eq "scn_lane"} {
-  spare_grid lane [list [list [$spare_core xMin] [$spare_core yMin] [$spare_core xMax] [$spare_core yMax]]] 187.0 170.0
+  spare_grid lane [list [list [$spare_core xMin] [$spare_core yMin] [$spare_core xMax] [$spare_core yMax]]] 334.0 150.0
 }
 
 # ----------------------------------------------------------------------------
@@ -290,7 +290,7 @@ if {$::env(LEVEL) eq "scn_chip"} {
   foreach {left right} [list $west_inner_left $west_inner_right $east_inner_left $east_inner_right] {
     lappend inner [list $left $row_d_bottom $right $row_c_top] [list $left $row_b_bottom $right $row_a_bottom]
   }
-  spare_grid inner $inner 250.0 250.0
+  spare_grid inner $inner 335.0 250.0
 
   # Hub band between the outer edges of the inner channels
   spare_grid hub [list [list $west_inner_left $row_c_top $east_inner_right $row_b_bottom]] 250.0 117.0

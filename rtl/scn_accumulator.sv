@@ -36,6 +36,7 @@ module scn_accumulator
 
   // Host status
   output logic [LANES-1:0][3:0]    job_status,
+  output logic [LANES-1:0]         job_refused,
   output logic [LANES-1:0][9:0]    passes_done,
   output logic [LANES-1:0]         job_done_pulse,
   output logic [LANES-1:0]         job_error_pulse,
@@ -84,6 +85,7 @@ module scn_accumulator
   logic [14:0]            accept_end;
   logic [LANES-1:0]       refuse;
   logic [3:0]             refuse_code;
+  logic                   refuse_own;
   logic [LANES-1:0]       base_load;
   logic [3:0]             base_bank;
   logic [10:0]            base_row;
@@ -111,6 +113,7 @@ module scn_accumulator
     .accept_end     (accept_end),
     .refuse         (refuse),
     .refuse_code    (refuse_code),
+    .refuse_own     (refuse_own),
     .base_load      (base_load),
     .base_bank      (base_bank),
     .base_row       (base_row)
@@ -162,6 +165,7 @@ module scn_accumulator
       .accept_end      (accept_end),
       .refuse          (refuse[l]),
       .refuse_code     (refuse_code),
+      .refuse_own      (refuse_own),
       .push            (push[l]),
       .push_i          (push_i[l]),
       .push_q          (push_q[l]),
@@ -172,6 +176,7 @@ module scn_accumulator
       .word_issued     (word_issued[l]),
       .word_last       (word_last[l]),
       .job_status      (job_status[l]),
+      .job_refused     (job_refused[l]),
       .passes_done     (passes_done[l]),
       .job_done_pulse  (job_done_pulse[l]),
       .job_error_pulse (job_error_pulse[l]),

@@ -123,8 +123,19 @@ module scn_chip
   scn_pad_supply #(.KIND("IOVDD")) u_pad_north_02_iovdd ();
   scn_pad_supply #(.KIND("IOVSS")) u_pad_north_03_iovss ();
 
-  // Chains are stitched in the layout
-  assign scan_out_core = '0;
+  // Scan outputs, low unless test_mode is high. The layout stitches each
+  // chain's last register to chain_end in place of the tie.
+  scn_scan_out_gate u_scan_out_gate_0 (
+    .chain_end (1'b0),
+    .test_mode (test_mode_core),
+    .scan_out  (scan_out_core[0])
+  );
+
+  scn_scan_out_gate u_scan_out_gate_1 (
+    .chain_end (1'b0),
+    .test_mode (test_mode_core),
+    .scan_out  (scan_out_core[1])
+  );
 
   // ==========================================================================
   // Clocks and resets
@@ -491,6 +502,7 @@ module scn_chip
   logic [N_LANES-1:0]       job_measure;
   logic [N_LANES-1:0]       job_track;
   logic [N_LANES-1:0][3:0]  job_status;
+  logic [N_LANES-1:0]       job_refused;
   logic [N_LANES-1:0][9:0]  passes_done;
   logic [N_LANES-1:0]       job_done;
   logic [N_LANES-1:0]       job_error;
@@ -527,6 +539,7 @@ module scn_chip
     .job_track       (job_track),
     .job_abort       (job_abort),
     .job_status      (job_status),
+    .job_refused     (job_refused),
     .passes_done     (passes_done),
     .job_done_pulse  (job_done),
     .job_error_pulse (job_error),
@@ -706,6 +719,7 @@ module scn_chip
     .job_measure       (job_measure),
     .job_track         (job_track),
     .job_code          (job_status),
+    .job_refused       (job_refused),
     .job_passes_done   (passes_done),
     .job_done          (job_done),
     .job_error         (job_error),

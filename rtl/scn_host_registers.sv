@@ -51,6 +51,7 @@ module scn_host_registers
   output logic [N_LANES-1:0]            job_measure,
   output logic [N_LANES-1:0]            job_track,
   input  logic [N_LANES-1:0][3:0]       job_code,
+  input  logic [N_LANES-1:0]            job_refused,
   input  logic [N_LANES-1:0][9:0]       job_passes_done,
   input  logic [N_LANES-1:0]            job_done,
   input  logic [N_LANES-1:0]            job_error,
@@ -98,7 +99,7 @@ module scn_host_registers
   output logic [1:0]                    irq
 );
 
-  localparam logic [31:0] ID_VALUE = {8'h5C, 8'h4E, 4'd0, 4'(N_LANES), 8'h01};
+  localparam logic [31:0] ID_VALUE = {8'h5C, 8'h4E, 4'd0, 4'(N_LANES), 8'h04};
 
   // Interrupt bits
   localparam int          IRQ_DONE  = 0;
@@ -511,6 +512,7 @@ module scn_host_registers
         LREG_JOB_MASK:      lane_word[lane][9:0] = job_mask[lane];
         LREG_JOB_STATUS: begin
           lane_word[lane][3:0]   = job_code[lane];
+          lane_word[lane][4]     = job_refused[lane];
           lane_word[lane][25:16] = job_passes_done[lane];
         end
         LREG_CORR_LAG:      lane_word[lane][13:0] = corr_lag[lane];

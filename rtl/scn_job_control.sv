@@ -34,6 +34,7 @@ module scn_job_control
   input  logic [14:0] accept_end,
   input  logic        refuse,
   input  logic [3:0]  refuse_code,
+  input  logic        refuse_own,
 
   // Queue
   output logic        push,
@@ -50,6 +51,7 @@ module scn_job_control
 
   // Status
   output logic [3:0]  job_status,
+  output logic        job_refused,
   output logic [9:0]  passes_done,
   output logic        job_done_pulse,
   output logic        job_error_pulse,
@@ -229,7 +231,7 @@ module scn_job_control
         job_error_pulse <= 1'b1;
       end
       else begin
-        if (refuse) begin
+        if (refuse && !refuse_own) begin
           job_status <= refuse_code;
         end
         if (job_active && word_zero && passes_started == 11'd0) begin
@@ -248,6 +250,19 @@ module scn_job_control
   end
 
   assign passes_done = passes_count[9:0];
+
+  // Start refused for the lane's own active job
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_refused <= 1'b0;
+    end
+    else if (accept) begin
+      job_refused <= 1'b0;
+    end
+    else if (refuse && refuse_own) begin
+      job_refused <= 1'b1;
+    end
+  end
 
   // Strobe timeout and sample count
   always_ff @(posedge clk or negedge rst_n) begin

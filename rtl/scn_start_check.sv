@@ -33,6 +33,7 @@ module scn_start_check
   output logic [14:0]            accept_end,
   output logic [LANES-1:0]       refuse,
   output logic [3:0]             refuse_code,
+  output logic                   refuse_own,
   output logic [LANES-1:0]       base_load,
   output logic [3:0]             base_bank,
   output logic [10:0]            base_row
@@ -55,6 +56,7 @@ module scn_start_check
   logic [LANE_BITS-1:0] lane;
   logic [LANE_BITS-1:0] first_pending;
   logic                 busy;
+  logic                 bist_idle;
   logic                 out_of_range;
   logic [LANES-1:0]     overlap;
   logic [14:0]          base;
@@ -131,6 +133,7 @@ module scn_start_check
       state          <= IDLE;
       lane           <= '0;
       busy           <= 1'b0;
+      bist_idle      <= 1'b0;
       out_of_range   <= 1'b0;
       overlap        <= '0;
       base           <= '0;
@@ -174,6 +177,7 @@ module scn_start_check
 
         LIMITS: begin
           busy         <= active_padded[lane] | bist_busy;
+          bist_idle    <= !bist_busy;
           out_of_range <= limits_bad;
           base         <= base_padded[lane];
           region_end   <= base_padded[lane] + length[14:0];
@@ -227,6 +231,10 @@ module scn_start_check
       endcase
     end
   end
+
+  // A refusal is the lane's own job's when the lane was busy and the BIST
+  // was not, as seen by the check
+  assign refuse_own = busy & bist_idle;
 
   assign accept_end = region_end;
   assign base_bank  = remainder[3:0];

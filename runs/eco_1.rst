@@ -26,7 +26,9 @@ ECO stage ``flow/eco_job_refused.tcl`` starts from release 1.1's routed chip
 ``flow/eco_final.tcl`` writes its netlist, DEF, parasitics and reports into
 ``build/flow/scn_chip_eco``. The figures below are from the layout of
 commit ``f40320d``, whose DEF is the same from commit ``c400019`` on, unless
-a line names another run.
+a line names another run. The patches, the stage and the make targets named
+here stand in the tree up to commit ``bb4ab40``, which builds release 1.2.
+Release 2.0 carries the change in its RTL (RTL changes of release 2.0).
 
 2. Spare cells
 ==============
@@ -162,8 +164,9 @@ and exit 1.
 7. Proofs and checks
 ====================
 
-eqcheck proves the ECO's netlist equal to the synthesized patched RTL at
-the chip (``make eco-equiv``: EQUIVALENT in 16 s, mode replace with free
+The equivalence checker proves the ECO's netlist equal to the synthesized
+patched RTL at the chip (``make eco-equiv``: EQUIVALENT in 16 s, mode
+replace with free
 registers, scan_en and test_mode held low). The scan shift simulation of the
 ECO's netlist passes with 7,000 and 6,999 cycles and the four-state
 simulation passes. Every unit bench of the patched copy passes (``make

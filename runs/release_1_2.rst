@@ -36,7 +36,7 @@ eco_whole           ``signoff run signoff/scn_chip_eco.toml              30 pass
                                                                          rebuilt, faults, record
 eco_drc             ``signoff run signoff/scn_chip_eco.toml              no marker in 7 decks; extra0 and the
                     --only drc -j 3``                                    tiled deck not finished (see below)
-eco equivalence     ``make eco-equiv`` (eqcheck)                         EQUIVALENT, 16 s
+eco equivalence     ``make eco-equiv``                                   EQUIVALENT, 16 s
 eco own scripts     ``make eco-timing eco-gate-sim``,                    flat timing 4 of 4, clock report 6 of
                     ``make eco-unit eco-bench``                          6, bank table, scan shift and
                                                                          four-state, 13 unit runs and the
@@ -113,11 +113,28 @@ Routed layers changed            -                        Metal1 to Metal5, Via1
 ================================ ======================== ========================
 
 The worst setup is in both releases the shift-mode recovery from ``rst_n``
-into the sample ports' FIFO registers (``u_port0.memory[1][20]`` in the
-ECO's run), and it moved from +0.832 to +0.975 ns. Its cause was not
-traced. Among the 118 nets that the ECO routed again is the core reset
-tree's ``reset_tree_1_0_4_0_net``, which came out 269 um shorter (3,169.6 to
-2,900.6 um) with the new leaf.
+into the sample ports' FIFO registers (``u_port0.memory[1][20]``), and it
+moved from +0.832 to +0.975 ns. The two paths were compared stage by stage
+(release 1.1's from ``signoff run signoff/scn_chip.toml --only timing`` on
+the rebuilt 1.1 chip, out folder ``t11_timing``, the ECO's from
+``eco_whole``). They pass the same cells, and every stage's delay agrees
+within 0.5 ps but two, both on the core reset tree's
+``reset_tree_1_0_4_0_net``, which the ECO routed again when it gave that
+net the new leaf (``spare_inner_06_buf_0``). The net came out 269 um
+shorter (3,169.6 to 2,900.6 um), and its capacitance fell from 489.4 to
+471.4 fF despite the added load. The driver's own stage grew by 8 ps with
+the fourth load (slew 0.112 to 0.150 ns), and the next stage, which holds
+the wire to ``reset_tree_1_0_3_0``, fell from 0.813 to 0.661 ns. The
+arrival moved from 21.669 to 21.526 ns, 143 ps earlier, and the required
+time stayed at 22.501 ns. The gain is the incremental router's shorter
+route of that net, not a change of the tree.
+
+.. code-block:: text
+
+   release 1.1   3  489.3564  0.1115  0.1577  16.2580 ^ reset_tree_1_0_4_0/X (sg13g2_buf_16)
+                 8  485.7516  0.3875  0.8129  17.0709 ^ reset_tree_1_0_3_0/X (sg13g2_buf_8)
+   release 1.2   4  471.4359  0.1504  0.1656  16.2663 ^ reset_tree_1_0_4_0/X (sg13g2_buf_16)
+                 8  486.3018  0.3867  0.6612  16.9275 ^ reset_tree_1_0_3_0/X (sg13g2_buf_8)
 
 3. Pads' power
 ==============

@@ -37,3 +37,9 @@ chip_route_D,scn_chip,global route,,,,256,122,96,12,26,,,r1 with rail vias of fo
 chip_route_E,scn_chip,global route,,,,292,76,171,2,43,,,r1 with rail vias of two cuts a layer
 release_3,scn_chip,GDS,+0.832,0.000,+0.056,256,122,96,12,26,0,1200168,make signoff --release on a clean clone of c23471c beside the lock (layout of 07dc52e): SIGNOFF PASS scn_chip and scn_lane; decap-report and route-overflow missed (listed); release 1.1
 eco_whole,scn_chip_eco,GDS,+0.975,0.000,+0.057,256,122,96,12,26,,1200168,"signoff run scn_chip_eco.toml -j 5 --record on the ECO layout of f40320d: 30 passed, drc failed (two decks killed for memory); release 1.2 ECO"
+fp1,scn_chip,global route,-0.988,-62.533,,48531,26179,10696,7606,3680,,,"2.0 floorplan plan: inner channels 669 um, lane band 560, channels 235, lanes 820 um wide and spread, correlator registers in a region over the hub band (Floorplan 4)"
+v1b,scn_chip,global route,+0.884,0.000,,2696,277,1823,49,547,,,fp1 without the correlator region (Floorplan 4)
+v1c,scn_chip,global route,,,,75152,50145,4948,17889,2108,,,fp1 with the correlator region above the hub band (Floorplan 4)
+v2a,scn_chip,global route,+0.114,0.000,,481,98,292,11,80,,,v1b with the rows above the lanes kept free of cells (Floorplan 4)
+v4,scn_chip,global route,+0.882,0.000,,383,93,228,7,55,,,v2a with decap abutting the logic and a lane of 1020 x 321 um (Floorplan 4)
+v5,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v4 with decap in up to 95% of free slots; the flow's floorplan for 2.0 (Floorplan 4)

@@ -31,7 +31,7 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 
 array set max_layer {scn_chip Metal5 scn_lane Metal4}
-array set utilization_range {scn_chip {40.0 60.0} scn_lane {45.0 70.0}}
+array set utilization_range {scn_chip {40.0 60.0} scn_lane {40.0 70.0}}
 set halo 10.0
 
 set script [open $::env(CHECK_FLOORPLAN_SCRIPT)]
@@ -143,7 +143,7 @@ proc reached_loads {net} {
 
 # Follows a chain from its head net through scan flops (scan data pin to Q)
 # and blocks (scan_in to scan_out) to the first port or pad it reaches.
-# Returns {flops blocks last_flop end}, where end names the port, or tells
+# Returns {flops blocks last_flop end}, where end lists the ports, or tells
 # why the chain broke off.
 proc trace_chain {net} {
   set flops 0
@@ -156,7 +156,7 @@ proc trace_chain {net} {
     foreach item [reached_loads $net] {
       lassign $item term parity
       if {[string match *dbBTerm* $term]} {
-        if {[$term getIoType] eq "OUTPUT" && !$parity} { set end [$term getName] }
+        if {[$term getIoType] eq "OUTPUT" && !$parity} { lappend end [$term getName] }
         continue
       }
       set inst [$term getInst]
@@ -165,7 +165,24 @@ proc trace_chain {net} {
       if {[is_scan_flop $inst] && $pin eq "SCD"} { lappend next $term }
       if {[[$inst getMaster] isBlock] && $pin eq "scan_in"} { lappend next $term }
       if {[[$inst getMaster] isPad] && $pin eq "c2p"} {
-        foreach bterm [[[$inst findITerm pad] getNet] getBTerms] { set end [$bterm getName] }
+        foreach bterm [[[$inst findITerm pad] getNet] getBTerms] { lappend end [$bterm getName] }
+      }
+      # The gate that holds a scan output pad low outside test, with
+      # test_mode on its other input
+      if {[[$inst getMaster] getName] eq "sg13g2_and2_1" && $pin eq "A"} {
+        set gated 0
+        foreach item [reached_loads [core_net test_mode p2c]] {
+          lassign $item load load_parity
+          if {$load eq [$inst findITerm B] && !$load_parity} { set gated 1 }
+        }
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+          set pad [$iterm getInst]
+          if {[[$pad getMaster] isPad] && [[$iterm getMTerm] getName] eq "c2p"} {
+            foreach bterm [[[$pad findITerm pad] getNet] getBTerms] {
+              lappend end [expr {$gated ? [$bterm getName] : "[$bterm getName] through [$inst getName], not gated by test_mode"}]
+            }
+          }
+        }
       }
     }
     if {$end ne "" && ![llength $next]} { return [list $flops $blocks $last $end] }
@@ -212,10 +229,10 @@ proc check_chains {chains} {
   set problems {}
   foreach {in out} $chains {
     lassign [trace_chain [core_net $in p2c]] length passed last end
-    puts "       chain $in: $length flops, $passed blocks, ends at $end"
+    puts "       chain $in: $length flops, $passed blocks, ends at [join $end {, }]"
     incr on_chains $length
     incr blocks $passed
-    if {$end ne $out} { lappend problems "$in does not reach $out" }
+    if {$out ni $end} { lappend problems "$in does not reach $out" }
     if {$last ne "" && [regexp {\.(meta(\[[0-9]+\])?|stage)\$} [$last getName]]} {
       lappend problems "$in ends on the first stage [$last getName]"
     }
@@ -313,7 +330,7 @@ if {$level eq "scn_lane"} {
   array set row_orient {A R0 B MX C R0 D MX}
   # Rows D and C from the south, rows B and A from the north edge of the core
   set core_height [um [$core dy]]
-  array set row_base [list D 530.0 C 1407.0 B [expr {$core_height - 1504.0}] A [expr {$core_height - 627.0}]]
+  array set row_base [list D 560.0 C 1422.0 B [expr {$core_height - 1489.0}] A [expr {$core_height - 627.0}]]
   set bad 0
   set seen 0
   set lane_top 0.0
@@ -354,8 +371,8 @@ if {$level eq "scn_lane"} {
     set west [expr {min($west, [um [$box xMin]] - [um [$core xMin]])}]
     set east [expr {min($east, [um [$core xMax]] - [um [$box xMax]])}]
   }
-  verdict array_centred [expr {abs($west - $east) <= 1.0 && min($west, $east) >= 150.0}] \
-    [format "outer channels %.1f um (west) and %.1f um (east), wanted equal and 150 um or more" $west $east]
+  verdict array_centred [expr {abs($west - $east) <= 1.0 && min($west, $east) >= 30.0}] \
+    [format "outer channels %.1f um (west) and %.1f um (east), wanted equal and 30 um or more" $west $east]
 
   check_chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 }

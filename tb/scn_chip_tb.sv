@@ -13,7 +13,7 @@ module scn_chip_tb;
 
   localparam int N_LANES = 3;
   localparam logic [31:0] LANE_BITS = (32'h1 << N_LANES) - 1;
-  localparam logic [31:0] ID_VALUE = {8'h5C, 8'h4E, 4'd0, 4'(N_LANES), 8'h01};
+  localparam logic [31:0] ID_VALUE = {8'h5C, 8'h4E, 4'd0, 4'(N_LANES), 8'h04};
   localparam logic [31:0] ALL_SOFT_RESETS = (LANE_BITS << 8) | 32'h3;
 
   localparam logic [9:0] ID           = 10'h000;
@@ -166,7 +166,16 @@ module scn_chip_tb;
       fail($sformatf("%s: got 0x%0h (%0d), expected 0x%0h (%0d)", name, got, got, expected, expected));
   endtask
 
+  // Scan output watch, armed once the pins are set
+  bit     scan_watch;
+  longint scan_low_cycles;
+  longint scan_test_cycles;
+  longint scan_high_count;
+
   task automatic finish_bench();
+    $display("scan_out low in %0d functional cycles, free in %0d test mode cycles, high %0d times",
+             scan_low_cycles, scan_test_cycles, scan_high_count);
+    check(scan_low_cycles > 0, "scan_out never watched in functional mode");
     $display("%0d checks, %0d failed, %0d cycles", checks, errors, cycle);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
@@ -199,6 +208,33 @@ module scn_chip_tb;
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles", cycle));
       finish_bench();
+    end
+
+  // ==========================================================================
+  // Scan outputs
+  // ==========================================================================
+
+  // While test_mode is low every scan_out pin must be low. With test_mode
+  // high it may follow its chain's last register, which the RTL ties low, so
+  // the watch bites on the layout netlist. A pin that stays high is reported
+  // once and counted.
+  task automatic scan_out_high(input string when);
+    if (scan_high_count++ == 0)
+      fail($sformatf("scan_out %b with test_mode low (%s)", scan_out, when));
+  endtask
+
+  always @(scan_out)
+    if (scan_watch && test_mode === 1'b0 && scan_out !== 2'b00)
+      scan_out_high("on a change");
+
+  always @(negedge clk)
+    if (scan_watch) begin
+      if (test_mode !== 1'b0)
+        scan_test_cycles++;
+      else if (scan_out !== 2'b00)
+        scan_out_high("at a falling clk edge");
+      else
+        scan_low_cycles++;
     end
 
   // ==========================================================================
@@ -460,6 +496,15 @@ module scn_chip_tb;
     checks++;
     if (data[3:0] != code)
       fail($sformatf("%s: lane %0d JOB_STATUS code %0d, expected %0d", name, lane, data[3:0], code));
+  endtask
+
+  task automatic expect_refused(input int lane, input int code, input bit refused, input string name);
+    logic [31:0] data;
+    lane_read(lane, JOB_STATUS, data);
+    checks++;
+    if (data[3:0] != code || data[4] !== refused)
+      fail($sformatf("%s: lane %0d JOB_STATUS code %0d bit 4 %b, expected code %0d bit 4 %b",
+                     name, lane, data[3:0], data[4], code, refused));
   endtask
 
   // ==========================================================================
@@ -1321,7 +1366,7 @@ module scn_chip_tb;
   endtask
 
   // ==========================================================================
-  // Run xstate: every output known after reset
+  // Run xstate: every output known after reset, then a spell of test mode
   // ==========================================================================
 
   task automatic test_xstate();
@@ -1342,6 +1387,34 @@ module scn_chip_tb;
     reg_read(IRQ_STATUS, data);
     check(!$isunknown(data), "IRQ_STATUS read has unknown bits");
     expect_outputs_known("after reads");
+
+    // Test mode: shift ones, capture once, shift again. scan_out is free here.
+    @(posedge clk);
+    #(2.0);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = 2'b11;
+    wait_cycles(200);
+    #(2.0);
+    scan_en = 1'b0;
+    wait_cycles(1);
+    #(2.0);
+    scan_en = 1'b1;
+    wait_cycles(20);
+    #(2.0);
+    check(scan_test_cycles > 0, "test mode not watched");
+
+    // Back to functional mode
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 2'b00;
+    #(1.0);
+    check(scan_out === 2'b00, $sformatf("scan_out %b as test_mode falls", scan_out));
+    reset_chip(1200.0);
+    wait_cycles(50);
+    reg_read(ID, data);
+    check_eq("ID after test mode", data, ID_VALUE);
+    expect_outputs_known("after test mode");
   endtask
 
   // ==========================================================================
@@ -1987,6 +2060,31 @@ module scn_chip_tb;
     end
   endtask
 
+  // New job on a lane while the sweep of its last pass runs. The job waits on
+  // the held port and writes no word, so no word of that sweep may be late.
+  // A sweep that queues is waited for first, since a start drops it. The
+  // start must land before the sweep has read 512 words, or a write progress
+  // loaded with bit 9 set at the start would go unseen.
+  task automatic start_during_last_sweep(input int lane, input bit queued, input longint limit);
+    logic [31:0] data;
+    longint      start;
+    start = cycle;
+    if (queued)
+      do
+        reg_read(CORR_STATUS, data);
+      while (!(data[0] && data[6:4] == 3'(lane)) && cycle - start < limit);
+    job_start(lane, 1'b0, 1'b0);
+    reg_read(CORR_STATUS, data);
+    check(data[0] && data[6:4] == 3'(lane), $sformatf("lane %0d sweep of its last pass not running after the new start", lane));
+    expect_job(lane, ST_WAIT, $sformatf("lane %0d new job during the sweep of its last pass", lane));
+  endtask
+
+  task automatic abort_new_job(input int lane);
+    lane_write(lane, JOB_CTRL, 32'h2);
+    expect_job(lane, ST_ABORT, $sformatf("lane %0d new job aborted", lane));
+    irq_clear(32'h1 << (IRQ_ERROR + lane));
+  endtask
+
   // ==========================================================================
   // Run workload: model case on lanes 0 and 1, tracking lanes 2 and 3
   // ==========================================================================
@@ -2138,17 +2236,15 @@ module scn_chip_tb;
     reg_write(IRQ_ENABLE1, 32'h0);
     irq_clear(32'h1 << (IRQ_SWEEP + 2));
 
-    // Lane 1 done, with the optional sweep of its last pass
+    // Lane 1 done, then a new job on it at once. Its buffer shows both passes.
     wait_irq_bit(IRQ_DONE + 1, longint'(600000 * stretch), "lane 1 job done", at_cycle);
-    job_status(1, code, passes);
-    check_eq("lane 1 status", code, ST_DONE);
-    check_eq("lane 1 passes completed", passes, 2);
+    start_during_last_sweep(1, 1'b0, 0);
     wait_cycles(11000);
     reg_read(IRQ_STATUS, data);
-    if (data[IRQ_SWEEP + 1])
-      check_case_results(1, 1, "lane 1 tracking sweep after pass 2");
-    else
-      $display("no tracking sweep after the last pass of lane 1");
+    check_eq("lane 1 job error", data[IRQ_ERROR + 1], 0);
+    check(data[IRQ_SWEEP + 1], "lane 1 tracking sweep after pass 2");
+    check_case_results(1, 1, "lane 1 tracking sweep after pass 2");
+    abort_new_job(1);
 
     // Lanes 0 and 2 done
     for (int lane = 0; lane < N_LANES; lane++) begin
@@ -2159,11 +2255,18 @@ module scn_chip_tb;
       check_eq($sformatf("lane %0d status", lane), code, ST_DONE);
       check_eq($sformatf("lane %0d passes completed", lane), passes, 2);
     end
+
+    start_during_last_sweep(2, 1'b1, 10000);
+    wait_irq_bit(IRQ_SWEEP + 2, 5000, "lane 2 tracking sweep after pass 2", at_cycle);
+    lane_read(2, RES_FLAGS, flags);
+    check_eq("lane 2 late count of its last sweep after a new start", flags[17:4], 0);
+
     wait_cycles(3000);
     reg_read(IRQ_STATUS, data);
     if (data[IRQ_SWEEP + 0])
       check_case_results(0, 1, "lane 0 tracking sweep after pass 2");
     check_eq("no job errors", data[IRQ_ERROR +: 4], 0);
+    abort_new_job(2);
     irq_clear(32'hFFFFFFFF);
 
     // Buffers against the model
@@ -2452,7 +2555,7 @@ module scn_chip_tb;
 
     // Busy keeps the region
     job_start(0, 1'b0, 1'b0);
-    expect_job(0, ST_BUSY, "start while the lane job runs");
+    expect_refused(0, ST_WAIT, 1'b1, "start while the lane job waits");
     job_setup(2, 0, 1, 0, 0, 0, 0);
     job_start(2, 1'b0, 1'b0);
     expect_job(2, ST_OVERLAP, "region of the busy lane still held");
@@ -2461,7 +2564,7 @@ module scn_chip_tb;
     reg_write(BIST_CTRL, 32'h1);
     reg_expect(BIST_STATUS, 32'h4, 32'h7, "BIST refused while a job is active");
     lane_write(0, JOB_CTRL, 32'h2);
-    expect_job(0, ST_ABORT, "abort");
+    expect_refused(0, ST_ABORT, 1'b1, "abort after the refusal");
     job_start(2, 1'b0, 1'b0);
     expect_job(2, ST_WAIT, "job on the aborted region");
     for (int lane = 1; lane < N_LANES; lane++)
@@ -2476,7 +2579,11 @@ module scn_chip_tb;
     reg_expect(BIST_STATUS, 32'h1, 32'h7, "BIST busy");
     job_setup(1, 0, 1, 0, 0, 0, 0);
     job_start(1, 1'b0, 1'b0);
-    expect_job(1, ST_BUSY, "job start while the BIST runs");
+    expect_refused(1, ST_BUSY, 1'b0, "job start while the BIST runs");
+    job_setup(0, 12000, 1, 0, 0, 0, 0);
+    job_start(0, 1'b0, 1'b0);
+    expect_refused(0, ST_BUSY, 1'b1, "job start while the BIST runs, bit 4 set");
+    reg_expect(BIST_STATUS, 32'h1, 32'h7, "BIST still busy after the refusals");
     reg_write(MEM_ADDR, 5);
     reg_write(MEM_CMD, 32'h1);
     reg_expect(MEM_STATUS, 32'h1, 32'h3, "memory read waits for the BIST");
@@ -2498,6 +2605,124 @@ module scn_chip_tb;
     job_setup(2, 12000, 1, 0, 0, 0, 0);
     job_start(2, 1'b0, 1'b0);
     expect_job(2, ST_WAIT, "job after BIST");
+    expect_refused(0, ST_BUSY, 1'b1, "lane 0 after the BIST");
+  endtask
+
+  // ==========================================================================
+  // Run refusals: JOB_STATUS bit 4 of starts refused on busy and idle lanes
+  // ==========================================================================
+
+  // Lanes 0 and 1 fold one LTE-M half-frame of port 0, whose strobes start
+  // at sample 1000, so that their jobs end 1.8 ms after the strobe. Lane 2
+  // holds a job that waits on the quiet port 1 and must not change while the
+  // other lanes are refused. Port 0 keeps running after the jobs end, and its
+  // next strobe comes after the last check.
+  task automatic test_refusals();
+    longint at_cycle;
+
+    lane_setup(0, 1'b1, 0, 32'h0);
+    lane_setup(1, 1'b1, 0, 32'h0);
+    lane_setup(2, 1'b0, 1, 32'h0);
+
+    // Idle lane with bit 4 clear
+    job_setup(2, 19200, 0, 0, 0, 0, 0);
+    job_start(2, 1'b0, 1'b0);
+    expect_refused(2, ST_RANGE, 1'b0, "range refusal on an idle lane");
+
+    // Refused while waiting, then accepted on another lane
+    job_setup(0, 0, 1, 0, 0, 0, 0);
+    job_start(0, 1'b0, 1'b0);
+    job_setup(1, 9600, 1, 0, 0, 0, 0);
+    job_start(1, 1'b0, 1'b0);
+    expect_refused(0, ST_WAIT, 1'b0, "lane 0 job started");
+    expect_refused(1, ST_WAIT, 1'b0, "lane 1 job started");
+    job_start(0, 1'b0, 1'b0);
+    expect_refused(0, ST_WAIT, 1'b1, "lane 0 start refused while its job waits");
+    expect_refused(1, ST_WAIT, 1'b0, "lane 1 after the refusal on lane 0");
+    expect_refused(2, ST_RANGE, 1'b0, "lane 2 after the refusal on lane 0");
+    job_setup(2, 19200, 1, 0, 0, 0, 0);
+    job_start(2, 1'b0, 1'b0);
+    expect_refused(2, ST_WAIT, 1'b0, "lane 2 start accepted after the refusal on lane 0");
+    expect_refused(0, ST_WAIT, 1'b1, "lane 0 after the start on lane 2");
+
+    // Refused while running
+    stream_begin(0, 46.0, 1000);
+    wait_sample(0, 4000);
+    expect_refused(0, ST_RUN, 1'b1, "lane 0 job running after its refusal");
+    expect_refused(1, ST_RUN, 1'b0, "lane 1 job running");
+    job_start(1, 1'b0, 1'b0);
+    expect_refused(1, ST_RUN, 1'b1, "lane 1 start refused while its job runs");
+    expect_refused(0, ST_RUN, 1'b1, "lane 0 after the refusal on lane 1");
+    expect_refused(2, ST_WAIT, 1'b0, "lane 2 after the refusal on lane 1");
+    job_start(0, 1'b0, 1'b0);
+    expect_refused(0, ST_RUN, 1'b1, "lane 0 start refused again while its job runs");
+    expect_refused(1, ST_RUN, 1'b1, "lane 1 after the second refusal on lane 0");
+    reg_expect(IRQ_STATUS, 32'h0, 32'hFFFFFFFF, "no interrupt from refused starts");
+
+    // Refused jobs still end with DONE
+    wait_irq_bit(IRQ_DONE + 0, 200000, "lane 0 job done", at_cycle);
+    wait_irq_bit(IRQ_DONE + 1, 20000, "lane 1 job done", at_cycle);
+    expect_refused(0, ST_DONE, 1'b1, "lane 0 job done after its refusals");
+    expect_refused(1, ST_DONE, 1'b1, "lane 1 job done after its refusal");
+    reg_expect(lane_address(0, JOB_STATUS), 32'h1 << 16, 32'h03FF0000, "lane 0 passes completed");
+    reg_expect(lane_address(1, JOB_STATUS), 32'h1 << 16, 32'h03FF0000, "lane 1 passes completed");
+    expect_refused(2, ST_WAIT, 1'b0, "lane 2 after the jobs of lanes 0 and 1");
+    irq_clear(32'hFFFFFFFF);
+
+    // Idle lane with bit 4 set by the earlier job
+    job_setup(0, 0, 0, 0, 0, 0, 0);
+    job_start(0, 1'b0, 1'b0);
+    expect_refused(0, ST_RANGE, 1'b1, "range refusal on an idle lane with bit 4 set");
+    expect_refused(1, ST_DONE, 1'b1, "lane 1 after the range refusal on lane 0");
+    reg_expect(IRQ_STATUS, 32'h0, 32'hFFFFFFFF, "no interrupt from a refusal on an idle lane");
+
+    // Next accepted start clears bit 4
+    job_setup(0, 0, 1, 0, 0, 0, 0);
+    job_start(0, 1'b0, 1'b0);
+    expect_refused(0, ST_WAIT, 1'b0, "lane 0 start accepted after refusals");
+    expect_refused(1, ST_DONE, 1'b1, "lane 1 after the start on lane 0");
+
+    // Lane soft reset keeps bit 4
+    job_start(0, 1'b0, 1'b0);
+    expect_refused(0, ST_WAIT, 1'b1, "lane 0 start refused before its soft reset");
+    control_pulse(32'h1 << 8, 32'h0);
+    expect_refused(0, ST_RESET, 1'b1, "lane 0 soft reset after a refusal");
+    expect_refused(2, ST_WAIT, 1'b0, "lane 2 after the soft reset of lane 0");
+
+    // Port soft reset keeps bit 4
+    job_start(1, 1'b0, 1'b0);
+    expect_refused(1, ST_WAIT, 1'b0, "lane 1 start accepted after its refused job");
+    job_start(1, 1'b0, 1'b0);
+    expect_refused(1, ST_WAIT, 1'b1, "lane 1 start refused before the port soft reset");
+    control_pulse(32'h1, 32'h0);
+    expect_refused(1, ST_RESET, 1'b1, "lane 1 after the soft reset of port 0");
+    expect_refused(2, ST_WAIT, 1'b0, "lane 2 after the soft reset of port 0");
+
+    // Start while the lane is held in soft reset
+    irq_clear(32'hFFFFFFFF);
+    job_setup(0, 0, 0, 0, 0, 0, 0);
+    job_start(0, 1'b0, 1'b0);
+    expect_refused(0, ST_RANGE, 1'b1, "lane 0 range refusal before its held soft reset");
+    job_setup(0, 0, 1, 0, 0, 0, 0);
+    reg_write(CONTROL, 32'h1 << 8);
+    expect_refused(0, ST_RANGE, 1'b1, "lane 0 idle and held in soft reset");
+    reg_expect(IRQ_STATUS, 32'h0, 32'hFFFFFFFF, "no interrupt from the soft reset of an idle lane");
+    job_start(0, 1'b0, 1'b0);
+    expect_refused(0, ST_RESET, 1'b0, "lane 0 start while held in soft reset");
+    reg_expect(IRQ_STATUS, 32'h1 << (IRQ_ERROR + 0), 32'hFFFFFFFF,
+               "start while held in soft reset raises the lane 0 error interrupt only");
+    reg_expect(lane_address(0, JOB_STATUS), 32'h0, 32'h03FF0000, "lane 0 passes after the start in soft reset");
+    expect_refused(2, ST_WAIT, 1'b0, "lane 2 after the start on the held lane 0");
+    reg_write(CONTROL, 32'h0);
+    irq_clear(32'hFFFFFFFF);
+    lane_setup(0, 1'b1, 0, 32'h0);
+    job_start(0, 1'b0, 1'b0);
+    expect_refused(0, ST_WAIT, 1'b0, "lane 0 start after its soft reset is released");
+
+    // rst_n clears bit 4
+    reset_chip(1200.0);
+    for (int lane = 0; lane < N_LANES; lane++)
+      reg_expect(lane_address(lane, JOB_STATUS), 32'h0, 32'hFFFFFFFF, $sformatf("lane %0d JOB_STATUS after rst_n", lane));
   endtask
 
   // ==========================================================================
@@ -2534,6 +2759,7 @@ module scn_chip_tb;
     #(0.001);
     spi_cs_n = 1'b1;
     rst_n = 1'b1;
+    scan_watch = 1'b1;
 
     // Ports run zeros at 130.2 ns during reset
     for (int p = 0; p < 2; p++) begin
@@ -2564,6 +2790,7 @@ module scn_chip_tb;
       "measure":       watchdog_cycles = 700_000;
       "stream_errors": watchdog_cycles = 1_100_000;
       "bist":          watchdog_cycles = 600_000;
+      "refusals":      watchdog_cycles = 300_000;
       default:         watchdog_cycles = 400_000;
     endcase
 
@@ -2585,6 +2812,7 @@ module scn_chip_tb;
       "measure":       test_measure();
       "stream_errors": test_stream_errors();
       "bist":          test_bist();
+      "refusals":      test_refusals();
       "workload":      test_workload();
       default:         fail({"unknown run ", test_name});
     endcase

@@ -83,11 +83,18 @@ module xstate_tb;
   initial begin
     int    first_unknown;
     int    pin_unknowns;
+    int    scan_out_high;
 
     // Unknown pins before the reset show that the start is unknown
     #(4 * CLK_HALF);
-    if (!$isunknown({spi_miso, irq, frame_out, scan_out})) begin
+    if (!$isunknown({spi_miso, irq, frame_out})) begin
       $display("XSTATE FAIL: the pins are known before reset, so the start was not unknown");
+      $fatal(1, "four-state check failed");
+    end
+    // The scan output gates hold both pins low from the unknown start on,
+    // whatever the registers at the chains' ends hold
+    if (scan_out !== 2'b00) begin
+      $display("XSTATE FAIL: scan_out %b before reset with test_mode low", scan_out);
       $fatal(1, "four-state check failed");
     end
     rst_n = 1'b0;
@@ -99,9 +106,16 @@ module xstate_tb;
 
     first_unknown = -1;
     pin_unknowns  = 0;
+    scan_out_high = 0;
     for (int cycle = 0; cycle < CHECKED; cycle++) begin
       repeat (2) begin
         @(sample);
+        // Outside test mode the scan output gates hold both pins low
+        if (scan_out !== 2'b00) begin
+          if (scan_out_high == 0)
+            $display("scan_out %b with test_mode low, %0d cycles after the check began", scan_out, cycle);
+          scan_out_high++;
+        end
         if ($isunknown({spi_miso, irq, frame_out, scan_out})) begin
           pin_unknowns++;
           if (first_unknown < 0) begin
@@ -116,6 +130,10 @@ module xstate_tb;
     #1;
 
     unknowns += pin_unknowns;
+    if (scan_out_high != 0) begin
+      $display("XSTATE FAIL: scan_out not low in %0d samples with test_mode low", scan_out_high);
+      $fatal(1, "four-state check failed");
+    end
     if (watchers == 0) begin
       $display("XSTATE FAIL: no SRAM macro or lane carries a watcher");
       $fatal(1, "four-state check failed");

@@ -74,6 +74,7 @@ module spi_tb;
   logic [N_LANES-1:0]            job_measure;
   logic [N_LANES-1:0]            job_track;
   logic [N_LANES-1:0][3:0]       job_code;
+  logic [N_LANES-1:0]            job_refused;
   logic [N_LANES-1:0][9:0]       job_passes_done;
   logic [N_LANES-1:0]            job_done = '0;
   logic [N_LANES-1:0]            job_error = '0;
@@ -148,6 +149,7 @@ module spi_tb;
     .job_measure       (job_measure),
     .job_track         (job_track),
     .job_code          (job_code),
+    .job_refused       (job_refused),
     .job_passes_done   (job_passes_done),
     .job_done          (job_done),
     .job_error         (job_error),
@@ -442,6 +444,7 @@ module spi_tb;
     bist_busy         = 1'b1;
     bist_refused      = 1'b0;
     bist_fail         = 12'hA53;
+    job_refused       = N_LANES'($urandom());
     for (int lane = 0; lane < N_LANES; lane++) begin
       job_code[lane]        = 4'($urandom());
       job_passes_done[lane] = 10'($urandom());
@@ -459,7 +462,7 @@ module spi_tb;
   task automatic check_status_reads();
     logic [9:0] base;
 
-    check_read(REG_ID, {8'h5C, 8'h4E, 4'd0, 4'(N_LANES), 8'h01}, 25ns, 0);
+    check_read(REG_ID, {8'h5C, 8'h4E, 4'd0, 4'(N_LANES), 8'h04}, 25ns, 0);
     check_read(REG_PORT_STATUS, {17'd0, 3'd5, 1'b0, 3'd3, 2'b00, 2'b01, 2'b00, 2'b10}, 25ns, 0);
     check_read(REG_MEM_RDATA_LO, mem_rdata[31:0], 25ns, 0);
     check_read(REG_MEM_RDATA_HI, mem_rdata[63:32], 25ns, 0);
@@ -470,8 +473,8 @@ module spi_tb;
     check_read(10'h00F, 32'h0, 25ns, 0);
     for (int lane = 0; lane < N_LANES; lane++) begin
       base = LANE_BASE + 10'(LANE_STRIDE * lane);
-      check_read(base + 10'(LREG_JOB_STATUS), {6'd0, job_passes_done[lane], 12'd0, job_code[lane]},
-                 25ns, 0);
+      check_read(base + 10'(LREG_JOB_STATUS),
+                 {6'd0, job_passes_done[lane], 11'd0, job_refused[lane], job_code[lane]}, 25ns, 0);
       check_read(base + 10'(LREG_RES_NRSRP), res_nrsrp[lane], 25ns, 0);
       check_read(base + 10'(LREG_RES_TIMING), res_timing[lane], 25ns, 0);
       check_read(base + 10'(LREG_RES_NSINR), res_nsinr[lane], 25ns, 0);
@@ -482,6 +485,31 @@ module spi_tb;
       check_read(base + 10'(LREG_RES_BEST_PEAK), res_best_peak[lane], 25ns, 0);
       check_read(base + 10'(LREG_NCO_PHASE), 32'h0, 25ns, 0);
       check_read(base + 10'(LREG_JOB_CTRL), 32'h0, 25ns, 0);
+    end
+  endtask
+
+  // Each lane's refused flag in JOB_STATUS bit 4, set alone and cleared alone
+  task automatic refused_flag_check();
+    logic [N_LANES-1:0] patterns [$];
+    logic [9:0]         address;
+
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      patterns.push_back(N_LANES'(1 << lane));
+      patterns.push_back(~N_LANES'(1 << lane));
+    end
+
+    foreach (patterns[index]) begin
+      @(posedge clk);
+      #(1ns);
+      job_refused = patterns[index];
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        job_code[lane] = 4'($urandom());
+      end
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        address = LANE_BASE + 10'(LANE_STRIDE * lane) + 10'(LREG_JOB_STATUS);
+        check_read(address, {6'd0, job_passes_done[lane], 11'd0, job_refused[lane], job_code[lane]},
+                   25ns, 0);
+      end
     end
   endtask
 
@@ -772,6 +800,7 @@ module spi_tb;
     #(200ns);
 
     check_status_reads();
+    refused_flag_check();
 
     for (int delay = 0; delay < 2; delay++) begin
       for (int phase = 0; phase < PHASES; phase++) begin
