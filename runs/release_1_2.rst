@@ -12,25 +12,63 @@ Release 1.2 sign-off of the ECO and comparison with 1.1
 
 Release 1.2 is release 1.1's chip after the metal-only ECO of ECO 1
 (JOB_STATUS refusal bit on the release 1.1 chip), with release 1.1's lane.
-make builds it from commit ``f40320d`` on: release 1.1 rebuilt byte-equal
-(chip DEF sha256 ``1815b44f...``, the same as the release 1.1 candidate's),
-then the ECO stage on its routed chip.
+make builds it from commit ``f40320d`` to commit ``bb4ab40``: release 1.1
+rebuilt byte-equal (chip DEF sha256 ``1815b44f...``, the same as the release
+1.1 candidate's), then the ECO stage on its routed chip. Later commits carry
+release 2.0's sources, with the change in the RTL.
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
-beside the specification's lock, has not been made. It signs off the lane,
-the ECO and release 1.1's chip, the two chips one after the other, and
-takes about four and a half hours, more than was left once the ECO was
-built and its whole sign-off had run. The figures below come from that
-whole sign-off of the ECO and from the project's own scripts on the ECO's
-layout, run one by one in the working tree.
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit ``bb4ab40`` beside the specification's lock, with build/ a
+link to a new, empty folder. From that commit on, make signoff signs off the
+lane and the ECO's chip, and checks release 1.1's rebuilt chip against the
+layout that release 1.1's release run signed off in place of a second chip
+sign-off (``make release-base``: the DEF's sha256 and a digest of every GDS
+layer against those of run R, 58 in all, written by
+``scripts/layout_digest.py``; the ECO's own layout given as a bad input
+differed on the DEF and 14 layers). It started at 00:17 and ended SIGNOFF
+PASS scn_lane (28 passed) and SIGNOFF PASS scn_chip_eco (32 passed, lock
+included; rebuilt and faults not applicable) after 1 h 49 min. Every own
+script passed but the two listed items, the decap report and the route
+overflow, on both chip layouts. Its layouts are those of the runs below:
+the lane's DEF, release 1.1's chip DEF (sha256 ``1815b44f...``) and the
+ECO's DEF (``a6197629...``) came out byte-equal, and its figures equal those
+of ``eco_whole`` wherever both give one. The last lines of its summary and
+verdicts are below.
 
-The runs are listed below. Each ran in the working tree on the layout of
-commit ``f40320d`` (the same DEF from commit ``c400019`` on), with the
-machine otherwise idle but for the project's own scripts.
+.. code-block:: text
+
+   signoff-lane     passed     693 s
+   release-base     passed     181 s
+   signoff-eco      passed    4197 s
+   missed: route-overflow    decap-report    eco-route-overflow    eco-decap-report
+
+   PASS  drc          3 of 3 items passed, 4186 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: not counted: 780 markers inside black boxes, where a bond pad meets its I/O cell
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS scn_chip_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS scn_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+Its peak memory, summed over the run's own processes every 15 s, was
+44.4 GB, in the ECO chip's DRC and LVS phase with sign-off's own process at
+20.5 GB, against 25 GB in release 1.1's release run. The machine has 47 GB,
+so the run took the default of 8 jobs alone, and 16 GB of swap was added
+while it ran as a guard; none was used. The first attempt, started at 23:00
+from commit ``bb4ab40`` as well, was stopped at 00:08: the system killed
+sign-off's own process (21.8 GB) for want of memory while layout trials of
+release 2.0 and a mutation run ran beside it. Its lane and own scripts had
+passed, and its results were discarded.
+
+The runs are listed below. The release run is described above, and each
+other ran in the working tree on the layout of commit ``f40320d`` (the same
+DEF from commit ``c400019`` on), with the machine otherwise idle but for the
+project's own scripts.
 
 =================== ==================================================== ======================================
 Run                 Command                                              Result
 =================== ==================================================== ======================================
+release run         ``make signoff SIGNOFF_FLAGS=--release``, clean      SIGNOFF PASS scn_lane and scn_chip_eco;
+                    clone of ``bb4ab40``, 109 minutes                    decap and overflow listed
 eco_whole           ``signoff run signoff/scn_chip_eco.toml              30 passed; drc failed (two decks
                     -j 5 --record``, 123 minutes                         stopped for want of memory); N/A:
                                                                          rebuilt, faults, record
@@ -74,13 +112,18 @@ alone, at ``-j 3`` so as to stay within memory, found no marker in
 ``Number of DRC errors for maximum rule set: 0``), and was still running
 ``extra0``, after 65 minutes, and the tiled main deck when these records
 were written. The kit's extra rules of ``extra0`` therefore stand
-unchecked on the ECO's layout.
+unchecked on the ECO's layout. A release run leaves the kit's extra rules
+out at this size, and ``extra0`` was not run again after it, since the
+machine went to release 2.0's layout trials.
 
 2. Comparison with release 1.1
 ==============================
 
 The figures of release 1.1 are from its release run (Release 1.1 sign-off
-run and comparison with 1.0), and those of release 1.2 from the runs above.
+run and comparison with 1.0), and those of release 1.2 from its release run
+where it gives them (setup, hold, power, cells, wire length, endpoints, LVS,
+mutants), which equal those of ``eco_whole``, and from the runs above
+otherwise.
 
 ================================ ======================== ========================
 Figure                           Release 1.1              Release 1.2 (ECO)
