@@ -408,6 +408,7 @@ SIGNOFF_FLAGS ?=
 # lane's abstract and timing views, so the lane is still routed here.
 ci:
 	$(SIGNOFF) signoff/scn_chip.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	$(SIGNOFF) signoff/scn_lane.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_lane_function
 	$(MAKE) -j 3 unit
 	$(MAKE) place
 	$(MAKE) gate

@@ -32,6 +32,7 @@
       "rtl/scn_clock_mux.sv",
       "rtl/scn_reset_mux.sv",
       "rtl/scn_clock_gate.sv",
+      "rtl/scn_scan_out_gate.sv",
       "rtl/scn_sram.sv",
       "rtl/scn_pad_in.sv",
       "rtl/scn_pad_out.sv",

@@ -234,7 +234,9 @@ Each lane       84    0    12
 ==============================
 
 The test command of CI is ``make ci``. It runs the sign-off command's lock,
-design, bench, mutants and coverage checks, the unit testbenches, the flow
+design, bench, mutants and coverage checks of the chip and its design and
+bench checks of the lane, whose testbench lists its own sources, the unit
+testbenches, the flow
 of both levels through global placement, the placement gate, the floorplan
 and scan check, the equivalence of each placed netlist (``lane_5_place``
 and ``chip_7_place``) with its RTL, and the early sign-off of both levels on
