@@ -306,7 +306,7 @@ decap-estimate: $(CHIP_DIR)/chip_9_route.odb
 	  --def $(CHIP_DIR)/chip_9_route.def --out $(ESTIMATE_DIR)/chip_instances.tsv
 	$(PYTHON) scripts/decap_budget.py --power $(ESTIMATE_DIR)/chip_instances.tsv \
 	  --lane-power $(ESTIMATE_DIR)/lane_instances.tsv --chip-def $(CHIP_DIR)/chip_9_route.def \
-	  --lane-def $(LANE_DIR)/lane_7_route.def --estimate "power of $(ESTIMATE_SIGNOFF) mapped by name" \
+	  --lane-def $(LANE_DIR)/lane_7_route.def --estimate "an estimate, power of $(ESTIMATE_SIGNOFF) mapped by name" \
 	  --csv $(ESTIMATE_DIR)/budget.csv > $(ESTIMATE_DIR)/budget.log
 	$(PYTHON) scripts/decap_report.py --def $(LANE_DIR)/lane_7_route.def --budget $(ESTIMATE_DIR)/budget.csv \
 	  > $(ESTIMATE_DIR)/scn_lane.rpt; lane=$$?; \

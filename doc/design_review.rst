@@ -393,7 +393,8 @@ as in Floorplan 4: decap and routing for 2.0.
        overflowed the global route by 48,000 tracks or more, since a region
        keeps every other cell out. Without it the placer puts the
        correlator and host together, in the east channel.
-     - runs fp1, v1c, v2b; east channel 62.8 mV in v5 (estimate)
+     - runs fp1, v1c, v2b; east channel 61.2 mV in v8 against the budget
+       from 2.0's sign-off power
    * - G3
      - With release 1.1's outline, the free rows within 200 um of a lane
        hold 896 pF at most before the ports' and hub's cells are taken
@@ -402,8 +403,7 @@ as in Floorplan 4: decap and routing for 2.0.
      - The rows above each lane are kept free of the hub's cells, the lane
        outline grows, and the lane zones follow the near distance's
        diamond.
-     - runs v2a to v5; lane 1 passes, lanes 0 and 2 61.4 and 61.7 mV in
-       v5 (estimate)
+     - runs v2a to v8; every lane passes in v8 (58.2, 49.6 and 57.3 mV)
    * - G4
      - Channels A and C of 200 um overflowed more than 250 um in every
        earlier trial (Floorplan 3).
@@ -421,8 +421,11 @@ as in Floorplan 4: decap and routing for 2.0.
      - The clock trunk runs 60 um inside the core, which is now inside the
        first bank column.
      - serious
-     - The trunk runs in the middle of the 40 um outer channel.
-     - chip_8_cts of every run: trunk of 9 buffers, no trunk cell on a bank
+     - The trunk runs in the middle of the 40 um outer channel, and its
+       buffers there get decap zones of their own, since a trunk buffer
+       beside row C read 65.8 mV without one (run v7).
+     - chip_8_cts of every run: trunk of 9 buffers, no trunk cell on a bank;
+       decap report of run v8
    * - G7
      - With 250 um between clusters the inner channels get 54 clusters and
        the chip's spares reach 2%.
@@ -442,10 +445,11 @@ as in Floorplan 4: decap and routing for 2.0.
        no sign-off power yet, so it needs a sign-off power run of a 2.0
        layout, a new budget and a second layout.
      - note
-     - Trials are judged against an estimate that maps release 1.2's power
-       by instance name (``make decap-estimate``). The final budget waits
-       for a sign-off power run of 2.0.
-     - not yet run
+     - Trials were judged against an estimate that maps release 1.2's power
+       by instance name (``make decap-estimate``), and the flow's budget
+       comes from the sign-off power of run v6.
+     - power checks of run v6; decap report of run v8 (east inner channel
+       61.2 mV, every other region passes)
    * - G10
      - The check of the chains accepts any ``and2`` at a chain's end. A
        repair could also resize the gate or buffer its output, which would

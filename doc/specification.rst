@@ -713,8 +713,9 @@ of the later repairs room near any net. A slot may abut a logic cell, since
 decap against the cells routed clean (Decap 2, section 1), and keeps 10 um
 from every macro. A lane's own rows hold about 380 pF, so each lane also
 takes its whole budget in the lane band within 200 um of it, in steps that
-follow the near distance's diamond. What a zone cannot hold goes to the
-free slots within 200 um of it, and then to the outer channels. The cells
+follow the near distance's diamond. The clock trunk's buffers in the
+outer channels have zones of their own there. What a zone cannot hold goes
+to the free slots within 200 um of it, and then to the outer channels. The cells
 are locked, so the later stages leave them in place.
 
 The budget depends on where each instance's power lies, so a new
@@ -723,11 +724,13 @@ run, ``make decap-estimate`` judges it against a budget estimated from
 another run's power per instance, mapped onto it by instance name, with an
 instance that the new synthesis renamed at the mean power of its cell.
 The table above is release 1.0's budget, which releases 1.1 and 1.2 place.
-Release 2.0 places such an estimate (runs/decap_budget_2_0.csv, from release
-1.2's sign-off power on run v5 of Floorplan 4: decap and routing for 2.0)
-until its own layout has had a sign-off power run. It asks 12.2 nF in all,
-3.62 nF in the east inner channel, which holds the correlator and the host,
-and 2.42 nF in the west one.
+Release 2.0 places its own (runs/decap_budget_2_0.csv), from the sign-off
+power per instance of its layout (run v6 of Floorplan 4: decap and routing
+for 2.0): the chip's 59.82 mW without its lanes and each lane's 5.53 mW, the
+lane's own power check giving the lanes. It asks 12.1 nF in all, 3.49 nF
+in the east inner channel, which holds the correlator and the host,
+2.76 nF in the west one and 877 pF for each lane. The pad ring asks 7 pF,
+since the ``scan_out`` pads are now held low outside test.
 
 The cells' capacitance was simulated from the kit's netlist and models
 (Decap 1: decap cells in the outer channels, section 1) and is listed below

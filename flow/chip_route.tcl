@@ -176,6 +176,17 @@ set decap_zones [list \
   {*}$lane_zones \
   [list lane_band [expr {[budget_of $decap_budget "lane band (port 0)"] + [budget_of $decap_budget "lane band (port 1)"] + [budget_of $decap_budget "lane band (rest)"]}] [list [list $core_x0 $core_y0 $core_x1 $row_d]]]]
 
+# The clock trunk's buffers in the outer channels beside each bank row have
+# budgets of their own
+foreach row {a b c d} {
+  set label "outer channels (row [string toupper $row])"
+  if {![dict exists $decap_budget $label]} continue
+  set bottom [set row_$row]
+  set top    [expr {$bottom + $bank_height}]
+  lappend decap_zones [list outer_$row [dict get $decap_budget $label] [list \
+    [list $core_x0 $bottom $column_0 $top] [list [expr {$column_2 + $bank_width}] $bottom $core_x1 $top]]]
+}
+
 # Decap within the near distance of several regions serves each of them in
 # proportion to its charge, so each zone first aims 15% over its budget
 set aimed [lmap zone $decap_zones { lreplace $zone 1 1 [expr {1.15 * [lindex $zone 1]}] }]

@@ -53,7 +53,9 @@ took the mean power of its cell (``make decap-estimate``,
 370,000 took their cell's mean). The estimate still carries release 1.2's
 1.33 mW of the ``scan_out[0]`` pad, which 2.0 holds low. Each trial's decap
 was placed to the estimate of the trial before it, and then estimated on
-its own placement.
+its own placement. Trials v7 and v8 use the budget from the sign-off power
+of v6 (section 5), and are judged on the final DEF by ``make decap-report``
+as well as on the route stage's DEF.
 
 3. Trials
 =========
@@ -77,9 +79,15 @@ v3        v2a, decap abutting the logic, placed to its       +0.114  98    292  
           own estimate
 v4        v3, lane outline 1,020 x 321 um                   +0.882  93    228   7     55    383      east 62.5, lane 0 60.0
 v5        v4, decap in up to 95% of free slots              +0.882  89    183   10    62    344      east 62.8, lanes 61.4 / - / 61.7
-v6        v5 with decap placed to v5's own estimate, the    +0.882  89    183   10    62    344      east 63.1, lanes 62.3 / - / 62.1
-          flow's budget for 2.0
+v6        v5 with decap placed to v5's own estimate         +0.882  89    183   10    62    344      east 63.1, lanes 62.3 / - / 62.1
+v7        v6 with decap placed to the budget from v6's      +0.882  89    183   10    62    344      final DEF: east 61.2, trunk buffer
+          sign-off power, the flow's budget for 2.0                                                  in the outer channel 65.8
+v8        v7, decap zones for the trunk's buffers in the    +0.882  89    183   10    62    344      final DEF: east 61.2
+          outer channels
 ========= ================================================= ======= ===== ===== ===== ===== ======== ===================================
+
+From v7 on the regions are judged against the budget from v6's sign-off
+power (section 5), v5 and v6 against estimates.
 
 Trials with regions to steer the hub's modules were also run and stopped at
 the global route: the host's and the correlator's registers each in half an
@@ -128,26 +136,36 @@ west side) pulled the whole hub west with it.
 5. Where it stands
 ==================
 
-The flow takes v5's floorplan and places decap to v5's own estimate, which
-is committed as runs/decap_budget_2_0.csv (v6). Its global route ends with
-344 tracks of overflow (M2 89, M3 183, M4 10, M5 62), against 256 in release
-1.1, most of it where the hub band meets the inner channels. Against the
-estimated budget, the east inner channel (63.1 mV) and lanes 0 and 2 (62.3
-and 62.1 mV) miss the bound by 3 to 5%, and every other region passes, the
-lane's own rows included. The estimate's own error is of that order: it
-gives each lane 872 pF against 840 pF from the lane's own sign-off power,
-and the pad ring 218 pF for the ``scan_out[0]`` power that 2.0 no longer
-draws. The budget must therefore be regenerated from a sign-off power run
-of the 2.0 layout before the decap figure stands (section 8.6 of the
-specification), and that run has not been made. On v5's final layout the
-scan shift simulation passed with chains of 7,001 and 7,002 cycles, the four-state
-simulation passed with ``scan_out`` low, and ``make check`` and the chip's
-equivalence check (placed netlist) passed.
+Run v6's layout had the sign-off's power check run alone on both levels
+(``signoff run signoff/scn_chip.toml --only power`` and the same for the
+lane), at the workload of the specification. The chip drew 59.823 mW
+without its lanes and each lane 5.533 mW, against 63.17 and 5.398 mW in
+release 1.2 (the ``scan_out[0]`` pad's 1.33 mW is gone; the wider lane's
+wires cost 0.14 mW). ``scripts/decap_budget.py`` then gave the 2.0 budget
+from those files and v6's DEFs, without the whole run's report to check the
+sum against, since a power check alone does not add the lanes into the
+chip's figure. It asks 12.07 nF: the east inner channel 3,488 pF, the west
+2,760 pF, each lane 877 pF and the pad ring 6.5 pF. The budget is committed
+as runs/decap_budget_2_0.csv, and the route stage places it.
 
-The three attempts are the plan as reviewed (fp1), the rows above the
-lanes kept free with decap against the logic (v2a, v3), and the low, wide
-lane with 95% of the slots (v4, v5). The targets stay open in
-signoff/pending with these figures.
+On v8's final DEF ``make decap-report`` passes in every region but the east
+inner channel, 61.2 mV (3,418 pF within 200 um for 3,488 pF), and the lane's
+own report passes (384 pF against 370 pF). On the route stage's DEF the
+east channel read 59.5 mV (v7): the repairs after the decap, about 600 hold
+buffers, move some of the channel's charge away from its decap. The channel
+holds the correlator and the host, 22 mW, and its zone is full at 95% of
+its free slots. The global route ends with 344 tracks of overflow (M2 89,
+M3 183, M4 10, M5 62), against 256 in release 1.1, most of it where the hub
+band meets the inner channels.
 
-Not run: detailed routing and sign-off of any of these trials, the bank
-table and flat timing on them, and other seeds of the placer.
+The three attempts are the plan as reviewed (fp1), the rows above the lanes
+kept free with decap against the logic (v2a, v3), and the low, wide lane
+with 95% of the slots and the 2.0 budget (v4 to v8). The two targets stay
+open in signoff/pending with these figures. On v5's final layout the scan
+shift simulation passed with chains of 7,001 and 7,002 cycles, the
+four-state simulation passed with ``scan_out`` low, and ``make check`` and
+the chip's equivalence check (placed netlist) passed.
+
+Not run: detailed-route checks beyond the flow's own, flat timing, the bank
+table and a whole sign-off of any of these layouts, and other seeds of the
+placer.

@@ -43,3 +43,6 @@ v1c,scn_chip,global route,,,,75152,50145,4948,17889,2108,,,fp1 with the correlat
 v2a,scn_chip,global route,+0.114,0.000,,481,98,292,11,80,,,v1b with the rows above the lanes kept free of cells (Floorplan 4)
 v4,scn_chip,global route,+0.882,0.000,,383,93,228,7,55,,,v2a with decap abutting the logic and a lane of 1020 x 321 um (Floorplan 4)
 v5,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v4 with decap in up to 95% of free slots; the flow's floorplan for 2.0 (Floorplan 4)
+v6,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v5 with decap placed to its own estimated budget (Floorplan 4)
+v7,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v6 with decap placed to the budget from v6's sign-off power (Floorplan 4)
+v8,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v7 with decap zones for the clock trunk's buffers in the outer channels; the flow at this commit (Floorplan 4)
