@@ -166,6 +166,30 @@ shift simulation passed with chains of 7,001 and 7,002 cycles, the
 four-state simulation passed with ``scan_out`` low, and ``make check`` and
 the chip's equivalence check (placed netlist) passed.
 
-Not run: detailed-route checks beyond the flow's own, flat timing, the bank
-table and a whole sign-off of any of these layouts, and other seeds of the
+Flat timing of v8's final layout (``make flat-timing bank-table
+clock-report``) fails in two places, which the next layout must mend:
+
+.. code-block:: text
+
+   VERDICT FAIL scn_chip func slow_1p08V_125C setup -0.862 hold +0.058 ns
+   VERDICT FAIL scn_chip shift slow_1p08V_125C setup +2.864 hold -2.033 ns
+   VERDICT PASS scn_chip func fast_1p32V_m40C setup +3.169 hold +0.038 ns
+   VERDICT PASS scn_chip shift fast_1p32V_m40C setup +6.538 hold +0.050 ns
+
+- Setup, func, slow: ``spi_cs_n`` to the SPI slave's reset pins misses its
+  bound of one core period by 0.862 ns (70 endpoints), through about 50
+  buffers, since the placer put the host, the SPI slave included, in the
+  east inner channel, about 2.3 mm from its pad on the west side.
+- Hold, shift, slow: the sample pins of port 1 into their capture registers
+  miss by up to 2.033 ns (16 endpoints, ``rx1_data[11]`` to
+  ``u_port1.capture_i[11]``), where release 1.1 had +2.156 ns of hold at the
+  sample pins. The cause was not traced.
+
+The flat report's bank section shows every bank passing at the slow
+corner in func mode (least request hold +0.058 ns at ``u_bank_09``, least
+return setup +1.618 ns at ``u_bank_08``), and every lane boundary has
+positive slack. The bank table and the clock report did not run, since make
+stopped at the flat timing's failure.
+
+Not run: a whole sign-off of any of these layouts, and other seeds of the
 placer.
