@@ -93,7 +93,15 @@ Trials with regions to steer the hub's modules were also run and stopped at
 the global route: the host's and the correlator's registers each in half an
 inner channel beside the hub band (35,566 tracks), and the host's alone in
 the west channel (2,912 tracks, and the correlator and most of the
-accumulator followed the host west).
+accumulator followed the host west). After v8's flat timing (section 5),
+the SPI slave's registers alone were held in a region of 300 x 234 um at
+the hub band's west end, by their pads (v9). The host, the correlator and
+most of the accumulator followed them into the west inner channel, and the
+global route ended 262 tracks over, but with v6's budget, which puts the
+most decap in the east channel, the electrical stage could not legalise
+its repairs in the west (``DPL-0038``, 376 sites short). That layout would
+need a budget of its own, from its own sign-off power, before it can be
+judged.
 
 4. Findings
 ===========

@@ -46,3 +46,4 @@ v5,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v4 with decap in up to
 v6,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v5 with decap placed to its own estimated budget (Floorplan 4)
 v7,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v6 with decap placed to the budget from v6's sign-off power (Floorplan 4)
 v8,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v7 with decap zones for the clock trunk's buffers in the outer channels; the flow at this commit (Floorplan 4)
+v9,scn_chip,global route,+0.679,0.000,,262,60,162,2,38,,,"v8 with the SPI slave registers in a region at the west end of the hub band; the hub followed them west; electrical stage failed to legalise (DPL-0038, 376 sites short) with v6's budget (Floorplan 4)"
