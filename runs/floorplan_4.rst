@@ -144,6 +144,14 @@ west side) pulled the whole hub west with it.
 5. Where it stands
 ==================
 
+The picture below is run v8's final layout, drawn by
+``scripts/layout_picture.tcl`` as ``make picture-routed`` draws the chip.
+
+.. image:: ../doc/images/scn_chip_2_0_routed.png
+   :width: 400
+   :alt: Run v8: banks in three columns with inner channels of 669 um, three wide lanes along the south edge
+
+
 Run v6's layout had the sign-off's power check run alone on both levels
 (``signoff run signoff/scn_chip.toml --only power`` and the same for the
 lane), at the workload of the specification. The chip drew 59.823 mW
