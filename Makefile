@@ -386,6 +386,7 @@ unit: $(addprefix $(UNIT_DIR)/,$(UNIT_BENCHES))
 	run correlator    $(UNIT_DIR)/correlator/correlator_tb; \
 	run acc_jobs      $(UNIT_DIR)/accumulator/accumulator_tb +only_jobs; \
 	run acc_timeout   $(UNIT_DIR)/accumulator/accumulator_tb +only_timeout; \
+	run acc_longest   $(UNIT_DIR)/accumulator/accumulator_tb +only_longest & \
 	run acc_rate_0    $(UNIT_DIR)/accumulator/accumulator_tb +only_rate +rate_first=0 +rate_step=2 & \
 	run acc_rate_1    $(UNIT_DIR)/accumulator/accumulator_tb +only_rate +rate_first=1 +rate_step=2 & \
 	wait

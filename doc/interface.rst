@@ -229,7 +229,7 @@ Offset Name            Type Fields
 0x07   JOB_MASK        RW   9:0 subframe mask of a measurement job
 0x08   JOB_CTRL        WO   0 start; 1 abort; 2 measure; 3 track
 0x09   JOB_STATUS      RO   3:0 status code; 4 start refused while the job was
-                            in WAIT or RUN; 25:16 passes completed
+                            in WAIT or RUN; 26:16 passes completed
 0x0A   CORR_LAG        RW   13:0 first lag D of the lane's sweeps
 0x0B   CORR_SHIFT      RW   3:0 input shift XS; 11:8 correlation shift CS
 0x0C   TRACK_GAIN      RW   15:0 frequency gain FGAIN; 31:16 phase gain PGAIN,

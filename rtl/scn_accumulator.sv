@@ -37,7 +37,7 @@ module scn_accumulator
   // Host status
   output logic [LANES-1:0][3:0]    job_status,
   output logic [LANES-1:0]         job_refused,
-  output logic [LANES-1:0][9:0]    passes_done,
+  output logic [LANES-1:0][10:0]   passes_done,
   output logic [LANES-1:0]         job_done_pulse,
   output logic [LANES-1:0]         job_error_pulse,
   output logic                     any_job_active,

@@ -503,7 +503,7 @@ module scn_chip
   logic [N_LANES-1:0]       job_track;
   logic [N_LANES-1:0][3:0]  job_status;
   logic [N_LANES-1:0]       job_refused;
-  logic [N_LANES-1:0][9:0]  passes_done;
+  logic [N_LANES-1:0][10:0] passes_done;
   logic [N_LANES-1:0]       job_done;
   logic [N_LANES-1:0]       job_error;
   logic                     any_job_active;

@@ -50,7 +50,7 @@ module scn_host
   output logic [N_LANES-1:0]            job_track,
   input  logic [N_LANES-1:0][3:0]       job_code,
   input  logic [N_LANES-1:0]            job_refused,
-  input  logic [N_LANES-1:0][9:0]       job_passes_done,
+  input  logic [N_LANES-1:0][10:0]      job_passes_done,
   input  logic [N_LANES-1:0]            job_done,
   input  logic [N_LANES-1:0]            job_error,
 

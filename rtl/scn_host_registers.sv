@@ -52,7 +52,7 @@ module scn_host_registers
   output logic [N_LANES-1:0]            job_track,
   input  logic [N_LANES-1:0][3:0]       job_code,
   input  logic [N_LANES-1:0]            job_refused,
-  input  logic [N_LANES-1:0][9:0]       job_passes_done,
+  input  logic [N_LANES-1:0][10:0]      job_passes_done,
   input  logic [N_LANES-1:0]            job_done,
   input  logic [N_LANES-1:0]            job_error,
 
@@ -513,7 +513,7 @@ module scn_host_registers
         LREG_JOB_STATUS: begin
           lane_word[lane][3:0]   = job_code[lane];
           lane_word[lane][4]     = job_refused[lane];
-          lane_word[lane][25:16] = job_passes_done[lane];
+          lane_word[lane][26:16] = job_passes_done[lane];
         end
         LREG_CORR_LAG:      lane_word[lane][13:0] = corr_lag[lane];
         LREG_CORR_SHIFT:    lane_word[lane][11:0] = corr_shift[lane];

@@ -52,7 +52,7 @@ module scn_job_control
   // Status
   output logic [3:0]  job_status,
   output logic        job_refused,
-  output logic [9:0]  passes_done,
+  output logic [10:0] passes_done,
   output logic        job_done_pulse,
   output logic        job_error_pulse,
 
@@ -249,7 +249,7 @@ module scn_job_control
     end
   end
 
-  assign passes_done = passes_count[9:0];
+  assign passes_done = passes_count;
 
   // Start refused for the lane's own active job
   always_ff @(posedge clk or negedge rst_n) begin

@@ -487,7 +487,7 @@ module scn_chip_tb;
     logic [31:0] data;
     lane_read(lane, JOB_STATUS, data);
     code = data[3:0];
-    passes = data[25:16];
+    passes = data[26:16];
   endtask
 
   task automatic expect_job(input int lane, input int code, input string name);

@@ -70,7 +70,7 @@ module accumulator_tb
 
   logic [LANES-1:0][3:0]    job_status;
   logic [LANES-1:0]         job_refused;
-  logic [LANES-1:0][9:0]    passes_done;
+  logic [LANES-1:0][10:0]   passes_done;
   logic [LANES-1:0]         job_done_pulse;
   logic [LANES-1:0]         job_error_pulse;
   logic                     any_job_active;
@@ -669,8 +669,8 @@ module accumulator_tb
   task automatic check_done(input int lane, input int passes, input string label);
     wait_status(lane, JOB_DONE, 200, label);
     wait_cycles(2);
-    if (passes_done[lane] != 10'(passes)) begin
-      fail($sformatf("%s: lane %0d passes_done %0d, expected %0d", label, lane, passes_done[lane], passes % 1024));
+    if (passes_done[lane] != 11'(passes)) begin
+      fail($sformatf("%s: lane %0d passes_done %0d, expected %0d", label, lane, passes_done[lane], passes));
     end
     if (pass_done_count[lane] != passes) begin
       fail($sformatf("%s: lane %0d saw %0d pass_done pulses, expected %0d", label, lane, pass_done_count[lane], passes));
@@ -1130,6 +1130,27 @@ module accumulator_tb
   endtask
 
   // ==========================================================================
+  // Longest job
+  // ==========================================================================
+
+  task automatic run_longest();
+    reset_device();
+    fill_memory();
+    stream_position[3] = 0;
+    expect_start(3, 9000, 1024, 0, 0, 0, 10'h3FF, 1'b0, 1'b0, JOB_WAIT, "1,024 passes");
+    for (int pass = 0; pass < 1024; pass++) begin
+      drive_stream(3, FRAME_NBIOT / 2, 2, FRAME_NBIOT);
+      if (passes_done[3] != 11'(pass)) begin
+        fail($sformatf("1,024 passes: %0d passes completed in pass %0d", passes_done[3], pass));
+        break;
+      end
+      drive_stream(3, FRAME_NBIOT / 2, 2, FRAME_NBIOT);
+    end
+    drive_stream(3, 1, 2, FRAME_NBIOT);
+    check_done(3, 1024, "1,024 passes");
+  endtask
+
+  // ==========================================================================
   // Refusals at the end of a job
   // ==========================================================================
 
@@ -1376,7 +1397,7 @@ module accumulator_tb
     bit run_all;
 
     run_all = !$test$plusargs("only_rate") && !$test$plusargs("only_jobs") && !$test$plusargs("only_timeout")
-              && !$test$plusargs("only_refusals");
+              && !$test$plusargs("only_refusals") && !$test$plusargs("only_longest");
     if (!$value$plusargs("rate_first=%d", first)) first = 0;
     if (!$value$plusargs("rate_count=%d", count)) count = 1 << 30;
     if (!$value$plusargs("rate_step=%d", step)) step = 1;
@@ -1400,6 +1421,9 @@ module accumulator_tb
     end
     if (run_all || $test$plusargs("only_timeout")) begin
       run_timeout();
+    end
+    if (run_all || $test$plusargs("only_longest")) begin
+      run_longest();
     end
 
     if (memory_violations != 0) begin

@@ -75,7 +75,7 @@ module spi_tb;
   logic [N_LANES-1:0]            job_track;
   logic [N_LANES-1:0][3:0]       job_code;
   logic [N_LANES-1:0]            job_refused;
-  logic [N_LANES-1:0][9:0]       job_passes_done;
+  logic [N_LANES-1:0][10:0]      job_passes_done;
   logic [N_LANES-1:0]            job_done = '0;
   logic [N_LANES-1:0]            job_error = '0;
   logic [8:0]                    ref_len;
@@ -447,7 +447,7 @@ module spi_tb;
     job_refused       = N_LANES'($urandom());
     for (int lane = 0; lane < N_LANES; lane++) begin
       job_code[lane]        = 4'($urandom());
-      job_passes_done[lane] = 10'($urandom());
+      job_passes_done[lane] = 11'($urandom());
       res_nrsrp[lane]       = $urandom();
       res_timing[lane]      = $urandom();
       res_nsinr[lane]       = $urandom();
@@ -474,7 +474,7 @@ module spi_tb;
     for (int lane = 0; lane < N_LANES; lane++) begin
       base = LANE_BASE + 10'(LANE_STRIDE * lane);
       check_read(base + 10'(LREG_JOB_STATUS),
-                 {6'd0, job_passes_done[lane], 11'd0, job_refused[lane], job_code[lane]}, 25ns, 0);
+                 {5'd0, job_passes_done[lane], 11'd0, job_refused[lane], job_code[lane]}, 25ns, 0);
       check_read(base + 10'(LREG_RES_NRSRP), res_nrsrp[lane], 25ns, 0);
       check_read(base + 10'(LREG_RES_TIMING), res_timing[lane], 25ns, 0);
       check_read(base + 10'(LREG_RES_NSINR), res_nsinr[lane], 25ns, 0);
@@ -507,7 +507,7 @@ module spi_tb;
       end
       for (int lane = 0; lane < N_LANES; lane++) begin
         address = LANE_BASE + 10'(LANE_STRIDE * lane) + 10'(LREG_JOB_STATUS);
-        check_read(address, {6'd0, job_passes_done[lane], 11'd0, job_refused[lane], job_code[lane]},
+        check_read(address, {5'd0, job_passes_done[lane], 11'd0, job_refused[lane], job_code[lane]},
                    25ns, 0);
       end
     end
