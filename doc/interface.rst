@@ -116,6 +116,19 @@ exactly 48 bits were received. A read frame is the header, 8 dummy bits and
 32 data bits on spi_miso, 56 bits in all. The register is sampled during the
 dummy byte. Reads have no side effect.
 
+The latencies of a write are listed below, in rising clk edges after
+spi_cs_n rises at the pin. The pad paths and the synchronizer add up to
+one edge.
+
+=================================================== =====
+Effect of the write                                 Edge
+=================================================== =====
+register written, command strobe to its unit        4
+irq[1:0] at the pin                                 5
+LANE_CTRL, NCO_FREQ or NCO_PHASE in the lane        6
+JOB_STATUS of a start, WAIT or the refusal          10
+=================================================== =====
+
 3.2 Reset
 ---------
 
@@ -126,9 +139,13 @@ address, data and requests to the core clock are reset by rst_n alone.
 A frame during which rst_n was low at a core clock edge has no effect. The
 SPI slave ignores its remaining bits and commits nothing until spi_cs_n has
 been high, and the next frame is accepted from its falling edge of spi_cs_n.
-A frame that starts after rst_n has risen is accepted. spi_cs_n must stay
-high for at least 50 ns between frames, so that the core clock domain sees
-it. In test_mode spi_cs_n does not act as a reset.
+A frame whose spi_cs_n falls at least 50 ns after rst_n rises is accepted.
+The pad paths of both pins are bounded by one core period (11.43 ns) with
+no bound on their difference, so a frame that starts sooner can be taken
+by the synchronizer as started in reset, and lost. The 50 ns cover that
+difference and a core period of synchronization with margin. spi_cs_n must
+stay high for at least 50 ns between frames, so that the core clock domain
+sees it. In test_mode spi_cs_n does not act as a reset.
 
 3.3 Timing
 ----------
@@ -159,7 +176,8 @@ word address whose buffer ends at or before word 24,575.
 --------------------
 
 Registers are 32 bits wide. Unmapped addresses read 0 and ignore writes.
-Fields not listed read 0. The global registers are listed below.
+Fields not listed and write-only (WO) registers read 0. The global
+registers are listed below.
 
 ======= =============== ==== =====================================================
 Address Name            Type Fields
@@ -171,10 +189,12 @@ Address Name            Type Fields
                              10:8 port 0 frame count; 14:12 port 1 frame count
 0x003   IRQ_STATUS      W1C  i lane i job done; 8+i lane i job error;
                              16+i lane i sweep done; 24 PPS; 25 BIST done;
-                             26 memory access done
-0x004   IRQ_ENABLE0     RW   mask of IRQ_STATUS for irq[0]
-0x005   IRQ_ENABLE1     RW   mask of IRQ_STATUS for irq[1]
-0x006   PPS_TIME        RO   core cycle counter at the last rising gps_pps
+                             26 memory access done or refused
+0x004   IRQ_ENABLE0     RW   mask of IRQ_STATUS for irq[0], only IRQ_STATUS's
+                             fields stored, other bits read 0
+0x005   IRQ_ENABLE1     RW   mask of IRQ_STATUS for irq[1], as IRQ_ENABLE0
+0x006   PPS_TIME        RO   rising clk edges from the release of rst_n to the
+                             last rising gps_pps, both at the pins, to within one
 0x007   FRAME_SEL       RW   0 port whose strobe drives frame_out
 0x010   MEM_ADDR        RW   14:0 word address
 0x011   MEM_WDATA_LO    RW   write data, bits 31:0 of the word
@@ -182,13 +202,17 @@ Address Name            Type Fields
 0x013   MEM_CMD         WO   0 read, 1 write; a write of either bit starts the access
 0x014   MEM_RDATA_LO    RO   read data, bits 31:0
 0x015   MEM_RDATA_HI    RO   read data, bits 63:32
-0x016   MEM_STATUS      RO   0 busy; 1 refused (address past word 24,575)
+0x016   MEM_STATUS      RO   0 busy; 1 refused (address past word 24,575),
+                             held until the next accepted access
 0x018   BIST_CTRL       WO   0 start
-0x019   BIST_STATUS     RO   0 busy; 1 done; 2 refused; 27:16 fail flag of bank 0 to 11
+0x019   BIST_STATUS     RO   0 busy; 1 done; 2 refused; 27:16 fail flag of bank 0
+                             to 11; bits 1, 2 and 27:16 cleared by the next
+                             accepted start
 0x020   REF_LEN         RW   8:0 reference length L, 1 to 256
 0x021   REF_TAG         RW   9:0 candidate tag of the loaded reference
 0x022   CORR_CMD        WO   0 start a host sweep; 6:4 lane
-0x023   CORR_STATUS     RO   0 busy; 1 host sweep pending; 6:4 lane of the running sweep
+0x023   CORR_STATUS     RO   0 busy; 1 host sweep pending; 6:4 lane of the running
+                             or last sweep
 0x030   REF_TAPS        RW   16 words at 0x030 to 0x03F, word w holds taps 16w to 16w+15
 ======= =============== ==== =====================================================
 
@@ -248,14 +272,17 @@ Offset Name            Type Fields
 
 The mode and source bits of LANE_CTRL must be changed only while the lane
 is disabled. A lane soft reset clears LANE_CTRL and the NCO words, and
-LANE_CTRL cannot be written while the soft reset bit is set. After a lane is enabled, it takes input samples from 8 cycles on.
+writes to LANE_CTRL, NCO_FREQ and NCO_PHASE are lost while the soft reset
+bit is set. After a lane is enabled, it takes input samples from 8 cycles on.
 
 5.3 Job status codes
 --------------------
 
 JOB_STATUS bits 3:0 hold one of the codes below. A code of 8 or more is an
 error. A refused start raises no interrupt and changes nothing but
-JOB_STATUS. The job registers must be held for 8 cycles after a start.
+JOB_STATUS. The job registers must be held for 8 cycles after the JOB_CTRL
+write of a start reaches its register (section 3.1). No later write frame
+can commit within that time.
 
 The start check looks at the lane's own job first, so a start for a lane
 whose job is in WAIT or RUN is refused for that job whatever its
@@ -264,11 +291,12 @@ parameters. Such a refusal leaves the job's code in bits 3:0 and sets bit 4
 carries on and sets DONE or its error code when it ends. The check judges
 the job when it takes up the start, a few cycles before the refusal reaches
 JOB_STATUS, so a job that ends in between keeps its DONE or error code and
-bit 4 is still set. Every other refusal, ERR_BUSY while the BIST runs,
-ERR_RANGE and ERR_OVERLAP, writes its code into bits 3:0 and leaves bit 4 as
-it was. Bit 4 is cleared by rst_n and by the lane's next accepted start. A
-lane or port soft reset ends an active job with ERR_RESET and leaves bit 4
-as it was. On an idle lane it leaves JOB_STATUS as it is.
+bit 4 is still set. Every other refusal writes its code into bits 3:0 and
+leaves bit 4 as it was. After the lane's own job the check tries ERR_BUSY
+(the BIST runs), then ERR_RANGE, then ERR_OVERLAP, and writes the first
+that applies. Bit 4 is cleared by rst_n and by the lane's next accepted
+start. A lane or port soft reset ends an active job with ERR_RESET and
+leaves bit 4 as it was. On an idle lane it leaves JOB_STATUS as it is.
 
 Bit 4 and the rules above hold from revision 0x03 (release 1.2) on. In
 revision 0x01 (releases 1.0 and 1.1) a start refused while the lane's job
@@ -278,8 +306,9 @@ ran wrote ERR_BUSY over that job's code, and bit 4 reads 0.
 Code Name         Meaning
 ==== ============ ==============================================================
 0    IDLE         no job since reset
-1    WAIT         started, waiting for the first selected strobe
-2    RUN          folding passes
+1    WAIT         started, until the first sample of the first pass, offset
+                  samples after the first selected strobe
+2    RUN          folding passes, from the first sample of the first pass on
 3    DONE         all passes folded
 8    ERR_BUSY     start while the BIST runs
 9    ERR_RANGE    buffer past word 24,575, passes 0 or over 1,024, or offset
@@ -329,6 +358,8 @@ address or resource. Where the order is free, the table says so.
    * - Job start and abort in one JOB_CTRL write
      - The abort acts on the running job and the start is then taken as a
        new start.
+   * - Abort on a lane with no job in WAIT or RUN
+     - No effect.
    * - Host write (MEM_CMD) to a word of an active buffer
      - Allowed. If the write reaches the bank between the update's read and
        its write, the update overwrites it and the host value is lost. Otherwise
@@ -353,9 +384,13 @@ address or resource. Where the order is free, the table says so.
    * - End of a tracking job with DONE
      - The sweep of its last pass runs, queued if need be, and reports its
        results. It sends no NCO correction, because the job has ended.
-   * - CORR_SHIFT written while a tracking job runs
+   * - CORR_SHIFT, TRACK_GAIN or TRACK_GAIN2 written while a tracking job
+       runs
      - The job's sweeps keep the shifts that stood at its start, so that the
-       halves of consecutive passes remain comparable.
+       halves of consecutive passes remain comparable. The gains act at the
+       next correction. Each gain is taken as its product starts, at the end
+       of a sweep, so a write while a correction is formed can reach only
+       part of it.
    * - Host write to NCO_FREQ in the cycle of a correlator correction
      - The host frequency word is written and the correction's frequency part
        is lost. Its phase part is applied.
@@ -366,7 +401,7 @@ address or resource. Where the order is free, the table says so.
    * - BIST start while any job runs
      - Refused, BIST_STATUS bit 2.
    * - Job start while the BIST runs
-     - Refused with ERR_BUSY.
+     - Refused with ERR_BUSY, whatever its range and buffer.
    * - MEM_CMD while the BIST runs
      - The access waits until the BIST has finished, with MEM_STATUS busy.
    * - MEM_CMD while an access is busy
