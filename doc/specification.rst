@@ -276,7 +276,10 @@ A job start is refused, with no other effect, if the buffer runs past word
 frame length, or if the buffer overlaps that of a running job. From its start
 a job checks every strobe of its stream, selected or not. Each must come
 within 11 ms (962,500 cycles) of the last strobe or of the start, and
-consecutive strobes must be exactly one frame length of samples apart. A job
+consecutive strobes must be exactly one frame length of samples apart. The
+first strobe after the start is not compared with the strobes before it.
+Strobes that stop while samples still flow end the job with ERR_COUNT once
+a frame length of samples has passed without one. A job
 that fails a check, whose lane or port is soft reset, or that is aborted,
 ends with an error status and an interrupt, and its buffer region is
 released. A job that folds all its passes ends with DONE and an interrupt.
@@ -289,13 +292,15 @@ released. A job that folds all its passes ends with DONE and an interrupt.
 
 The correlator reads one word per cycle in its slot, in the order
 m = 0 to N-1 from the lane's buffer base. A tracking sweep uses the buffer
-and offset of its job. A host sweep uses those of the lane's running job, or
-JOB_BASE, JOB_OFFSET and the mode of LANE_CTRL when no job runs. The host loads a sign reference of
-L taps (up to 256), ``r[k] = a[k] + j b[k]`` with a, b of +1 or -1, and its
-candidate tag. Each sweep uses the lane's first lag D, input shift XS and
-correlation shift CS. The input word is narrowed to
-``x[m] = sat12(I >>> XS) + j sat12(Q >>> XS)``, where sat12 saturates to
--2048 to 2047.
+and offset of its job. A host sweep uses those of the lane's job while it is
+in WAIT or RUN, or else JOB_BASE, JOB_OFFSET and the mode of LANE_CTRL. The
+host loads a sign reference of L taps (up to 256), ``r[k] = a[k] + j b[k]``
+with a, b of +1 or -1, and its candidate tag. Each sweep uses the lane's
+first lag D, input shift XS and correlation shift CS. A host sweep takes XS
+and CS from the lane's CORR_SHIFT as it stands when the sweep starts, and a
+tracking sweep those that stood at its job's start. The input word is
+narrowed to ``x[m] = sat12(I >>> XS) + j sat12(Q >>> XS)``, where sat12
+saturates to -2048 to 2047.
 
 For lag j = 0 to 15, with ``d[j] = (D + j) mod N``, word m meets tap
 ``k = (m - d[j]) mod N`` and contributes when k < L:
@@ -322,7 +327,9 @@ TIMING           ``(d[j*] + offset) mod frame length``
 NSINR            ``floor(256 num / den)`` with ``num = P[j*] x 2^(2 CS)`` and
                  ``den = 2 L W - num``, 65,535 when den is 0 or less, saturated
 ENERGY           ``E >>> 8``
-BEST             tag and P[j*] of the sweep with the largest P[j*] since RES_CLEAR
+BEST             tag and P[j*] of the sweep with the largest P[j*] since RES_CLEAR.
+                 Of equal peaks the first is kept, and the first sweep after
+                 RES_CLEAR or rst_n is always taken.
 ================ ===================================================================
 
 A 2,400-word sweep takes at most 2,500 cycles from its start to its last
