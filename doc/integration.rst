@@ -323,10 +323,12 @@ The power-on sequence is as follows:
 #. Release ``rst_n``. Each domain leaves reset through a two-stage
    synchronizer on its own clock. A port shows as in reset in PORT_STATUS
    until its DCLK side has left.
-#. Start SPI frames. A frame that starts after ``rst_n`` has risen is
-   accepted, and the chip testbench starts one 50 ns after the release
-   (the chip testbench notes, section 2). PPS_TIME counts core cycles from
-   the release.
+#. Start SPI frames, the first with ``spi_cs_n`` falling at least 50 ns
+   after ``rst_n`` rises, so that the core sees the release first (the
+   interface specification, section 3.2). A frame that starts sooner can
+   be lost. The chip testbench starts its first frame 50 ns after the
+   release (the chip testbench notes, section 2). PPS_TIME counts core
+   cycles from the release.
 
 A soft reset is set by one CONTROL write and cleared by the next. Two
 writes are at least one 48-bit frame and 50 ns of high ``spi_cs_n`` apart,
@@ -458,9 +460,11 @@ Register    Address Bits   Use
 =========== ======= ====== ===========================================================
 BIST_CTRL   0x018   0      write 1 to start
 BIST_STATUS 0x019   0      busy
-BIST_STATUS 0x019   1      done
-BIST_STATUS 0x019   2      refused, since a job was running or waiting
-BIST_STATUS 0x019   27:16  fail flag of banks 0 to 11, cleared by the next start
+BIST_STATUS 0x019   1      done, cleared by the next accepted start
+BIST_STATUS 0x019   2      refused, since a job was running or waiting, cleared by
+                           the next accepted start
+BIST_STATUS 0x019   27:16  fail flag of banks 0 to 11, cleared by the next accepted
+                           start
 IRQ_STATUS  0x003   25     BIST done, write 1 to clear
 IRQ_ENABLE0 0x004   25     routes BIST done to irq[0]
 IRQ_ENABLE1 0x005   25     routes BIST done to irq[1]
