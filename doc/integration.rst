@@ -461,8 +461,8 @@ Register    Address Bits   Use
 BIST_CTRL   0x018   0      write 1 to start
 BIST_STATUS 0x019   0      busy
 BIST_STATUS 0x019   1      done, cleared by the next accepted start
-BIST_STATUS 0x019   2      refused, since a job was running or waiting, cleared by
-                           the next accepted start
+BIST_STATUS 0x019   2      refused, since a job was running or waiting or the BIST
+                           was running, cleared by the next accepted start
 BIST_STATUS 0x019   27:16  fail flag of banks 0 to 11, cleared by the next accepted
                            start
 IRQ_STATUS  0x003   25     BIST done, write 1 to clear

@@ -400,6 +400,8 @@ address or resource. Where the order is free, the table says so.
        corrections apply in their order.
    * - BIST start while any job runs
      - Refused, BIST_STATUS bit 2.
+   * - BIST start while the BIST runs
+     - Refused, BIST_STATUS bit 2. The running BIST carries on.
    * - Job start while the BIST runs
      - Refused with ERR_BUSY, whatever its range and buffer.
    * - MEM_CMD while the BIST runs
