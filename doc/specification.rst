@@ -715,8 +715,9 @@ Total                76.641   729.9   12,165   342,669
 The decap is placed after global routing and repair, ahead of the fill, so
 that the router sees its Metal1. The route stages read each region's budget
 from the budget file. Each zone takes its budget, aiming 15% over it, in up
-to 95% of its free slots, spread evenly, so that the 5% left give the cells
-of the later repairs room near any net. A slot may abut a logic cell, since
+to all of its free slots, spread evenly. The cells that the later repairs
+add or resize clear the decap within 2 um of them on their rows. A slot may
+abut a logic cell, since
 decap against the cells routed clean (Decap 2, section 1), and keeps 10 um
 from every macro. A lane's own rows hold about 380 pF, so each lane also
 takes its whole budget in the lane band within 200 um of it, in steps that

@@ -62,6 +62,22 @@ while {[llength $pending]} {
 set trunk [lmap net [dict values $trunk] { if {[$net isDoNotTouch]} continue; set net }]
 foreach net $trunk { $net setDoNotTouch 1 }
 puts "rst_n trunk nets held: [llength $trunk]"
+# The scan enable's tree is held from repair since placement, but the
+# legalisers of the tree stage can carry a leaf buffer far from its loads:
+# on one layout a buf_2 stood 1.6 mm from its nine loads, and its net's
+# slew passed here and missed sign-off's limit by 8%. scan_en is a constant
+# in both modes, so the rounds may buffer its tree like any other net.
+set scan_enable_held 0
+foreach net [$block getNets] {
+  if {![string match scan_enable_tree_* [$net getName]] || ![$net isDoNotTouch]} continue
+  $net setDoNotTouch 0
+  incr scan_enable_held
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_tree_* [$inst getName]] && [$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+puts "scan enable tree nets released to repair: $scan_enable_held"
+
 set report [open $build/chip_electrical.rpt w]
 for {set round 1} {$round <= $max_rounds} {incr round} {
   extract_parasitics -for_timing -ext_model_file $rules

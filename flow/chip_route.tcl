@@ -104,8 +104,9 @@ report_tns -digits 3              >> $build/chip_route.global.rpt
 # ----------------------------------------------------------------------------
 
 # Each zone holds the decap of its region's budget (specification, section
-# 8.6) in up to 95% of its free slots, abutting the logic, since decap
-# against the cells routed clean (Decap 2, section 1). Each lane takes its
+# 8.6) in up to all of its free slots, abutting the logic, since decap
+# against the cells routed clean (Decap 2, section 1). The electrical stage
+# clears room for its new and resized cells. Each lane takes its
 # whole budget in the lane band within the near distance of it, besides
 # what its own rows hold. What a zone cannot hold goes to the free slots
 # within the near distance of it, and then to the outer channels.
@@ -190,7 +191,7 @@ foreach row {a b c d} {
 # Decap within the near distance of several regions serves each of them in
 # proportion to its charge, so each zone first aims 15% over its budget
 set aimed [lmap zone $decap_zones { lreplace $zone 1 1 [expr {1.15 * [lindex $zone 1]}] }]
-set placed [place_decap decap $aimed 0.95 0]
+set placed [place_decap decap $aimed 1.0 0]
 
 # A zone's shortfall goes to the free slots within the near distance of it
 set spill_zones {}
@@ -204,7 +205,7 @@ foreach zone $decap_zones result $placed {
   }]
   lappend spill_zones [list [lindex $zone 0]_near $short $boxes]
 }
-place_decap decap $spill_zones 0.95 0
+place_decap decap $spill_zones 1.0 0
 
 # The outer channels make up what the chip still lacks of its whole budget
 set budget 0.0
@@ -218,7 +219,7 @@ set short [expr {max(0.0, $budget - $held)}]
 if {$short > 0.0} {
   set outer_boxes [list [list $core_x0 $row_d $column_0 $array_top] \
     [list [expr {$column_2 + $bank_width}] $row_d $core_x1 $array_top]]
-  set short [lindex [place_decap decap [list [list outer $short $outer_boxes]] 0.95 0] 0 1]
+  set short [lindex [place_decap decap [list [list outer $short $outer_boxes]] 1.0 0] 0 1]
 }
 puts [format "decap left unplaced: %.1f pF" [expr {$short / 1000.0}]]
 check_placement

@@ -102,6 +102,45 @@ proc electrical_misses {} {
   return [list $count [join $kept "\n"]]
 }
 
+# The route stage fills the free sites near the logic with decap, so a
+# round's new and resized cells find no room of their own. The decap cells
+# on their rows within 2 um of them give way.
+proc clear_decap_around {before after {reach 2.0}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  if {![dict size $rows]} return
+  set removed 0
+  dict for {name item} $after {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $item 0 2]} continue
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    dict for {y cells} $rows {
+      if {$y >= [$box yMax] || $y + $row_height <= [$box yMin]} continue
+      set kept {}
+      foreach cell $cells {
+        lassign $cell left right inst
+        if {$right > $x0 && $left < $x1} {
+          odb::dbInst_destroy $inst
+          incr removed
+        } else {
+          lappend kept $cell
+        }
+      }
+      dict set rows $y $kept
+    }
+  }
+  puts "decap cells cleared around new and resized cells: $removed"
+}
+
 # One round: repair on the extracted wires, legalise the new and resized
 # cells around the others, and route again only the nets whose pins
 # changed or moved
@@ -121,6 +160,7 @@ proc repair_electrical_round {rules margin hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 
   # Cells that kept their place and size stay where they are
+  clear_decap_around $before [layout_state]
   set after [layout_state]
   set locked {}
   dict for {name item} $after {

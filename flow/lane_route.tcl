@@ -43,7 +43,7 @@ set decap_budget [read_decap_budget $::env(DECAP_BUDGET)]
 set core [[ord::get_db_block] getCoreArea]
 set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
 set lane_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
-place_decap decap [list [list lane [budget_of $decap_budget "lane 0"] [list $lane_box]]] 0.95 0
+place_decap decap [list [list lane [budget_of $decap_budget "lane 0"] [list $lane_box]]] 1.0 0
 check_placement
 
 # ----------------------------------------------------------------------------
