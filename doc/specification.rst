@@ -143,9 +143,11 @@ each window. The CIC output is ``c4 >>> 20`` for R = 32 and ``c4 >>> 8`` for
 R = 4, which gives unity gain.
 
 The compensating FIR runs at the output rate with the taps below (sum 512),
-and its output is ``f >>> 9`` saturated to 16 bits. Its droop correction
-holds the response within 0.5% up to 0.3 of the output rate for both
-decimations.
+and its output is ``f >>> 9`` saturated to 16 bits. The gain of CIC and FIR
+together against their DC gain, computed from their responses, stays within
+0.5% up to 0.3 of the output rate for R = 32 (0.9952 to 1.0006). For R = 4
+it stays within 0.5% up to 0.13 of the output rate and rises to 1.0116 at
+0.2 and 1.0324 (3.2% high) at 0.3.
 
    ``h = [-10, 62, -247, 902, -247, 62, -10]``
 
