@@ -249,6 +249,10 @@ Offset Name            Type Fields
 The mode and source bits of LANE_CTRL must be changed only while the lane
 is disabled. A lane soft reset clears LANE_CTRL and the NCO words, and
 LANE_CTRL cannot be written while the soft reset bit is set. After a lane is enabled, it takes input samples from 8 cycles on.
+A disabled lane holds its filters cleared but keeps its NCO phase, so an
+enabled lane runs on from the phase where its last sample before the
+disable left it, or from an NCO_PHASE write made while it was disabled. No result depends on
+the absolute phase, and a job cannot span a disable.
 
 5.3 Job status codes
 --------------------

@@ -76,7 +76,7 @@ def saturate_array(values, bits):
 # Lane: NCO, mixer, CIC, FIR
 # ----------------------------------------------------------------------------
 
-def nco_phases(count, freq_word, phase_word=0, adjustments=None):
+def nco_phases(count, freq_word, phase=0, adjustments=None):
     # Sample n uses phase n. An adjustment (n, adj_freq, adj_phase) acts before
     # sample n: phase n gets adj_phase << 16 and sample n steps with the new word.
     increments = np.full(count, freq_word & 0xFFFFFFFF, dtype=np.int64)
@@ -90,11 +90,11 @@ def nco_phases(count, freq_word, phase_word=0, adjustments=None):
         kicks[index] = (kicks[index] + ((adj_phase & 0xFFFF) << 16)) & 0xFFFFFFFF
 
     steps = np.concatenate(([0], np.cumsum(increments)[:-1]))[:count]
-    phases = ((phase_word & 0xFFFF) << 16) + steps + np.cumsum(kicks)
+    phases = (phase & 0xFFFFFFFF) + steps + np.cumsum(kicks)
     return phases & 0xFFFFFFFF
 
 
-def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase_word=0):
+def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase=0):
     samples_i = np.asarray(samples_i, dtype=np.int64)
     samples_q = np.asarray(samples_q, dtype=np.int64)
     frames = np.asarray(frames, dtype=bool)
@@ -106,7 +106,7 @@ def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase_
         raise ValueError('stream too long for one call')
 
     # mixer
-    phases = nco_phases(count, freq_word, phase_word, adjustments)
+    phases = nco_phases(count, freq_word, phase, adjustments)
     index = phases >> 22
     cosine = np.asarray(COS_TABLE, dtype=np.int64)[index]
     sine = np.asarray(SIN_TABLE, dtype=np.int64)[index]
@@ -147,11 +147,11 @@ def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase_
 class LaneBySample:
     # Same arithmetic as lane(), one input sample per call, in register order.
 
-    def __init__(self, freq_word, mode, phase_word=0):
+    def __init__(self, freq_word, mode, phase=0):
         self.mode = mode
         self.ratio = DECIMATION[mode]
         self.freq = freq_word & 0xFFFFFFFF
-        self.phase = (phase_word & 0xFFFF) << 16
+        self.phase = phase & 0xFFFFFFFF
         self.counter = 0
         self.integrators = [[0] * 4, [0] * 4]
         self.comb_delays = [[0] * 4, [0] * 4]

@@ -153,8 +153,7 @@ class Scenario:
         self.config(PHASE_ADDR, phase)
         if adjust_before is not None:
             self.adjust(*adjust_before, gap=2)
-            phase += adjust_before[1]
-        self.session = {"mode": mode, "freq": self.freq, "phase": phase & 0xFFFF,
+        self.session = {"mode": mode, "freq": self.freq, "phase": self.reference.phase,
                         "i": [], "q": [], "frame": [], "adjustments": []}
         self.config(CTRL_ADDR, (mode << 1) | 1)
         self.readback()
@@ -162,9 +161,7 @@ class Scenario:
 
     # Re-enable without new NCO words, so the phase carries on from the last session
     def resume(self, mode):
-        if self.reference.phase & 0xFFFF:
-            sys.exit("resume needs phase[15:0] = 0 for the model")
-        self.session = {"mode": mode, "freq": self.freq, "phase": self.reference.phase >> 16,
+        self.session = {"mode": mode, "freq": self.freq, "phase": self.reference.phase,
                         "i": [], "q": [], "frame": [], "adjustments": []}
         self.config(CTRL_ADDR, (mode << 1) | 1)
         self.readback()
@@ -192,7 +189,7 @@ class Scenario:
         for session in self.sessions:
             out_i, out_q, out_frame = scn_model.lane(
                 session["i"], session["q"], session["frame"], session["freq"],
-                session["mode"], session["adjustments"], session["phase"])
+                session["mode"], session["adjustments"], phase=session["phase"])
             outputs += [(int(a), int(b), bool(c)) for a, b, c in zip(out_i, out_q, out_frame)]
         return outputs
 
@@ -302,7 +299,7 @@ def case_full_scale():
         scenario.stop()
 
     # The NCO holds while disabled and resumes at the same phase
-    scenario.start(LTEM, 0x12340000, 0x0100)
+    scenario.start(LTEM, 0x12345678, 0x0100)
     for n in range(600):
         scenario.sample(2047, 0, n == 0, gap=3)
     scenario.stop()
