@@ -382,6 +382,7 @@ unit: $(addprefix $(UNIT_DIR)/,$(UNIT_BENCHES))
 	run lane_tones    $(UNIT_DIR)/lane/lane_tb +case=tests/cases/lane_tones; \
 	run lane_random   $(UNIT_DIR)/lane/lane_tb +case=tests/cases/lane_random; \
 	run lane_full     $(UNIT_DIR)/lane/lane_tb +case=tests/cases/lane_full_scale; \
+	run lane_strobes  $(UNIT_DIR)/lane/lane_tb +case=tests/cases/lane_strobes; \
 	run spi           $(UNIT_DIR)/spi/spi_tb; \
 	run correlator    $(UNIT_DIR)/correlator/correlator_tb; \
 	run acc_jobs      $(UNIT_DIR)/accumulator/accumulator_tb +only_jobs; \

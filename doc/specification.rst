@@ -137,10 +137,12 @@ A positive frequency word therefore moves a carrier at
 The CIC filter has four integrators at the input rate and four combs with a
 differential delay of one at the output rate, in 34-bit registers that wrap.
 Each integrator adds the new value of the one before it. The decimation R is
-32 for NB-IoT and 4 for LTE-M. The decimation counter restarts at a sample
-that carries the frame flag, and the output is taken at the R-th sample of
-each window. The CIC output is ``c4 >>> 20`` for R = 32 and ``c4 >>> 8`` for
-R = 4, which gives unity gain.
+32 for NB-IoT and 4 for LTE-M. The windows of R samples run from the first
+sample after the lane is enabled, and a frame flag never restarts them, so
+every comb difference spans exactly R samples. Output n, counted from 0 at
+the enable, is taken at the last sample of window n, which holds samples
+nR to nR + R - 1. The CIC output is ``c4 >>> 20`` for R = 32 and ``c4 >>> 8``
+for R = 4, which gives unity gain.
 
 The compensating FIR runs at the output rate with the taps below (sum 512),
 and its output is ``f >>> 9`` saturated to 16 bits. The gain of CIC and FIR
@@ -151,8 +153,18 @@ it stays within 0.5% up to 0.13 of the output rate and rises to 1.0116 at
 
    ``h = [-10, 62, -247, 902, -247, 62, -10]``
 
-An output carries the frame flag when its decimation window started with a
-flagged sample. The lane accepts one input sample every 4 cycles.
+An output carries the frame flag when any sample of its window carries it.
+A strobe 1 to R - 1 samples into a window therefore flags the same output as
+one at the window's first sample. The lane accepts one input sample every 4
+cycles.
+
+The filters start from a cleared state at the enable. A CIC output spans its
+own window and the three before it, and an FIR output spans the CIC outputs
+of its own window and the six before it. Outputs 0 to 8 after an enable
+therefore depend on the cleared state, and from output 9 on every output
+equals that of a lane that had run without a break on the same input. The
+lane vector generator checks this count against the reference model on
+random input in both modes.
 
 4.2 Corrections
 ---------------
@@ -262,7 +274,10 @@ and folds the next N samples into words 0 to N-1 at addresses base to
 base + N - 1. The job starts at the first selected strobe after the start
 command. The offset places the cell's own frame start at word 0 once
 detection has found it, so that mask bit k is the cell's subframe k, and the
-frame selection keeps passes whose NSSS phase differs apart.
+frame selection keeps passes whose NSSS phase differs apart. An offset found
+by detection holds for later jobs while the lane stays enabled. After a new
+enable a strobe can fall elsewhere in its window, and the cell's frame start
+can then move by one output sample.
 
 A detection job folds every subframe. A measurement job folds only the
 subframes in the mask: NB-IoT subframe k is words 240k to 240k + 239, and an
@@ -278,10 +293,14 @@ A job start is refused, with no other effect, if the buffer runs past word
 frame length, or if the buffer overlaps that of a running job. From its start
 a job checks every strobe of its stream, selected or not. Each must come
 within 11 ms (962,500 cycles) of the last strobe or of the start, and
-consecutive strobes must be exactly one frame length of samples apart. A job
-that fails a check, whose lane or port is soft reset, or that is aborted,
-ends with an error status and an interrupt, and its buffer region is
-released. A job that folds all its passes ends with DONE and an interrupt.
+consecutive strobes must be exactly one frame length of samples apart. The
+samples are lane outputs. A frame of 76,800 input samples is a whole number of
+windows for both decimations, so strobes exactly one frame apart at the port
+always pass. A strobe that moves by fewer than R input samples moves its flag
+by at most one output, and the job ends with ERR_COUNT only if it does. A job
+that fails a check, whose lane or port is soft reset, or that is aborted, ends
+with an error status and an interrupt, and its buffer region is released. A
+job that folds all its passes ends with DONE and an interrupt.
 
 7. Correlator
 =============

@@ -54,17 +54,16 @@ def reference_taps():
 def port_stream(setup, tap_i, tap_q, generator):
     ratio = model.DECIMATION[setup['mode']]
     chips = STREAM_LENGTH // ratio + 2
-    skew = (-setup['lead']) % ratio
 
     # random QPSK chips with the reference after every strobe
     symbols = generator.choice((-1, 1), chips) + 1j * generator.choice((-1, 1), chips)
     for strobe in range(setup['lead'], STREAM_LENGTH, FRAME_INPUT):
-        first = (strobe + skew) // ratio + setup['reference_start']
+        first = strobe // ratio + setup['reference_start']
         if first + TAPS <= chips:
             symbols[first:first + TAPS] = tap_i[:TAPS] + 1j * tap_q[:TAPS]
 
-    # chips held for one decimation window, aligned to the strobes
-    held = np.repeat(symbols, ratio)[skew:][:STREAM_LENGTH]
+    # chips held for one decimation window, on the lane's windows from sample 0
+    held = np.repeat(symbols, ratio)[:STREAM_LENGTH]
     time = np.arange(STREAM_LENGTH) / model.INPUT_RATE
     carrier = np.exp(2j * np.pi * (setup['carrier'] + setup['error']) * time)
     noise = setup['noise'] * (generator.standard_normal(STREAM_LENGTH) + 1j * generator.standard_normal(STREAM_LENGTH)) / math.sqrt(2)

@@ -113,15 +113,10 @@ def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase=
     mixed_i = (samples_i * cosine + samples_q * sine) >> 11
     mixed_q = (samples_q * cosine - samples_i * sine) >> 11
 
-    # decimation points, the counter restarts at every frame flag
-    starts = [0] + [int(n) for n in np.flatnonzero(frames) if n != 0] + [count]
-    taken = []
-    flagged = []
-    for segment, end in zip(starts[:-1], starts[1:]):
-        for last in range(segment + ratio - 1, end, ratio):
-            taken.append(last)
-            flagged.append(last - ratio + 1 == segment and bool(frames[segment]))
-    taken = np.asarray(taken, dtype=np.int64)
+    # windows of R samples from the first, each flagged if one of its samples is
+    windows = count // ratio
+    taken = np.arange(windows, dtype=np.int64) * ratio + ratio - 1
+    flagged = frames[:windows * ratio].reshape(windows, ratio).any(axis=1)
 
     outputs = []
     for mixed in (mixed_i, mixed_q):
@@ -141,7 +136,7 @@ def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase=
         filtered = np.convolve(cic, np.asarray(FIR_TAPS, dtype=np.int64))[:len(cic)]
         outputs.append(saturate_array(filtered >> FIR_SHIFT, 16))
 
-    return outputs[0], outputs[1], np.asarray(flagged, dtype=bool)
+    return outputs[0], outputs[1], flagged
 
 
 class LaneBySample:
@@ -170,10 +165,7 @@ class LaneBySample:
                  (sample_q * cosine - sample_i * sine) >> 11)
         self.phase = (self.phase + self.freq) & 0xFFFFFFFF
 
-        if frame:
-            self.counter = 0
-        if self.counter == 0:
-            self.window_flag = bool(frame)
+        self.window_flag = self.window_flag or bool(frame)
 
         mask = (1 << CIC_BITS) - 1
         for part in range(2):
@@ -187,6 +179,7 @@ class LaneBySample:
             self.counter += 1
             return None
         self.counter = 0
+        window_flag, self.window_flag = self.window_flag, False
 
         result = []
         for part in range(2):
@@ -200,7 +193,7 @@ class LaneBySample:
             history.pop()
             filtered = sum(tap * past for tap, past in zip(FIR_TAPS, history))
             result.append(saturate(filtered >> FIR_SHIFT, 16))
-        return result[0], result[1], self.window_flag
+        return result[0], result[1], window_flag
 
 
 # ----------------------------------------------------------------------------

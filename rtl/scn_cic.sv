@@ -36,7 +36,6 @@ module scn_cic (
   logic                    last_step;
   logic                    last_frame;
   logic [4:0]              count;
-  logic [4:0]              sample_count;
   logic [4:0]              last_count;
   logic                    take;
   logic                    window_frame;
@@ -129,11 +128,12 @@ module scn_cic (
   // Decimation
   // ==========================================================================
 
-  // A frame-flagged sample is the first of a new window
-  assign last_count   = mode ? 5'd3 : 5'd31;
-  assign sample_count = last_frame ? 5'd0 : count;
-  assign take         = last_step && (sample_count >= last_count);
-  assign take_frame   = (sample_count == 5'd0) ? last_frame : window_frame;
+  // The windows run from the first sample after the clear and are never
+  // restarted, so that every comb difference spans exactly R samples. A frame
+  // flag anywhere in a window goes with that window's output.
+  assign last_count = mode ? 5'd3 : 5'd31;
+  assign take       = last_step && (count >= last_count);
+  assign take_frame = window_frame || last_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,8 +143,8 @@ module scn_cic (
       count        <= 5'd0;
       window_frame <= 1'b0;
     end else if (last_step) begin
-      count        <= take ? 5'd0 : sample_count + 5'd1;
-      window_frame <= take_frame;
+      count        <= take ? 5'd0 : count + 5'd1;
+      window_frame <= take_frame && !take;
     end
   end
 

@@ -249,6 +249,7 @@ module scn_chip_tb;
   bit          port_on     [2];
   bit          port_gap    [2];
   bit          port_noise  [2];
+  logic [23:0] port_level  [2];
   real         port_period [2];
   int          port_next   [2];
   int          port_hold_at [2];
@@ -305,7 +306,7 @@ module scn_chip_tb;
     if (port_vector[p])
       return (n < vector_count[p]) ? (p == 0 ? vector_port0[n][23:0] : vector_port1[n][23:0]) : 24'd0;
     if (!port_noise[p])
-      return 24'd0;
+      return port_level[p];
     h = mix32(n ^ (p << 28) ^ port_seed[p]);
     phase = (n * port_tone[p]) & 1023;
     i_value = clamp12(tone_i[phase] + $signed({{23{h[8]}}, h[8:0]}));
@@ -679,12 +680,9 @@ module scn_chip_tb;
         s[c][3] = wrap34(s[c][3] + s[c][2]);
       end
 
-      // Decimation
-      if (flag)
-        counter = 0;
+      // Decimation, on windows from the first sample
+      window_frame = window_frame || flag;
       window_phase = counter;
-      if (window_phase == 0)
-        window_frame = flag;
       if (window_phase == ratio - 1)
         counter = 0;
       else
@@ -713,6 +711,7 @@ module scn_chip_tb;
         ref_i[lane].push_back(value[0]);
         ref_q[lane].push_back(value[1]);
         ref_f[lane].push_back(window_frame);
+        window_frame = 1'b0;
       end
     end
   endtask
@@ -1909,10 +1908,16 @@ module scn_chip_tb;
     int          release_sample;
     int          pulses;
     int          words [$];
+    logic [63:0] read_words [$];
     int          completed;
     int          n;
+    int          grids;
+    int          leads [4];
+    bit          matched;
 
-    words = '{12, 23};
+    words = '{12, 23, 47};
+    read_words = '{0, 0, 0};
+    leads = '{0, 0, 0, 0};
     release_sample = port_next[0];
     stream_begin(0, 48.0, -1);
     lane_setup(0, 1'b1, 0, 32'h0);
@@ -1951,10 +1956,28 @@ module scn_chip_tb;
       check_eq($sformatf("pass %0d: one frame_out after release", k), frame_out_pulses - pulses, 1);
       reg_read(PORT_STATUS, data);
       check_eq($sformatf("pass %0d: one strobe counted after release", k), data[10:8], 1);
-      ref_lane(0, 0, 32'h0, 32'h0, 1'b1, strobe_sample, 4 * 64);
-      ref_job(0, 600, 1'b1, 1, 0, 0, 0, 0, 1'b0, 0, completed);
-      check_words($sformatf("pass %0d: words after the strobe", k), 600, 9600, words);
+
+      // The lane's windows run on from its enable over the samples that the
+      // port's resets dropped, so the window holding the strobe starts 0 to 3
+      // samples before it. Exactly one of those grids must give every word.
+      foreach (words[w])
+        mem_read_fast(600 + words[w], read_words[w]);
+      grids = 0;
+      for (int lead = 0; lead < 4; lead++) begin
+        ref_lane(0, 0, 32'h0, 32'h0, 1'b1, strobe_sample - lead, 4 * 64);
+        ref_job(0, 600, 1'b1, 1, 0, 0, 0, 0, 1'b0, 0, completed);
+        matched = 1'b1;
+        foreach (words[w])
+          matched &= (read_words[w] === exp_mem[600 + words[w]]);
+        if (matched) begin
+          grids++;
+          leads[lead]++;
+        end
+      end
+      check(grids == 1, $sformatf("pass %0d: words after the strobe match %0d of the 4 window grids", k, grids));
     end
+    $display("strobe 0, 1, 2 and 3 samples into its window in %0d, %0d, %0d and %0d passes",
+             leads[0], leads[1], leads[2], leads[3]);
 
     // Overflow at a DCLK faster than clk
     reg_write(CONTROL, 32'h0);
@@ -2489,6 +2512,59 @@ module scn_chip_tb;
     ref_lane(1, 0, freq[1], 32'h0, 1'b1, 0, 1200 + FRAME_SAMPLES + 38400);
     ref_job(1, 9600, 1'b1, 1, 0, 2, 5, 0, 1'b0, 4, completed);
     check_words("period 8 phase 5 folds frame 5, not 4", 9600, 9600, list);
+
+    strobes_in_windows();
+  endtask
+
+  // Constant streams from a lane's first sample, with the first strobe 1 sample
+  // into an LTE-M window (lane 0) and 12 samples into an NB-IoT window (lane 2).
+  // One-pass detection jobs from that strobe must read the level in every word.
+  task automatic strobes_in_windows();
+    int          lane_of [2] = '{0, 2};
+    int          base_of [2] = '{0, 19200};
+    int          strobe_of [2] = '{381, 396};
+    int          level [2][2];
+    logic [63:0] data;
+    int          off_level;
+
+    for (int p = 0; p < 2; p++) begin
+      port_pause(p);
+      lane_write(lane_of[p], LANE_CTRL, 32'h0);
+    end
+    port_level[0] = {12'(804), 12'(0)};
+    port_level[1] = {12'(634), 12'(-1500)};
+    for (int p = 0; p < 2; p++) begin
+      for (int part = 0; part < 2; part++)
+        level[p][part] = (sign12(port_level[p][12 * (1 - part) +: 12]) * 2047) >>> 11;
+      lane_setup(lane_of[p], p == 0, p, 32'h0);
+      job_setup(lane_of[p], base_of[p], 1, 0, 0, 0, 0);
+      job_start(lane_of[p], 1'b0, 1'b0);
+      expect_job(lane_of[p], ST_WAIT, $sformatf("lane %0d job before its strobe", lane_of[p]));
+      port_reset_stream(p);
+      port_noise[p] = 1'b0;
+      port_frames(p, strobe_of[p]);
+    end
+    port_on[0] = 1'b1;
+    port_on[1] = 1'b1;
+
+    wait_sample(1, strobe_of[1] + 32 * 40);
+    for (int p = 0; p < 2; p++) begin
+      off_level = 0;
+      for (int w = 0; w < 16; w++) begin
+        mem_read_fast(base_of[p] + w, data);
+        checks++;
+        if ($signed(data[31:0]) != level[p][0] || $signed(data[63:32]) != level[p][1]) begin
+          off_level++;
+          if (off_level <= 4)
+            fail($sformatf("lane %0d word %0d after a strobe inside a window: I %0d Q %0d, expected I %0d Q %0d",
+                           lane_of[p], w, $signed(data[31:0]), $signed(data[63:32]), level[p][0], level[p][1]));
+          else
+            errors++;
+        end
+      end
+      lane_write(lane_of[p], JOB_CTRL, 32'h2);
+      expect_job(lane_of[p], ST_ABORT, $sformatf("lane %0d job after its words", lane_of[p]));
+    end
   endtask
 
   // ==========================================================================
@@ -2767,6 +2843,7 @@ module scn_chip_tb;
       port_gap[p] = 1'b0;
       port_vector[p] = 1'b0;
       port_noise[p] = 1'b0;
+      port_level[p] = 24'd0;
       port_period[p] = 130.2;
       port_next[p] = 0;
       port_hold_at[p] = -1;

@@ -93,11 +93,9 @@ class LaneReference:
             for n in range(4):
                 stages[n] = signed(stages[n] + value, 34)
                 value = stages[n]
-        position = 0 if frame else self.count
-        if position == 0:
-            self.window_frame = bool(frame)
-        if position < ratio - 1:
-            self.count = position + 1
+        self.window_frame = self.window_frame or bool(frame)
+        if self.count < ratio - 1:
+            self.count += 1
             return
         self.count = 0
         result = []
@@ -112,6 +110,7 @@ class LaneReference:
             total = sum(h * c for h, c in zip(FIR_TAPS, history))
             result.append(max(-32768, min(32767, total >> 9)))
         self.outputs.append((result[0], result[1], self.window_frame))
+        self.window_frame = False
 
 
 # ----------------------------------------------------------------------------
@@ -312,9 +311,82 @@ def case_full_scale():
     return scenario
 
 
+# ----------------------------------------------------------------------------
+# Strobes inside decimation windows
+# ----------------------------------------------------------------------------
+
+# The CIC output spans its own window and the three before it, and the FIR
+# output the CIC outputs of its own window and the six before it
+SETTLE_OUTPUTS = 9
+
+
+# A lane enabled late settles to the output of one that ran from the start
+def check_settling():
+    rng = random.Random(11)
+    for mode in (NBIOT, LTEM):
+        ratio = scn_model.DECIMATION[mode]
+        skip = 20 * ratio
+        count = skip + 40 * ratio
+        unsettled = 0
+        for trial in range(20):
+            freq = rng.getrandbits(32)
+            x_i = [rng.randint(-2048, 2047) for _ in range(count)]
+            x_q = [rng.randint(-2048, 2047) for _ in range(count)]
+            frames = [False] * count
+            whole = scn_model.lane(x_i, x_q, frames, freq, mode)
+            late = scn_model.lane(x_i[skip:], x_q[skip:], frames[skip:], freq, mode,
+                                  phase=skip * freq)
+            for k in range(len(late[0])):
+                same = all(late[part][k] == whole[part][k + skip // ratio] for part in range(2))
+                if k >= SETTLE_OUTPUTS and not same:
+                    sys.exit(f"mode {mode} trial {trial}: output {k} after the enable not settled")
+                if k == SETTLE_OUTPUTS - 1 and not same:
+                    unsettled += 1
+        if unsettled == 0:
+            sys.exit(f"mode {mode}: output {SETTLE_OUTPUTS - 1} after the enable always settled")
+        print(f"mode {mode}: settled from output {SETTLE_OUTPUTS} after the enable, "
+              f"output {SETTLE_OUTPUTS - 1} differs in {unsettled} of 20 trials")
+
+
+# Constant input with strobes at every position in a window. After settling
+# every output must be the mixer level, and the output of the window holding
+# a strobe must carry its flag.
+def case_strobes():
+    scenario = Scenario("lane_strobes")
+    settings = [
+        (LTEM, 804, 0, [2, 381, 702, 1003, 1300, 1605]),
+        (LTEM, 2047, -2048, [1, 402, 803, 1200]),
+        (NBIOT, 634, -1500, [396, 1281, 2271, 3216, 4160, 5125]),
+        (NBIOT, -2048, 2047, [12, 1057, 2110, 3167, 4224]),
+    ]
+    for mode, x_i, x_q, strobes in settings:
+        ratio = scn_model.DECIMATION[mode]
+        count = 6000 if mode == NBIOT else 1800
+        first = len(scenario.reference.outputs)
+        for n in range(20):
+            scenario.ignored_sample(-x_i, -x_q, n == 5, gap=3)
+        scenario.start(mode, 0, 0)
+        frames = frames_at(count, strobes)
+        for n in range(count):
+            scenario.sample(x_i, x_q, frames[n], gap=3)
+        scenario.stop()
+
+        level = ((x_i * 2047) >> 11, (x_q * 2047) >> 11)
+        outputs = scenario.reference.outputs[first:]
+        if len(outputs) != count // ratio:
+            sys.exit(f"lane_strobes: {len(outputs)} outputs, expected {count // ratio}")
+        for k, (out_i, out_q, flag) in enumerate(outputs):
+            if k >= SETTLE_OUTPUTS and (out_i, out_q) != level:
+                sys.exit(f"lane_strobes: output {k} is {out_i} {out_q}, expected {level[0]} {level[1]}")
+            if flag != (k in {n // ratio for n in strobes}):
+                sys.exit(f"lane_strobes: output {k} has frame flag {int(flag)}")
+    return scenario
+
+
 def main():
+    check_settling()
     differences = 0
-    for build in (case_tones, case_random, case_full_scale):
+    for build in (case_tones, case_random, case_full_scale, case_strobes):
         differences += build().write()
     if differences:
         sys.exit("model and own reference disagree")
