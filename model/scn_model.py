@@ -76,7 +76,7 @@ def saturate_array(values, bits):
 # Lane: NCO, mixer, CIC, FIR
 # ----------------------------------------------------------------------------
 
-def nco_phases(count, freq_word, phase_word=0, adjustments=None):
+def nco_phases(count, freq_word, phase=0, adjustments=None):
     # Sample n uses phase n. An adjustment (n, adj_freq, adj_phase) acts before
     # sample n: phase n gets adj_phase << 16 and sample n steps with the new word.
     increments = np.full(count, freq_word & 0xFFFFFFFF, dtype=np.int64)
@@ -90,11 +90,11 @@ def nco_phases(count, freq_word, phase_word=0, adjustments=None):
         kicks[index] = (kicks[index] + ((adj_phase & 0xFFFF) << 16)) & 0xFFFFFFFF
 
     steps = np.concatenate(([0], np.cumsum(increments)[:-1]))[:count]
-    phases = ((phase_word & 0xFFFF) << 16) + steps + np.cumsum(kicks)
+    phases = (phase & 0xFFFFFFFF) + steps + np.cumsum(kicks)
     return phases & 0xFFFFFFFF
 
 
-def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase_word=0):
+def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase=0):
     samples_i = np.asarray(samples_i, dtype=np.int64)
     samples_q = np.asarray(samples_q, dtype=np.int64)
     frames = np.asarray(frames, dtype=bool)
@@ -106,22 +106,17 @@ def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase_
         raise ValueError('stream too long for one call')
 
     # mixer
-    phases = nco_phases(count, freq_word, phase_word, adjustments)
+    phases = nco_phases(count, freq_word, phase, adjustments)
     index = phases >> 22
     cosine = np.asarray(COS_TABLE, dtype=np.int64)[index]
     sine = np.asarray(SIN_TABLE, dtype=np.int64)[index]
     mixed_i = (samples_i * cosine + samples_q * sine) >> 11
     mixed_q = (samples_q * cosine - samples_i * sine) >> 11
 
-    # decimation points, the counter restarts at every frame flag
-    starts = [0] + [int(n) for n in np.flatnonzero(frames) if n != 0] + [count]
-    taken = []
-    flagged = []
-    for segment, end in zip(starts[:-1], starts[1:]):
-        for last in range(segment + ratio - 1, end, ratio):
-            taken.append(last)
-            flagged.append(last - ratio + 1 == segment and bool(frames[segment]))
-    taken = np.asarray(taken, dtype=np.int64)
+    # windows of R samples from the first, each flagged if one of its samples is
+    windows = count // ratio
+    taken = np.arange(windows, dtype=np.int64) * ratio + ratio - 1
+    flagged = frames[:windows * ratio].reshape(windows, ratio).any(axis=1)
 
     outputs = []
     for mixed in (mixed_i, mixed_q):
@@ -141,17 +136,17 @@ def lane(samples_i, samples_q, frames, freq_word, mode, adjustments=None, phase_
         filtered = np.convolve(cic, np.asarray(FIR_TAPS, dtype=np.int64))[:len(cic)]
         outputs.append(saturate_array(filtered >> FIR_SHIFT, 16))
 
-    return outputs[0], outputs[1], np.asarray(flagged, dtype=bool)
+    return outputs[0], outputs[1], flagged
 
 
 class LaneBySample:
     # Same arithmetic as lane(), one input sample per call, in register order.
 
-    def __init__(self, freq_word, mode, phase_word=0):
+    def __init__(self, freq_word, mode, phase=0):
         self.mode = mode
         self.ratio = DECIMATION[mode]
         self.freq = freq_word & 0xFFFFFFFF
-        self.phase = (phase_word & 0xFFFF) << 16
+        self.phase = phase & 0xFFFFFFFF
         self.counter = 0
         self.integrators = [[0] * 4, [0] * 4]
         self.comb_delays = [[0] * 4, [0] * 4]
@@ -170,10 +165,7 @@ class LaneBySample:
                  (sample_q * cosine - sample_i * sine) >> 11)
         self.phase = (self.phase + self.freq) & 0xFFFFFFFF
 
-        if frame:
-            self.counter = 0
-        if self.counter == 0:
-            self.window_flag = bool(frame)
+        self.window_flag = self.window_flag or bool(frame)
 
         mask = (1 << CIC_BITS) - 1
         for part in range(2):
@@ -187,6 +179,7 @@ class LaneBySample:
             self.counter += 1
             return None
         self.counter = 0
+        window_flag, self.window_flag = self.window_flag, False
 
         result = []
         for part in range(2):
@@ -200,7 +193,7 @@ class LaneBySample:
             history.pop()
             filtered = sum(tap * past for tap, past in zip(FIR_TAPS, history))
             result.append(saturate(filtered >> FIR_SHIFT, 16))
-        return result[0], result[1], self.window_flag
+        return result[0], result[1], window_flag
 
 
 # ----------------------------------------------------------------------------
