@@ -102,7 +102,12 @@ module scn_correlator
   logic [LANES-1:0]          track_waited;
   logic [LANES-1:0]          track_final;
   logic [LANES-1:0]          track_request;
+  logic [LANES-1:0]          final_request;
   logic [LANES-1:0][7:0]     job_shift;
+  logic [LANES-1:0][14:0]    request_base;
+  logic [LANES-1:0][14:0]    request_offset;
+  logic [LANES-1:0]          request_mode;
+  logic [LANES-1:0][7:0]     request_shift;
   logic [LANES-1:0][7:0]     seen_id;
   logic [LANES-1:0]          eligible;
   logic [LANE_BITS-1:0]      host_lane;
@@ -113,6 +118,7 @@ module scn_correlator
   logic [LANE_BITS-1:0]      sweep_lane;
   logic                      sweep_track;
   logic                      sweep_late;
+  logic                      sweep_final;
   logic [7:0]                sweep_job;
   logic [ADDR_BITS-1:0]      base_held;
   logic [14:0]               offset_held;
@@ -123,6 +129,7 @@ module scn_correlator
   logic [9:0]                tag_held;
 
   logic                      grant_waited;
+  logic                      grant_final;
   logic [7:0]                grant_job;
   logic [ADDR_BITS-1:0]      grant_base;
   logic                      grant_mode;
@@ -134,14 +141,17 @@ module scn_correlator
   logic [3:0]                lane_power_shift;
   logic [13:0]               lane_lag;
   logic [13:0]               lane_progress;
+  logic [14:0]               lane_base;
   logic [31:0]               lane_gain;
   logic [15:0]               lane_phase_freq_gain;
 
-  // A request of a job that ended with DONE still runs, one of a job that failed or was replaced does not
+  // A request of a job that ended with DONE runs whatever the lane starts next, one of a job that
+  // failed does not
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       track_request[i] = pass_done[i] & job_track[i] & (job_active[i] | job_done[i]);
-      eligible[i]      = track_pending[i] & (job_id[i] == seen_id[i]) & (job_active[i] | job_done[i] | track_final[i]);
+      final_request[i] = track_final[i] | job_done[i];
+      eligible[i]      = track_pending[i] & (final_request[i] | job_active[i] & job_id[i] == seen_id[i]);
     end
   end
 
@@ -158,7 +168,7 @@ module scn_correlator
     grant = state == IDLE && (grant_track || host_pending);
   end
 
-  // Lane of the running sweep. A tracking sweep takes its job's shifts, also after a DONE.
+  // Lane of the running sweep. A tracking sweep takes the shifts of its request.
   always_comb begin
     lane_active          = 1'b0;
     lane_job             = '0;
@@ -166,6 +176,7 @@ module scn_correlator
     lane_power_shift     = '0;
     lane_lag             = '0;
     lane_progress        = '0;
+    lane_base            = '0;
     lane_gain            = '0;
     lane_phase_freq_gain = '0;
     for (int i = 0; i < LANES; i++) begin
@@ -175,21 +186,23 @@ module scn_correlator
         lane_input_shift     = corr_shift[i][3:0];
         lane_power_shift     = corr_shift[i][11:8];
         if (sweep_track) begin
-          lane_input_shift = job_shift[i][3:0];
-          lane_power_shift = job_shift[i][7:4];
+          lane_input_shift = request_shift[i][3:0];
+          lane_power_shift = request_shift[i][7:4];
         end
         lane_lag             = corr_lag[i];
         lane_progress        = write_progress[i];
+        lane_base            = job_base[i];
         lane_gain            = track_gain[i];
         lane_phase_freq_gain = track_gain2[i];
       end
     end
   end
 
-  // Buffer of the granted lane. A tracking sweep takes its job's buffer, also after a DONE, and a host
-  // sweep takes the job's buffer while the job runs or else the job registers.
+  // Buffer of the granted lane. A tracking sweep takes the buffer of its request, and a host sweep
+  // takes the job's buffer while the job runs or else the job registers.
   always_comb begin
     grant_waited = 1'b0;
+    grant_final  = 1'b0;
     grant_job    = '0;
     grant_base   = '0;
     grant_mode   = 1'b0;
@@ -197,14 +210,20 @@ module scn_correlator
     for (int i = 0; i < LANES; i++) begin
       if (grant_lane == LANE_BITS'(i)) begin
         grant_waited = track_waited[i];
+        grant_final  = final_request[i];
         grant_job    = job_id[i];
         grant_base   = job_base_reg[i];
         grant_mode   = lane_mode[i];
         grant_offset = job_offset_reg[i];
-        if (job_active[i] || grant_track) begin
+        if (job_active[i]) begin
           grant_base   = job_base[i];
           grant_mode   = job_length[i];
           grant_offset = job_offset[i];
+        end
+        if (grant_track) begin
+          grant_base   = request_base[i];
+          grant_mode   = request_mode[i];
+          grant_offset = request_offset[i];
         end
       end
     end
@@ -250,6 +269,25 @@ module scn_correlator
     end
   end
 
+  // Buffer, offset, mode and shifts of each request, held past a new job on the lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_base   <= '0;
+      request_offset <= '0;
+      request_mode   <= '0;
+      request_shift  <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (track_request[i]) begin
+          request_base[i]   <= job_base[i];
+          request_offset[i] <= job_offset[i];
+          request_mode[i]   <= job_length[i];
+          request_shift[i]  <= job_shift[i];
+        end
+      end
+    end
+  end
+
   // Host request, a new one replaces the pending one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,6 +311,7 @@ module scn_correlator
       sweep_lane  <= '0;
       sweep_track <= 1'b0;
       sweep_late  <= 1'b0;
+      sweep_final <= 1'b0;
       sweep_job   <= '0;
       base_held   <= '0;
       offset_held <= '0;
@@ -281,6 +320,7 @@ module scn_correlator
       sweep_lane  <= grant_lane;
       sweep_track <= grant_track;
       sweep_late  <= grant_track & grant_waited;
+      sweep_final <= grant_track & grant_final;
       sweep_job   <= grant_job;
       base_held   <= grant_base;
       offset_held <= grant_offset;
@@ -638,16 +678,20 @@ module scn_correlator
   // ==========================================================================
 
   logic [13:0]   late_count;
+  logic [15:0]   late_word;
   logic          finish;
 
   assign finish      = state == FINISH;
+
+  // Place of the word read in the buffer of the lane's current job, which a new start can move
+  assign late_word = {1'b0, base_held} + 16'(req_word) - {1'b0, lane_base};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_count <= '0;
     end else if (launch) begin
       late_count <= '0;
-    end else if (sweep_track && req_valid && lane_progress > req_word) begin
+    end else if (sweep_track && req_valid && !late_word[15] && late_word[14:0] < 15'(lane_progress)) begin
       late_count <= late_count + 14'd1;
     end
   end
@@ -932,8 +976,8 @@ module scn_correlator
   assign divider_ready  = divider_finished || divider_done || divider_last;
   assign tracking_ready = tracking_finished || (multiply_done || multiply_last) && multiply_stage == 2'd2;
 
-  // Only the job that the sweep was started for gets a correction
-  assign correction = finish && sweep_track && lane_active && lane_job == sweep_job;
+  // Only the running job that the sweep was started for gets a correction
+  assign correction = finish && sweep_track && !sweep_final && lane_active && lane_job == sweep_job;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -946,7 +990,11 @@ module scn_correlator
     end else begin
       adj_valid <= '0;
       for (int i = 0; i < LANES; i++) begin
-        if (job_id[i] != seen_id[i]) begin
+        // A queued last-pass sweep still needs its job's halves, so it clears them at its launch
+        if (job_id[i] != seen_id[i] && !(track_pending[i] && final_request[i])) begin
+          previous_valid[i] <= 1'b0;
+        end
+        if (launch && sweep_final && sweep_lane == LANE_BITS'(i)) begin
           previous_valid[i] <= 1'b0;
         end
         if (correction && sweep_lane == LANE_BITS'(i)) begin

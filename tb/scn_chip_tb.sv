@@ -2062,9 +2062,9 @@ module scn_chip_tb;
 
   // New job on a lane while the sweep of its last pass runs. The job waits on
   // the held port and writes no word, so no word of that sweep may be late.
-  // A sweep that queues is waited for first, since a start drops it. The
-  // start must land before the sweep has read 512 words, or a write progress
-  // loaded with bit 9 set at the start would go unseen.
+  // A sweep that queues is waited for first, so that the start lands while it
+  // runs. The start must land before the sweep has read 512 words, or a write
+  // progress loaded with bit 9 set at the start would go unseen.
   task automatic start_during_last_sweep(input int lane, input bit queued, input longint limit);
     logic [31:0] data;
     longint      start;
@@ -2399,6 +2399,12 @@ module scn_chip_tb;
   // aborted, then measures the same buffer from strobe 1 with an offset of
   // 120 samples. Strobe 1 may come early because no job is left to check
   // the spacing from strobe 0.
+  //
+  // Lane 0's job tracks. A host sweep of lane 1 starts just before its only
+  // pass ends, so the sweep of that pass queues, and lane 0 takes a new
+  // NB-IoT job with another buffer, offset and CORR_SHIFT while it waits.
+  // The queued sweep must still report on the finished job, late, with no
+  // word written by the new job and no NCO correction.
   int quick_strobes [4] = '{0, 300, 600, 900};
 
   task automatic test_measure();
@@ -2408,13 +2414,19 @@ module scn_chip_tb;
     int          list [$];
     longint      at_cycle;
     logic [31:0] freq [N_LANES];
+    int          angle;
 
-    // NCO held at 0 so that these checks stand apart from the NCO, which the workload covers
+    // NCO held at 0 so that these checks stand apart from the NCO, which the
+    // workload covers. Lane 0's gains would show a correction in NCO_FREQ.
     load_reference(96, 10'h2F0, 5);
     for (int lane = 0; lane < N_LANES; lane++)
       freq[lane] = 32'h0;
     lane_setup(0, 1'b1, 0, freq[0]);
     job_setup(0, 0, 1, 0, 1, 1, 0);
+    lane_write(0, CORR_LAG, 4321);
+    lane_write(0, CORR_SHIFT, 32'h602);
+    lane_write(0, TRACK_GAIN, {16'd256, 16'd1024});
+    lane_write(0, TRACK_GAIN2, 32'd55);
     lane_setup(1, 1'b1, 0, freq[1]);
     job_setup(1, 9600, 1, 0, 2, 5, 0);
     lane_setup(2, 1'b0, 1, freq[2]);
@@ -2439,7 +2451,7 @@ module scn_chip_tb;
     port_frames(1, 12000);
     port_on[1] = 1'b1;
     wait_held(0);
-    job_start(0, 1'b0, 1'b0);
+    job_start(0, 1'b0, 1'b1);
     job_start(1, 1'b0, 1'b0);
     expect_job(0, ST_WAIT, "period 2 job");
     expect_job(1, ST_WAIT, "period 8 job");
@@ -2477,14 +2489,42 @@ module scn_chip_tb;
     ref_sweep(19200, 2400, 2390, 1, 6, 120, 2400);
     check_sweep(2, "measurement buffer sweep");
 
+    // Host sweep of lane 1 about 100 samples before lane 0's pass ends
+    wait_sample(0, 1200 + FRAME_SAMPLES + 38400 - 150);
+    reg_write(CORR_CMD, 32'h1 | (1 << 4));
+
     // Strobe 4 skipped, strobe 5 folded
-    wait_irq_bit(IRQ_DONE + 0, 800000, "period 2 job done", at_cycle);
+    wait_irq_bit(IRQ_DONE + 0, 20000, "period 2 job done", at_cycle);
     expect_job(0, ST_DONE, "period 2 phase 1 job");
+
+    // New job on lane 0 while the sweep of its last pass is queued
+    lane_write(0, LANE_CTRL, 32'h0);
+    lane_write(0, LANE_CTRL, 32'h1);
+    lane_write(0, CORR_SHIFT, 32'hA01);
+    job_setup(0, 20000, 1, 1234, 0, 0, 0);
+    job_start(0, 1'b0, 1'b1);
+    expect_job(0, ST_WAIT, "new NB-IoT job on lane 0 after its tracking job");
+    reg_read(CORR_STATUS, data);
+    check(data[0] && data[6:4] == 3'd1, $sformatf("host sweep of lane 1 not running at the new start (CORR_STATUS 0x%0h)", data));
+    reg_read(IRQ_STATUS, data);
+    check_eq("lane 0 sweep done before the new start", data[IRQ_SWEEP + 0], 0);
+
+    // The queued sweep reports on the finished job
+    wait_irq_bit(IRQ_SWEEP + 0, 25000, "sweep of lane 0's last pass after a new start", at_cycle);
+    ref_lane(0, 0, freq[0], 32'h0, 1'b1, 0, 1200 + FRAME_SAMPLES + 38400);
+    ref_job(0, 0, 1'b1, 1, 0, 1, 1, 0, 1'b0, 4, completed);
+    ref_sweep(0, 9600, 4321, 2, 6, 0, 19200);
+    check_sweep(0, "last-pass sweep of lane 0 after a new start");
+    angle = (cordic_angle(sw_cb_i, sw_cb_q) - cordic_angle(sw_ca_i, sw_ca_q)) & 16'hFFFF;
+    check(angle != 0, "lane 0 FREQ_ERR of 0 would hide a correction");
+    reg_expect(lane_address(0, RES_ERR), angle, 32'hFFFFFFFF, "lane 0 errors of its last-pass sweep");
+    reg_expect(lane_address(0, RES_FLAGS), 32'h3, 32'h0003FFF3, "lane 0 last-pass sweep late with no word written");
+    reg_expect(lane_address(0, NCO_FREQ), freq[0], 32'hFFFFFFFF, "lane 0 NCO_FREQ after its last-pass sweep");
+    expect_job(0, ST_WAIT, "new job on lane 0 after the sweep of the old one");
+
     wait_irq_bit(IRQ_DONE + 1, 20000, "period 8 job done", at_cycle);
     expect_job(1, ST_DONE, "period 8 phase 5 job");
     list = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 4321, 9599};
-    ref_lane(0, 0, freq[0], 32'h0, 1'b1, 0, 1200 + FRAME_SAMPLES + 38400);
-    ref_job(0, 0, 1'b1, 1, 0, 1, 1, 0, 1'b0, 4, completed);
     check_words("period 2 phase 1 folds frame 5, not 4", 0, 9600, list);
     ref_lane(1, 0, freq[1], 32'h0, 1'b1, 0, 1200 + FRAME_SAMPLES + 38400);
     ref_job(1, 9600, 1'b1, 1, 0, 2, 5, 0, 1'b0, 4, completed);

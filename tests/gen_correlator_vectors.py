@@ -33,6 +33,9 @@ import scn_model as model
 # replaces while it is pending, end 4 ends the job with DONE after its pass, and
 # end 5, 6 or 7 starts a new job with an abort that is accepted 1, 2 or 3 cycles
 # after the pass end, which leaves the sweep valid but without a correction.
+# end 8 ends the job with DONE after its pass and starts a new job while the
+# sweep is queued, with a buffer 100 words on, the other mode, another offset
+# and another CORR_SHIFT. progress 1 then advances the new job's writes.
 # shift is what the sweep uses and written the CORR_SHIFT register, which a
 # tracking sweep ignores after its job's start. progress 1 makes the testbench
 # advance the lane's write_progress during the group. gain is TRACK_GAIN and
@@ -95,7 +98,7 @@ class Writer:
                 self.previous[lane] = (job, (result.half_a, result.half_b))
 
         # best since the last clear, and the register fields
-        if end in (0, 2, 4, 5, 6, 7):
+        if end in (0, 2, 4, 5, 6, 7, 8):
             best_tag, best_peak = self.best.get(lane, (None, 0))
             if best_tag is None or result.nrsrp > best_peak:
                 best_tag, best_peak = self.tag, result.nrsrp
@@ -312,6 +315,20 @@ def build(seed):
     for _ in range(2):
         writer.sweep(2, 1, 7400, ltem, 16000, 3, 15, active=1, job=120, track=1, gain=gains[1], gain2=55)
         writer.fire()
+
+    # last pass of a two-pass job queued behind lane 0, and a new job on lane 1 before its sweep
+    writer.sweep(1, 1, track_bases[1], nbiot, lags[1], 4, 6, active=1, job=80, track=1, offset=40,
+                 gain=gains[1], gain2=55)
+    writer.fire()
+    pass_i, pass_q = signal_buffer(np.random.default_rng(seed + 1), 2400, tap_i, tap_q, track_delay[1], 2000, 1500, phase=0.8,
+                                   drift=0.004)
+    old_i, old_q = writer.read_buffer(track_bases[1], 2400)
+    writer.write_buffer(track_bases[1], old_i + pass_i, old_q + pass_q)
+    writer.sweep(0, 1, track_bases[0], nbiot, lags[0], 4, 6, active=1, job=82, track=1, offset=120,
+                 gain=gains[0], gain2=55)
+    writer.sweep(1, 1, track_bases[1], nbiot, lags[1], 4, 6, active=1, job=80, track=1, offset=40,
+                 gain=gains[1], gain2=55, end=8, progress=1, late=1)
+    writer.fire()
 
     # angle unit and gain multiplier alone, edges first
     limit = 1 << 21

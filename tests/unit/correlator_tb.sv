@@ -323,7 +323,9 @@ module correlator_tb
           fail($sformatf("request to word %0d (bank %0d row %0d) in slot %0d, expected word %0d",
                          address, bank, req_row, slot, expected));
         end
-        if (s.kind == 1 && int'(write_progress[s.lane]) > request_count) begin
+        // words that the lane's current job has written, in its own buffer
+        if (s.kind == 1 && s.base + request_count >= int'(job_base[s.lane]) &&
+            s.base + request_count - int'(job_base[s.lane]) < int'(write_progress[s.lane])) begin
           late_expected++;
         end
       end
@@ -339,11 +341,12 @@ module correlator_tb
 
   // A job that ends with DONE drops job_active with the done pulse in the cycle after its last pass end.
   // A start with abort accepted k cycles after the pass end shows its new job from cycle k + 1 on.
+  // After a DONE a new job shows from cycle 40 on, with its own CORR_SHIFT.
   task automatic job_events(int fire, ref int ended [MAX_STEPS]);
     step_t s;
     for (int n = 0; n < group_size; n++) begin
       s = group[n];
-      if (s.finish == 4) begin
+      if (s.finish == 4 || s.finish == 8) begin
         if (cycle == fire + 1) begin
           job_active[s.lane] = 1'b0;
           job_done[s.lane]   = 1'b1;
@@ -351,6 +354,17 @@ module correlator_tb
         end else begin
           job_done[s.lane] = 1'b0;
         end
+      end
+      if (s.finish == 8 && cycle == fire + 40) begin
+        if (busy && 32'(running_lane) == 32'(s.lane)) begin
+          fail($sformatf("lane %0d last-pass sweep not queued at the new start", s.lane));
+        end
+        job_active[s.lane] = 1'b1;
+        job_id[s.lane]     = 8'(s.job + 1);
+        job_base[s.lane]   = 15'(s.base + 100);
+        job_length[s.lane] = s.mode == 0;
+        job_offset[s.lane] = 15'(s.offset + 333);
+        corr_shift[s.lane] = ~s.shift;
       end
       if (s.finish >= 5 && s.finish <= 7 && cycle == fire + s.finish - 3) begin
         job_id[s.lane]     = 8'(s.job + 1);
