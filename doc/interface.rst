@@ -353,6 +353,12 @@ address or resource. Where the order is free, the table says so.
    * - End of a tracking job with DONE
      - The sweep of its last pass runs, queued if need be, and reports its
        results. It sends no NCO correction, because the job has ended.
+   * - Job start on a lane whose last-pass sweep is queued
+     - Accepted, and the queued sweep still runs. It reads the finished job's
+       buffer with that job's offset, mode and shifts, against that job's
+       previous halves, and sends no NCO correction. Its late count is the
+       count of words of that buffer that the new job had already written
+       when each was read.
    * - CORR_SHIFT written while a tracking job runs
      - The job's sweeps keep the shifts that stood at its start, so that the
        halves of consecutive passes remain comparable.

@@ -378,7 +378,8 @@ can settle 12.5 Hz from the cell with a coherent fold. The host detects that
 from the mean FREQ_ERR in NB-IoT. The correction is sent only if the job that
 the sweep belongs to is still running, so a sweep that outlives its job never
 retunes the next one. A tracking job that ends with DONE still gets the sweep
-of its last pass, which reports its results and sends no correction.
+of its last pass, which reports its results and sends no correction, also
+when the lane starts a new job while that sweep is queued.
 
 8. Pads and floorplan
 =====================
