@@ -2544,6 +2544,8 @@ module scn_chip_tb;
     reg_expect(lane_address(0, RES_FLAGS), 32'h3, 32'h0003FFF3, "lane 0 last-pass sweep late with no word written");
     reg_expect(lane_address(0, NCO_FREQ), freq[0], 32'hFFFFFFFF, "lane 0 NCO_FREQ after its last-pass sweep");
     expect_job(0, ST_WAIT, "new job on lane 0 after the sweep of the old one");
+    lane_write(0, JOB_CTRL, 32'h2);
+    expect_job(0, ST_ABORT, "new job on lane 0 aborted");
 
     wait_irq_bit(IRQ_DONE + 1, 20000, "period 8 job done", at_cycle);
     expect_job(1, ST_DONE, "period 8 phase 5 job");
