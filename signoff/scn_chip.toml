@@ -43,6 +43,14 @@ lef  = "build/flow/scn_lane/scn_lane.lef"
 gds  = "build/flow/scn_lane/scn_lane.gds"
 lib  = { slow = "build/flow/scn_lane/scn_lane_slow_1p08V_125C.lib", typical = "build/flow/scn_lane/scn_lane_typ_1p20V_25C.lib", fast = "build/flow/scn_lane/scn_lane_fast_1p32V_m40C.lib" }
 
+# The SRAMs are read with the kit's own Liberty. The flow's copy gives A_DOUT
+# a max_capacitance of 6.4e-14 in a library whose unit is the picofarad,
+# which no cell's input meets. The kit's file gives 0.064, the last load
+# index of the delay tables, so every A_DOUT net is held to 64 fF.
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
 # The kit has no Liberty or model of the bond pad, which is metal alone
 [[macro]]
 name  = "bondpad_70x70"
@@ -70,13 +78,6 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 [[timing.port]]
 name   = ["*"]
 driver = "sg13g2_buf_4"
-
-# The SRAM view gives DOUT a max_capacitance of 6.4e-14 in a library whose
-# unit is the picofarad, which no cell's input meets (a slip of the unit in
-# the kit's file). The pins are held to the SDC's limits instead.
-[[timing.macro_pin]]
-name   = ["u_bank_*.u_sram.u_macro/A_DOUT*"]
-reason = "Liberty max_capacitance of 6.4e-14 pF on A_DOUT, below any cell's input"
 
 # The output pads' own limits (0.7 to 2.6 pF, 1.2 ns) lie below the 10 pF
 # board load, which their tables cover
@@ -124,14 +125,27 @@ modes  = ["shift"]
 from   = ["rst_n"]
 reason = "test mode: rst_n drives every asynchronous reset directly"
 
-# The SPI registers are reset by rst_n alone, since SCLK is quiet while the
-# host holds the chip in reset and for a frame after it
+# The SPI slave's registers take rst_n without a synchronizer, and the
+# interface allows rst_n in the middle of a frame, so the release can meet a
+# running SCLK. The frame registers may then go metastable, but the clk side
+# blocks every frame during which rst_n was low (u_host.blocked) until
+# spi_cs_n rises, and the frame reset clears them before the next frame.
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
 from   = ["rst_n"]
-to     = ["u_host.u_spi_slave.*"]
-reason = "SPI registers reset by rst_n alone and released while SCLK is quiet"
+to     = ["u_host.u_spi_slave.bit_count", "u_host.u_spi_slave.shift", "u_host.u_spi_slave.write_frame", "u_host.u_spi_slave.miso_shift"]
+reason = "SPI frame registers released by rst_n against SCLK: the clk side blocks a frame that rst_n cut until spi_cs_n rises, and the frame reset clears them"
+
+# The hand-off registers load only at bit counts 15, 47 and 48, and
+# bit_count is held at 0 until the release, so their D equals their reset
+# value when rst_n rises
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_host.u_spi_slave.handoff_address", "u_host.u_spi_slave.handoff_data", "u_host.u_spi_slave.write_toggle", "u_host.u_spi_slave.read_toggle"]
+reason = "SPI hand-off registers: bit_count is 0 at the release of rst_n, so D equals the reset value"
 
 [[crossing]]
 scheme = "reset"
