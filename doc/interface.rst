@@ -393,7 +393,22 @@ address or resource. Where the order is free, the table says so.
        buffer with that job's offset, mode and shifts, against that job's
        previous halves, and sends no NCO correction. Its late count is the
        count of words of that buffer that the new job had already written
-       when each was read.
+       when each was read. The sweep takes CORR_LAG, REF_LEN and REF_TAG at
+       its launch, reads REF_TAPS as it runs and updates BEST at its end, so
+       the host changes none of them and writes no RES_CLEAR before the
+       lane's sweep done interrupt (IRQ_STATUS bit 16+i). The lane holds one
+       tracking request. If the new job's first pass ends before the queued
+       sweep has started, its request replaces that sweep, and its own first
+       sweep uses the finished job's halves. At the specified sample rate a
+       pass lasts 5 ms or more and the queue drains within 0.5 ms, so this
+       cannot occur.
+   * - Job start on another lane whose buffer overlaps that of a finished
+       tracking job with its last-pass sweep queued
+     - Accepted, because a job that has ended holds no region. The sweep may
+       read words that the new job has written, and its late count leaves
+       them out, since it counts only the writes of its own lane's job. A
+       finished tracking buffer must therefore not be used by another lane's
+       job before the sweep done interrupt of its lane.
    * - CORR_SHIFT, TRACK_GAIN or TRACK_GAIN2 written while a tracking job
        runs
      - The job's sweeps keep the shifts that stood at its start, so that the
@@ -428,3 +443,7 @@ address or resource. Where the order is free, the table says so.
    * - Lane soft reset while its job runs
      - The job ends with ERR_RESET and its buffer region is released.
        JOB_STATUS bit 4 keeps its value.
+   * - Lane or port soft reset while the lane's last-pass sweep is queued or
+       running
+     - The sweep runs and reports its results. The correlator is reset by
+       rst_n alone.

@@ -162,8 +162,8 @@ The filters start from a cleared state at the enable. A CIC output spans its
 own window and the three before it, and an FIR output spans the CIC outputs
 of its own window and the six before it. Outputs 0 to 8 after an enable
 therefore depend on the cleared state, and from output 9 on every output
-equals that of a lane that had run without a break on the same input. The
-lane vector generator checks this count against the reference model on
+equals that of a lane that had run without a break on the same mixer output.
+The lane vector generator checks this count against the reference model on
 random input in both modes.
 
 4.2 Corrections
@@ -272,12 +272,18 @@ with count c is selected when ``c mod period = phase mod period``. A pass
 starts with the sample that comes ``offset`` samples after a selected strobe,
 and folds the next N samples into words 0 to N-1 at addresses base to
 base + N - 1. The job starts at the first selected strobe after the start
-command. The offset places the cell's own frame start at word 0 once
-detection has found it, so that mask bit k is the cell's subframe k, and the
-frame selection keeps passes whose NSSS phase differs apart. An offset found
-by detection holds for later jobs while the lane stays enabled. After a new
-enable a strobe can fall elsewhere in its window, and the cell's frame start
-can then move by one output sample.
+command. A job must not fold outputs 0 to 8 after the lane's enable, which
+are not settled. It is therefore started at least 40 us (NB-IoT) or 6 us
+(LTE-M) after the write that enables the lane, which covers the 9R input
+samples of those outputs (37.5 or 4.7 us) and the lane's latency. The offset
+places the cell's own frame start at word 0 once detection has found it, so
+that mask bit k is the cell's subframe k, and the frame selection keeps
+passes whose NSSS phase differs apart. An offset found by detection holds for
+later jobs while the lane stays enabled and its port is neither soft reset
+nor overflows. A new enable restarts the windows, and a port soft reset or an
+overflow drops samples while they run on, so a strobe can then fall
+elsewhere in its window and the cell's frame start can move by one output
+sample.
 
 A detection job folds every subframe. A measurement job folds only the
 subframes in the mask: NB-IoT subframe k is words 240k to 240k + 239, and an
@@ -297,7 +303,10 @@ consecutive strobes must be exactly one frame length of samples apart. The
 samples are lane outputs. A frame of 76,800 input samples is a whole number of
 windows for both decimations, so strobes exactly one frame apart at the port
 always pass. A strobe that moves by fewer than R input samples moves its flag
-by at most one output, and the job ends with ERR_COUNT only if it does. The
+by at most one output, and the job ends with ERR_COUNT only if it does. Two
+strobes in one window flag one output, so they count as one strobe for the
+checks and the frame selection, while the port's frame count in PORT_STATUS
+counts both. The lane's strobe count then stays one behind the port's. The
 first strobe after the start is not compared with the strobes before it.
 Strobes that stop while samples still flow end the job with ERR_COUNT once
 a frame length of samples has passed without one. A job that fails a check,
@@ -366,8 +375,14 @@ cannot write word n sooner than about 45n + 20 cycles after the pass end, so
 the sweep reads exactly one complete pass. When the correlator is busy, the
 sweep starts late and its result carries the late flag and the count of words
 that the next pass had already written. Lanes that share a frame strobe are
-therefore given start offsets at least one sweep apart (7 NB-IoT or 214 LTE-M
-samples).
+therefore given start offsets at least one sweep apart: 8 output samples in
+NB-IoT and 214 in LTE-M. Each lane's windows run from its own enable, so a
+strobe can lie up to R - 1 input samples further into one lane's window than
+into the other's. The pass ends then lie at least 8 x 32 - 31 = 225 input
+samples (2,563 cycles) apart in NB-IoT and 214 x 4 - 3 = 853 (9,718 cycles)
+in LTE-M. A sweep takes at most 2,490 cycles from its grant to its done in
+NB-IoT (the bound of correlator_tb) and 9,675 cycles in LTE-M (the longest
+in correlator_tb).
 
 Because the correlation is linear in the buffer, the newest pass alone gives
 ``dA = CA - CA'`` and ``dB = CB - CB'``, where the primes mark the previous
