@@ -470,3 +470,140 @@ as in Floorplan 4: decap and routing for 2.0.
      - ``make equiv-placed`` (run v5: equivalent; a copy with gate 0 open:
        not equivalent) and ``make gate-sim`` (run v5: passes; the same copy
        fails before reset)
+
+6. Release 2.0 RTL fixes
+========================
+
+Release 2.0 changes two rules of the RTL. The lane's decimation windows run
+on from the lane's enable and are never restarted by a frame strobe, and the
+output of the window that holds a flagged sample carries the flag (commit
+4d5793b). A tracking job that ended with DONE keeps its queued last-pass
+sweep across a new start on its lane, with that job's buffer, offset, mode
+and shifts (commit 83d7eb6). The issue that asked for both came with their
+causes traced, so the changes were made first and reviewed only after they
+had landed, by a reviewer who had not worked on them. The reviewer read the
+RTL, the specifications and the benches, and ran directed correlator cases
+on a scratch bench that was not committed, so those runs cannot be
+repeated from the repository. The review did not run the chip bench or
+``make unit``, simulated none of H1, H2, H3 and H8, and left unchecked a
+strobe at the port while DCLK stops or the port is soft reset, slips of
+several frames, the model's fold and job status against the new rule, a
+RES_CLEAR in the sweep's finish cycle, and the write progress against words
+that a measurement job skips. It found the rest of both changes sound, among
+them the flag's place in its window, the settle count of 9 outputs, the
+frame count check, the timing of a last-pass sweep against a new start and
+the cancelling of the request of a job that failed. Its findings H1 to H9
+are listed below with the action taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Action
+     - Evidence
+   * - H1
+     - NB-IoT lanes on one strobe with start offsets 7 outputs apart can
+       find the correlator busy. Each lane's windows run from its own
+       enable, so the strobe lies a samples into one lane's window and b
+       into the other's, and the pass ends lie 224 - (b - a) input samples
+       apart, 193 to 255 (2,199 to 2,905 cycles). Beyond about 8 samples of
+       b - a the second sweep starts late, carries the late flag and reads
+       a few words of the next pass.
+     - minor
+     - Specification, section 7.3: 8 NB-IoT outputs, at least 225 samples
+       (2,563 cycles) for any window positions. LTE-M keeps 214 outputs, at
+       least 853 samples (9,718 cycles). R3's rule of one sweep apart
+       stands.
+     - Scratch bench: "sweep of lane 0 busy for 2456 cycles", "busy for
+       2468 cycles", against the bound of 2,490 in correlator_tb.
+       ``take = last_step &&
+       (count >= last_count)`` in scn_cic, count cleared only by ``clear``.
+       Longest LTE-M sweep 9,675 cycles (correlator_tb on this RTL).
+   * - H2
+     - An offset found by detection was said to hold while the lane stays
+       enabled. A port soft reset or a FIFO overflow drops samples while the
+       lane's window count runs on, so the strobe moves in its window by the
+       number dropped modulo R, and the frame start by up to one output.
+     - minor
+     - Specification, section 6.1: "and its port is neither soft reset nor
+       overflows".
+     - Chip run ``fifo_reset`` with the lane enabled throughout: strobes 0,
+       1, 2 and 3 samples into the window in 4, 5, 6 and 5 of 20 passes.
+   * - H3
+     - Two strobes in one window give one flagged output, so the job sees
+       one strobe and no ERR_COUNT, while PORT_STATUS counts two and the
+       lane's strobe count for frame selection stays one behind. Strobes in
+       adjacent windows flag two outputs however close they are.
+     - note
+     - Specification, section 6.2.
+     - ``take_frame = window_frame || last_frame`` in scn_cic, and the
+       job's ``strobe = lane_valid & lane_frame``. Not simulated.
+   * - H4
+     - A lane holds one tracking request. If a new job's first pass ends
+       before the finished job's last-pass sweep has started,
+       ``track_request`` overwrites the held buffer, offset, mode and shifts
+       and clears ``track_final``. The last-pass sweep is lost, and the new
+       job's first sweep uses the old job's halves and sends a correction.
+       A pass of 5 ms or more cannot end that soon at the specified rates.
+     - note
+     - Interface specification, section 6, row of a job start while the
+       last-pass sweep is queued.
+     - Scratch bench (overwrite): "launch lane 0 track 1 final 0 late 1
+       base 5000 offset 77", "sweep done lane 0 ERR 7e5e4f50", "correction
+       lane 0 freq 00000000 phase 7e5e".
+   * - H5
+     - The last-pass sweep takes CORR_LAG, REF_LEN and REF_TAG at its
+       launch, reads REF_TAPS as it runs and updates BEST at its end. A host
+       that sets up the new job first sweeps the old buffer at the new lags
+       with the new reference, and after a RES_CLEAR files it as BEST under
+       the new tag.
+     - minor
+     - Interface specification, section 6, same row: no change to these and
+       no RES_CLEAR before the lane's sweep done interrupt.
+     - Scratch bench (lag): "launch lane 0 track 1 final 1 late 1 ... lag
+       1000 tag 9", then "RES_FLAGS valid 1, BEST_TAG 9". ``lane_lag =
+       corr_lag[i]`` and ``tag_held <= ref_tag`` at launch, ``ref_taps``
+       read live by scn_sweep_control.
+   * - H6
+     - Another lane's job can write the finished buffer before the queued
+       sweep reads it, since a DONE job holds no region. The late count
+       counts only the writes of the sweep's own lane. This held for every
+       queued last-pass sweep before the change too.
+     - minor
+     - Interface specification, section 6: a finished tracking buffer is
+       not used by another lane's job before the sweep done interrupt.
+     - Scratch bench (other_lane), lane 2 having written 1,000 words:
+       "sweep done lane 0 ERR 0000df16 FLAGS 00100003", "late 1 late count
+       0". ``late_word`` and ``lane_progress`` take the sweep's lane only.
+   * - H7
+     - Nothing said what a lane or port soft reset does to a queued
+       last-pass sweep.
+     - note
+     - Interface specification, section 6: the sweep runs and reports.
+     - scn_correlator has no soft reset input, and a soft reset ends only a
+       job in WAIT or RUN (``end_error`` needs ``job_active``). Not
+       simulated.
+   * - H8
+     - No rule keeps a pass off outputs 0 to 8 after an enable, which depend
+       on the cleared filters. Section 4.1 also gave the settled outputs as
+       those of an unbroken lane on the same input, which holds only for the
+       same mixer output, since the NCO phase runs on.
+     - note
+     - Specification, section 6.1: a job starts at least 40 us (NB-IoT) or
+       6 us (LTE-M) after the enable, which covers the 9R samples of
+       outputs 0 to 8 (37.5 or 4.7 us) and the lane's latency. Section 4.1
+       says mixer output.
+     - Settle check of the lane vector generator (output 8 differs in 9 of
+       20 NB-IoT and 3 of 20 LTE-M trials). No job started near an enable
+       was simulated.
+   * - H9
+     - The measure run's strobes inside windows come on constant streams,
+       so a flag one output early or late leaves words 0 to 15 unchanged.
+       Only the lane unit case pins the flagged output.
+     - note
+     - Chip Testbench, section 6 (Limits).
+     - ``strobes_in_windows`` in the chip bench, and the lane_strobes case
+       of the lane vector generator.
