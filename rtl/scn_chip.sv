@@ -185,6 +185,7 @@ module scn_chip
   scn_sample_port u_port0 (
     .clk         (clk_core),
     .rst_n       (clk_rst_n),
+    .test_rst_n  (rst_n_core),
     .test_mode   (test_mode_core),
     .soft_reset  (port_soft_reset[0]),
     .rx_dclk     (rx0_dclk_core),
@@ -202,6 +203,7 @@ module scn_chip
   scn_sample_port u_port1 (
     .clk         (clk_core),
     .rst_n       (clk_rst_n),
+    .test_rst_n  (rst_n_core),
     .test_mode   (test_mode_core),
     .soft_reset  (port_soft_reset[1]),
     .rx_dclk     (rx1_dclk_core),

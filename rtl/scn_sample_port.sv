@@ -6,6 +6,7 @@
 module scn_sample_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_rst_n,
   input  logic        test_mode,
   input  logic        soft_reset,
   input  logic        rx_dclk,
@@ -77,7 +78,7 @@ module scn_sample_port (
 
   scn_reset_mux u_dclk_reset_gate (
     .rst_n_functional (dclk_soft_reset_n),
-    .rst_n_test       (rst_n),
+    .rst_n_test       (test_rst_n),
     .select           (test_mode),
     .rst_n_out        (dclk_reset_in)
   );
@@ -88,10 +89,12 @@ module scn_sample_port (
     .rst_n_out (dclk_rst_sync_n)
   );
 
-  // Scan needs every reset straight from the pin
+  // Scan needs every reset straight from the pin. In shift mode the FIFO
+  // memory takes the falling clk edge, so the reset has half a cycle to reach
+  // it. test_rst_n comes from the pad, ahead of the core's reset tree.
   scn_reset_mux u_dclk_reset_mux (
     .rst_n_functional (dclk_rst_sync_n),
-    .rst_n_test       (rst_n),
+    .rst_n_test       (test_rst_n),
     .select           (test_mode),
     .rst_n_out        (dclk_rst_n)
   );

@@ -54,6 +54,7 @@ module sample_port_tb;
   scn_sample_port dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_rst_n  (rst_n),
     .test_mode   (test_mode),
     .soft_reset  (soft_reset),
     .rx_dclk     (rx_dclk),
