@@ -78,6 +78,41 @@ foreach inst [$block getInsts] {
 }
 puts "scan enable tree nets released to repair: $scan_enable_held"
 
+# A lockup latch stands beside the flop that launches into it, and the tree
+# gives its clock pin a leaf of its own. On one layout the legalisers left
+# lockup_2 1.65 mm from its leaf buffer, and the clock pin's slew at the
+# typical corner read 205 ps against sign-off's 150. Such a latch, and its
+# tie cell, move beside their leaf buffer in the first round, and their
+# nets are routed again.
+proc move_lockups_to_leaves {{reach 100.0}} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match lockup_* [$inst getName]] || ![string match sg13g2_dllrq_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GATE_N] getNet]
+    set leaf ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+    }
+    if {$leaf eq ""} continue
+    lassign [$leaf getLocation] x y
+    lassign [$inst getLocation] x0 y0
+    if {abs($x - $x0) + abs($y - $y0) <= $reach} continue
+    set tie [$block findInst [$inst getName]_tie]
+    foreach cell [list $inst $tie] {
+      if {$cell eq "NULL"} continue
+      if {[$cell getRegion] ne "NULL"} { [$cell getRegion] removeInst $cell }
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "%s moved %.0f um to its clock leaf %s" [$inst getName] \
+      [expr {double(abs($x - $x0) + abs($y - $y0)) / [$block getDbUnitsPerMicron]}] [$leaf getName]]
+    incr moved
+  }
+  puts "lockup latches moved to their clock leaves: $moved"
+}
+
 set report [open $build/chip_electrical.rpt w]
 for {set round 1} {$round <= $max_rounds} {incr round} {
   extract_parasitics -for_timing -ext_model_file $rules
@@ -87,7 +122,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "electrical misses before round $round: $misses"
 
   # A round that finds nothing within the margin ends the repair
-  set routed [repair_electrical_round $rules $margin $hold_margin]
+  set routed [repair_electrical_round $rules $margin $hold_margin [expr {$round == 1 ? "move_lockups_to_leaves" : ""}]]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement

@@ -144,12 +144,13 @@ proc clear_decap_around {before after {reach 2.0}} {
 # One round: repair on the extracted wires, legalise the new and resized
 # cells around the others, and route again only the nets whose pins
 # changed or moved
-proc repair_electrical_round {rules margin hold_margin} {
+proc repair_electrical_round {rules margin hold_margin {prepare ""}} {
   set block [ord::get_db_block]
   remove_fillers
   global_route -start_incremental
   set before [layout_state]
   set nets_before [net_pins]
+  if {$prepare ne ""} { uplevel #0 $prepare }
 
   repair_design -slew_margin $margin -cap_margin $margin
 
