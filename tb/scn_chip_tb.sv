@@ -1403,6 +1403,34 @@ module scn_chip_tb;
     #(2.0);
     check(scan_test_cycles > 0, "test mode not watched");
 
+    // A write pattern on spi_mosi with spi_cs_n high, after a reset in test
+    // mode with scan_en low. The SPI bits then shift on clk, and a PPS is
+    // pending, but with no rising spi_cs_n no write may reach IRQ_ENABLE0.
+    scan_en = 1'b0;
+    scan_in = 2'b00;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(2);
+    @(negedge clk);
+    rst_n = 1'b1;
+    begin
+      logic [47:0] pattern;
+      pattern = {1'b1, 5'd0, IRQ_ENABLE0, 32'h1 << IRQ_PPS};
+      for (int b = 47; b >= 0; b--) begin
+        spi_mosi = pattern[b];
+        gps_pps = b < 44 && b > 28;
+        @(negedge clk);
+      end
+    end
+    spi_mosi = 1'b0;
+    for (int k = 0; k < 40; k++) begin
+      @(negedge clk);
+      if (irq !== 2'b00) begin
+        fail($sformatf("irq %b in test mode %0d cycles after a write pattern with spi_cs_n high", irq, k));
+        break;
+      end
+    end
+
     // Back to functional mode
     test_mode = 1'b0;
     scan_en = 1'b0;
