@@ -79,18 +79,21 @@ foreach inst [$block getInsts] {
 puts "scan enable tree nets released to repair: $scan_enable_held"
 
 # A lockup latch stands beside the flop that launches into it, and the tree
-# gives its clock pin a leaf of its own. On one layout the legalisers left
-# lockup_2 1.65 mm from its leaf buffer, and the clock pin's slew at the
-# typical corner read 205 ps against sign-off's 150. Such a latch, and its
-# tie cell, move beside their leaf buffer in the first round, and their
-# nets are routed again.
-proc move_lockups_to_leaves {{reach 100.0}} {
-  set block [ord::get_db_block]
-  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
-  set moved 0
+# gives its clock pin a leaf of its own. The tree stage's legalisation can
+# still part them: on one layout lockup_2 stood 1.65 mm from its leaf, and
+# moved to the leaf, lockup_1 was legalised 600 um away again. The clock
+# pin's slew at the typical corner then read up to 205 ps, against
+# sign-off's 150. A latch whose clock wire runs over 100 um gets a buffer
+# of its own beside it, which gives the pin a sharp edge.
+proc buffer_far_lockup_clocks {{reach 100.0}} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set reach  [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set count  0
   foreach inst [$block getInsts] {
     if {![string match lockup_* [$inst getName]] || ![string match sg13g2_dllrq_* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GATE_N] getNet]
+    set clock [$inst findITerm GATE_N]
+    set net [$clock getNet]
     set leaf ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
@@ -99,18 +102,109 @@ proc move_lockups_to_leaves {{reach 100.0}} {
     lassign [$leaf getLocation] x y
     lassign [$inst getLocation] x0 y0
     if {abs($x - $x0) + abs($y - $y0) <= $reach} continue
-    set tie [$block findInst [$inst getName]_tie]
-    foreach cell [list $inst $tie] {
-      if {$cell eq "NULL"} continue
-      if {[$cell getRegion] ne "NULL"} { [$cell getRegion] removeInst $cell }
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-    }
-    puts [format "%s moved %.0f um to its clock leaf %s" [$inst getName] \
+    set name [$inst getName]_clock
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $net setDoNotTouch 0
+    $clock disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $clock connect $output
+    $buffer setLocation $x0 $y0
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: clock buffer beside it, %.0f um from its leaf %s" [$inst getName] \
       [expr {double(abs($x - $x0) + abs($y - $y0)) / [$block getDbUnitsPerMicron]}] [$leaf getName]]
-    incr moved
+    incr count
   }
-  puts "lockup latches moved to their clock leaves: $moved"
+  puts "lockup latches given a clock buffer: $count"
+}
+
+# The scan enable is a constant in both modes, so repair sees no slew on
+# its tree and may size its buffers down: on one layout a buf_1 of it drove
+# 0.36 pF over 1 mm and missed sign-off's slew limit. Its buf_1 cells go
+# back to buf_4.
+proc size_scan_enable_tree {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count  0
+  foreach inst [$block getInsts] {
+    if {![string match scan_enable_tree_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+    $inst swapMaster $master
+    incr count
+  }
+  puts "scan enable tree buffers sized from buf_1 to buf_4: $count"
+}
+
+# Each SRAM's clock pin leads its read registers by 0.5 ns, set by a tap at
+# the tree stage on placement estimates. On the extracted wires of one
+# layout u_bank_04 led by 0.713 ns at the slow corner, against 0.20 ns
+# allowed either way. A pin that leads by over 0.62 ns gets trim buffers
+# ahead of it, one for each 0.12 ns over 0.5, beside the buffer that drives
+# it. Placed under the SRAM's pin, a buf_2 was legalised far from it and
+# gave A_CLK 0.99 ns of slew against the SRAM's 0.595.
+proc late_rise_latency {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} { return "" }
+  with_output_to_variable text [list report_arrival -scene func_slow -digits 4 $pin]
+  if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { return $late }
+  return ""
+}
+
+proc trim_sram_clocks {{lead 0.5} {limit 0.62} {trim 0.12}} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  foreach sram [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+    set latencies {}
+    foreach iterm [$sram getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] ne "D"} continue
+        set clock [[$load getInst] findITerm CLK]
+        if {$clock eq "NULL"} continue
+        set latency [late_rise_latency $clock]
+        if {$latency ne ""} { lappend latencies $latency }
+      }
+    }
+    set pin [$sram findITerm A_CLK]
+    set pin_latency [late_rise_latency $pin]
+    if {![llength $latencies] || $pin_latency eq ""} continue
+    set reads [expr {[tcl::mathop::+ 0.0 {*}$latencies] / [llength $latencies]}]
+    set measured [expr {$reads - $pin_latency}]
+    if {$measured <= $limit} continue
+    set count [expr {int(round(($measured - $lead) / $trim))}]
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    $net setDoNotTouch 0
+    $pin disconnect
+    for {set index 1} {$index <= $count} {incr index} {
+      set name [$sram getName]_clock_trim_$index
+      regsub -all {[.\[\]]} $name _ name
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    $pin connect $net
+    puts [format "%s: clock pin led its read registers by %.3f ns, %d trim buffers" [$sram getName] $measured $count]
+  }
+}
+
+proc prepare_first_round {} {
+  buffer_far_lockup_clocks
+  size_scan_enable_tree
+  trim_sram_clocks
 }
 
 set report [open $build/chip_electrical.rpt w]
@@ -122,7 +216,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "electrical misses before round $round: $misses"
 
   # A round that finds nothing within the margin ends the repair
-  set routed [repair_electrical_round $rules $margin $hold_margin [expr {$round == 1 ? "move_lockups_to_leaves" : ""}]]
+  set routed [repair_electrical_round $rules $margin $hold_margin [expr {$round == 1 ? "prepare_first_round" : ""}]]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
