@@ -252,11 +252,15 @@ picture-lane: $(LANE_DIR)/lane_5_place.odb
 	@mkdir -p doc/images
 	$(call picture,$(LANE_DIR)/lane_5_place.def,,0.4,doc/images/scn_lane_placed.png)
 
-# The routed levels, with their signal wires
+# The routed levels, with their signal wires. A release's pictures take
+# its own names (ROUTED_NAME=2_0 gives scn_chip_2_0_routed.png).
+ROUTED_NAME ?=
+routed_png   = doc/images/$(1)$(if $(ROUTED_NAME),_$(ROUTED_NAME))_routed.png
+
 picture-routed: $(LANE_DIR)/scn_lane.def $(CHIP_DIR)/scn_chip.def
 	@mkdir -p doc/images
-	$(call picture,$(LANE_DIR)/scn_lane.def,,0.4,doc/images/scn_lane_routed.png)
-	$(call picture,$(CHIP_DIR)/scn_chip.def,$(CHIP_LEFS),3,doc/images/scn_chip_routed.png)
+	$(call picture,$(LANE_DIR)/scn_lane.def,,0.4,$(call routed_png,scn_lane))
+	$(call picture,$(CHIP_DIR)/scn_chip.def,$(CHIP_LEFS),3,$(call routed_png,scn_chip))
 
 picture-chip: $(CHIP_DIR)/chip_7_place.odb
 	@mkdir -p doc/images

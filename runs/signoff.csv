@@ -28,15 +28,15 @@ scn_chip_eco,synth_cells,50653
 scn_chip_eco,timed_endpoints,61220
 scn_chip_eco,wire_length_um,8.91664e+06
 scn_lane,bench_sweep_cycles,2467
-scn_lane,cell_area_um2,138460
-scn_lane,core_area_um2,190566
-scn_lane,die_area_um2,210587
+scn_lane,cell_area_um2,137677
+scn_lane,core_area_um2,298716
+scn_lane,die_area_um2,327880
 scn_lane,excepted_endpoints,0
 scn_lane,exceptions,4
-scn_lane,hold_slack_ns,0.108476
+scn_lane,hold_slack_ns,0.113974
 scn_lane,period_ns,11.428
-scn_lane,power_mw,5.39835
-scn_lane,setup_slack_ns,1.71238
-scn_lane,synth_cells,5421
+scn_lane,power_mw,5.35049
+scn_lane,setup_slack_ns,1.65274
+scn_lane,synth_cells,5324
 scn_lane,timed_endpoints,8298
-scn_lane,wire_length_um,231766
+scn_lane,wire_length_um,234093
