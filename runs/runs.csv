@@ -47,3 +47,8 @@ v6,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v5 with decap placed t
 v7,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v6 with decap placed to the budget from v6's sign-off power (Floorplan 4)
 v8,scn_chip,global route,+0.882,0.000,,344,89,183,10,62,,,v7 with decap zones for the clock trunk's buffers in the outer channels; the flow at this commit (Floorplan 4)
 v9,scn_chip,global route,+0.679,0.000,,262,60,162,2,38,,,"v8 with the SPI slave registers in a region at the west end of the hub band; the hub followed them west; electrical stage failed to legalise (DPL-0038, 376 sites short) with v6's budget (Floorplan 4)"
+base_2_0,scn_chip,electrical,,,,493,173,240,8,72,,,"flow of da92a3a on release 2.0's sources; electrical stage failed to legalise 288 hold buffers at the sample pins (DPL-0038, 161 sites short) (Release 2.0 fixes, layout and sign-off)"
+s100,scn_chip,final,,,,493,173,240,8,72,,,"base with decap in every free slot and decap cleared round the electrical stage's new cells; flat timing passes; decap misses the east inner channel only (60.8 mV)"
+r1,scn_chip,final,,,,287,30,186,3,68,,,"release 2.0's fixed sources (58c6a17's predecessor e14a2b1); decap passes in all 16 regions; sign-off recovery -1.146 ns in shift mode, lockup clock slew 205 ps, scan enable slew; shift spread 1.271 ns"
+r2,scn_chip,final,,,,218,69,114,3,32,,,"ports' test-mode reset from the pad (58c6a17); recovery met; lockup_1 clock slew 189 ps; u_bank_04 SRAM clock lead 0.709 ns"
+r6,scn_chip,final,,,,218,69,114,3,32,,,"r2's eco stage with lockup clock buffers, scan enable buf_1 sizing and SRAM clock trims (8539a41); sign-off slack, clocks and electrical pass; decap misses east 64.0, row C 64.5, lane 0 60.5 mV"
