@@ -119,9 +119,10 @@ the tree stage on estimated wires, and the extracted wires gave
 u_bank_03, 04 and 05 leads of 0.652, 0.709 and 0.664 ns; the electrical
 stage now adds trims ahead of such a pin.
 
-Run r6's figures, from the flat timing, clock report, bank table and decap
-report on its final layout, are below. ``make`` rebuilt r6's chip DEF
-byte-equal (sha256 ``359441e3...``) from the committed flow.
+Run r6's figures are below, from the flat timing, clock report, bank
+table and decap report of the sign-off run of section 3, whose clean build
+of commit ``f8ecba2`` gave r6's chip DEF byte-equal (sha256
+``359441e3...``) and its lane DEF byte-equal too (``aa4a8271...``).
 
 ================================ =============================================
 Figure                           Run r6
@@ -131,8 +132,8 @@ Flat timing, shift slow          setup +5.389 ns, hold +0.285 ns
 Flat timing, fast                hold +0.069 ns (both modes)
 Sign-off slack (slack check)     setup +1.075 ns, hold +0.035 ns
 clk spread, func / shift         0.494 / 0.657 ns (budgets 0.75 / 1.2)
-Bank table                       least request hold +0.094 ns (u_bank_08),
-                                 farthest round trip 10,471 um (u_bank_04)
+Bank table                       least request hold +0.073 ns (u_bank_04),
+                                 farthest round trip 10,224 um (u_bank_05)
 Sample pins                      least setup +2.204 ns, least hold +2.170 ns
 Decap                            405,066 decap_8 (14.38 nF typical); misses
                                  the east inner channel (64.0 mV), the outer
@@ -149,7 +150,44 @@ rounds clear (939 cells in r6), and the east inner channel, whose
 zone is full, went from 58.3 to 64.0 mV. The overflow fell from 344 (run
 v8) to 218.
 
-3. Release run
-==============
+3. Sign-off run
+===============
 
-Not yet run.
+The sign-off run (rel20) was ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit ``f8ecba2`` with build/ a link to a new, empty
+folder, started at 16:18 (UTC). The build (``make signoff-build`` on the
+same clone, started at 15:59) rebuilt both levels byte-equal to run r6. A
+``--release`` run was started first and stopped at once, because sign-off
+will not write the record in a release run: the chip's rows of
+runs/signoff.csv were those of release 1.1's layout, so a release run
+would fail its record check until a run of its own writes them. A record
+run of the chip's figure checks alone (rec_chip) was stopped in its routing
+check, which takes over an hour, in favour of this whole run. The lane's
+rows come from its own whole run at 14:08 (SIGNOFF PASS scn_lane, 27
+passed).
+
+The summary of the project's own parts:
+
+.. code-block:: text
+
+   signoff-build    passed       1 s
+   route-overflow   missed       1 s
+   decap-report     missed      11 s
+   handoff          passed      39 s
+   gate-sim         passed     579 s
+   flat-timing bank-table clock-report passed     628 s
+   signoff-lane     passed     920 s
+
+``SIGNOFF PASS scn_lane: 27 passed``. The chip's run had passed 26 checks by 18:20 (lock, design, size,
+structure, equiv, crossings, bench, placement, coverage, antenna,
+parasitics, electrical, grid, slack, corners, clocks, constrained,
+exceptions, sdc, rtl, power, routing, gatesim, ir, macros and lvs, LVS 25
+of 25), with the kit's DRC decks (extra0 past 75 minutes) and the mutants
+check still running.
+
+The chip's power check counts each lane at the 5.35 mW of the lane's own
+run, over 61.39 mW of the top level's instances (77.4 mW). Its static drop
+is 0.63% on VDD (7.61 mV) and 0.40% on VSS. Without ``--release`` the
+kit's extra DRC decks run as well. Memory rose to the machine's 47 GB
+while they ran beside the LVS, and 40 GB of swap files on /var/cache
+(12.9 GB used at the peak) kept every tool alive.
