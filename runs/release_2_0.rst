@@ -178,12 +178,13 @@ The summary of the project's own parts:
    flat-timing bank-table clock-report passed     628 s
    signoff-lane     passed     920 s
 
-``SIGNOFF PASS scn_lane: 27 passed``. The chip's run had passed 26 checks by 18:20 (lock, design, size,
+``SIGNOFF PASS scn_lane: 27 passed``. The chip's run had passed 27 checks by 18:28 (lock, design, size,
 structure, equiv, crossings, bench, placement, coverage, antenna,
 parasitics, electrical, grid, slack, corners, clocks, constrained,
-exceptions, sdc, rtl, power, routing, gatesim, ir, macros and lvs, LVS 25
-of 25), with the kit's DRC decks (extra0 past 75 minutes) and the mutants
-check still running.
+exceptions, sdc, rtl, power, routing, gatesim, ir, macros, lvs and
+mutants; LVS 25 of 25; mutants 26 of 30 over all modules and 17 of 20 in
+control logic, survivors 1, 13, 18, 25 and 91, 92, 102), with the kit's DRC
+decks still running (extra0 past 80 minutes).
 
 The chip's power check counts each lane at the 5.35 mW of the lane's own
 run, over 61.39 mW of the top level's instances (77.4 mW). Its static drop
