@@ -184,9 +184,9 @@ parasitics, electrical, grid, slack, corners, clocks, constrained,
 exceptions, sdc, rtl, power, routing, gatesim, ir, macros, lvs and
 mutants; LVS 25 of 25; mutants 26 of 30 over all modules and 17 of 20 in
 control logic, survivors 1, 13, 18, 25 and 91, 92, 102), with the kit's DRC
-decks still running. By 18:35 the decks back (780 Pad.fR markers inside pad
-cells, as in releases 1.1 and 1.2), density, wells, extra1, extra2, extra4
-and extra5 had ended with no other marker, and front, extra0 (90 minutes)
+decks still running. By 18:47 the decks back (780 Pad.fR markers inside pad
+cells, as in releases 1.1 and 1.2), front, density, wells, extra1, extra2,
+extra4 and extra5 had ended with no other marker, and extra0 (101 minutes)
 and extra3 were running. The run did not end before this record was
 written, so its verdict, the DRC check's own judgement and the chip's
 record rows are not known here; the chip's rows of runs/signoff.csv are
