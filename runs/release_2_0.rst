@@ -198,3 +198,26 @@ is 0.63% on VDD (7.61 mV) and 0.40% on VSS. Without ``--release`` the
 kit's extra DRC decks run as well. Memory rose to the machine's 47 GB
 while they ran beside the LVS, and 40 GB of swap files on /var/cache
 (12.9 GB used at the peak) kept every tool alive.
+
+Record run (rec_chip2)
+----------------------
+
+``signoff run signoff/scn_chip.toml --record --only
+size,bench,placement,slack,exceptions,constrained,sdc,power,routing -j 8
+--out build/signoff/rec_chip2`` in the working tree at commit ``ff006cf``,
+whose build folder held run r6's layout (chip DEF sha256 359441e3...,
+lane aa4a8271...), 19:14 to 20:11 (UTC) on 26 December. All nine checks
+passed (routing 6 of 6 in 3,422 s) and sign-off wrote the chip's 14 rows
+of runs/signoff.csv:
+
+.. code-block:: text
+
+   figures: bench_sweep_cycles=2467 synth_cells=51399 die_area_um2=2.0002e+07
+   core_area_um2=1.4231e+07 cell_area_um2=1.2144e+06 wire_length_um=9.3481e+06
+   power_mw=77.442 period_ns=11.428 setup_slack_ns=1.0747 hold_slack_ns=0.034891
+   timed_endpoints=61940 exceptions=15 excepted_endpoints=1274 max_delays_ns=11.428
+
+Against release 1.1's rows, the wire length is 4.9% longer, the power
+2.4% lower and the setup slack 0.243 ns better (2% of the period is
+0.229 ns), so a release run would have failed its record check on the old
+rows.

@@ -1,18 +1,18 @@
 name,figure,value
 scn_chip,bench_sweep_cycles,2467
-scn_chip,cell_area_um2,1.20017e+06
+scn_chip,cell_area_um2,1.21439e+06
 scn_chip,core_area_um2,1.42309e+07
 scn_chip,die_area_um2,2.00024e+07
-scn_chip,excepted_endpoints,1269
-scn_chip,exceptions,17
-scn_chip,hold_slack_ns,0.056465
+scn_chip,excepted_endpoints,1274
+scn_chip,exceptions,15
+scn_chip,hold_slack_ns,0.034891
 scn_chip,max_delays_ns,11.428
 scn_chip,period_ns,11.428
-scn_chip,power_mw,79.3413
-scn_chip,setup_slack_ns,0.831697
-scn_chip,synth_cells,50668
-scn_chip,timed_endpoints,61204
-scn_chip,wire_length_um,8.90937e+06
+scn_chip,power_mw,77.4419
+scn_chip,setup_slack_ns,1.07475
+scn_chip,synth_cells,51399
+scn_chip,timed_endpoints,61940
+scn_chip,wire_length_um,9.34814e+06
 scn_chip_eco,bench_sweep_cycles,2467
 scn_chip_eco,cell_area_um2,1.20017e+06
 scn_chip_eco,core_area_um2,1.42309e+07
