@@ -189,8 +189,8 @@ cells, as in releases 1.1 and 1.2), front, density, wells, extra1, extra2,
 extra4 and extra5 had ended with no other marker, and extra0 (101 minutes)
 and extra3 were running. The run did not end before this record was
 written, so its verdict, the DRC check's own judgement and the chip's
-record rows are not known here; the chip's rows of runs/signoff.csv are
-still release 1.1's.
+record rows are not known here; the chip's rows of runs/signoff.csv were
+still release 1.1's (renewed by the record run rec_chip2 below).
 
 The chip's power check counts each lane at the 5.35 mW of the lane's own
 run, over 61.39 mW of the top level's instances (77.4 mW). Its static drop
@@ -221,3 +221,61 @@ Against release 1.1's rows, the wire length is 4.9% longer, the power
 2.4% lower and the setup slack 0.243 ns better (2% of the period is
 0.229 ns), so a release run would have failed its record check on the old
 rows.
+
+Release run (rel21)
+-------------------
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit ``ed6a0c9`` (the record above) beside the lock, with
+build/ a link to a new, empty folder. The clone was made at ``ff006cf``
+and its layouts built there first (``make signoff-build``, 19:29 to 19:48,
+chip DEF sha256 359441e3..., lane aa4a8271..., both byte-equal to run r6);
+it was then fast-forwarded to ``ed6a0c9``, which changes only
+runs/signoff.csv and this record, and ``make signoff`` (20:16 to 22:12,
+UTC, 26 December) rebuilt nothing. Nothing else ran on the machine but a
+memory log; the peak was 44.9 GB used at 21:25, with no swap used.
+
+.. code-block:: text
+
+   signoff-build    passed       1 s
+   route-overflow   missed       0 s
+   decap-report     missed      10 s
+   handoff          passed      45 s
+   gate-sim         passed     741 s
+   flat-timing bank-table clock-report passed     758 s
+   signoff-lane     passed    1043 s
+   signoff-chip     passed    5878 s
+   handoff-density  passed       0 s
+   missed: route-overflow    decap-report
+
+   SIGNOFF PASS scn_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS scn_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+Excerpts of the chip's log:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 364 s
+   PASS  gatesim      24 of 24 items passed, 3889 s
+   PASS  routing      6 of 6 items passed, 4189 s
+   PASS  ir           2 of 2 items passed, 4385 s
+   PASS  lvs          25 of 25 items passed, 4706 s
+   PASS  mutants      2 of 2 items passed, 4780 s
+   PASS  drc          3 of 3 items passed, 5867 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: not counted: 780 markers inside black boxes, where a bond pad meets its I/O cell
+           (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=77.442 period_ns=11.428 setup_slack_ns=1.0747 hold_slack_ns=0.034891 ...
+
+Its report gives setup +1.075 ns and hold +0.035 ns, power 77.44 mW (each
+lane at the 5.35 mW of its own run), static drop 0.634% of VDD, mutants
+86.7% over all modules and 85.0% in control logic (survivors 1, 13, 18,
+25, 91, 92 and 102), lines 99.3% and branches 99.2%. The two missed parts
+are the listed items of signoff/pending (decap report, route overflow),
+with the figures of run r6.
+
+The release run leaves the kit's extra DRC rules out, as sign-off does
+for a release of over 10,000 cells. On the same layout the whole run rel20
+had ended extra1, extra2, extra4 and extra5 with no marker, and extra0 and
+extra3 had not ended when it was stopped.
