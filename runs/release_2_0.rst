@@ -279,3 +279,28 @@ The release run leaves the kit's extra DRC rules out, as sign-off does
 for a release of over 10,000 cells. On the same layout the whole run rel20
 had ended extra1, extra2, extra4 and extra5 with no marker, and extra0 and
 extra3 had not ended when it was stopped.
+
+Extra DRC decks (drc_extra)
+---------------------------
+
+After the release run, ``signoff run signoff/scn_chip.toml --only drc -j 8
+--out build/signoff/drc_extra`` ran in the release clone (commit
+``ed6a0c9``, the release run's GDS) from 22:15 (UTC), with the kit's extra
+rules, as sign-off runs them outside a release. The decks' times and the
+items in each marker file (drc/NAME.lyrdb, read by hand while the run was
+still going):
+
+.. code-block:: text
+
+   extra1   1,208 s   0 items      front    ended 23:35   0 items
+   extra2   2,077 s   0 items      wells      891 s       0 items
+   extra4   2,534 s   0 items      back     1,588 s     780 items (Pad.fR, inside pad cells)
+   extra5   1,671 s   0 items      density  3,929 s       0 items
+   extra3   2,138 s   0 items
+   extra0   started 22:28, not ended at 00:33
+
+extra0 had not ended after 125 minutes when the run was stopped for the
+landing, so the run gave no verdict and extra0 stays unchecked on release
+2.0's layout. The 780 Pad.fR markers are those that the release run's DRC
+check notes and does not count.
+
