@@ -297,9 +297,9 @@ still going):
    extra4   2,534 s   0 items      back     1,588 s     780 items (Pad.fR, inside pad cells)
    extra5   1,671 s   0 items      density  3,929 s       0 items
    extra3   2,138 s   0 items
-   extra0   started 22:28, not ended at 00:33
+   extra0   started 22:28, not ended when stopped at 00:53
 
-extra0 had not ended after 125 minutes when the run was stopped for the
+extra0 had not ended after 145 minutes when the run was stopped for the
 landing, so the run gave no verdict and extra0 stays unchecked on release
 2.0's layout. The 780 Pad.fR markers are those that the release run's DRC
 check notes and does not count.
